@@ -1,0 +1,105 @@
+santolina-ptr design review
+===========================
+
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the
+plan. They worked concrete cases through it and reported only faults they could show. A second review of the revised
+plan found six more cases. Every finding below was upheld, R4 in part, and the plan and :doc:`interface` carry the
+fixes. The runs named are those of the top testbench and of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R1
+     - Lane 0 has an older leg queued for a sub-bank. Both lanes then send a buy of 100 on one slot with room for 100.
+       The issue weight counted from the queue head, so lane 1's leg issued first and passed.
+     - high
+     - The weight counts cycles since entry into the bank. Every queue is first in, first out, so the oldest request
+       is always a head, and same-cycle arrivals go lane 0 first with a backlog too.
+     - testbench run contention, sub-bank pipeline model
+   * - R2
+     - An AXI reset in the middle of a limit load cleared only the AXI half of the handshake. The next load never ran
+       but was answered ``OKAY``. A core reset alone could replay or drop a command, and core-side transfers were
+       taken while the core was in reset.
+     - high
+     - Either domain's synchronized reset clears both halves. Core-side transfers wait until the core reset ends. A
+       command cut by a core reset ends with ``SLVERR`` (see S6 for the AXI reset). The minimum reset length includes
+       one ``axi_clk`` period.
+     - testbench runs reset_core and reset_axi, with a reset in each cycle of a slot command and an access in the
+       first cycle after it, and the join and handshake model
+   * - R3
+     - ``ord0_ready`` was loaded from live state one edge before the ingress logic took its reset, so an order handed
+       over at that edge was taken and lost. ``exe_ready`` and the AXI ready signals had the same window.
+     - medium
+     - Ready registers take an earlier synchronizer stage than the logic (see S1), so every ready output is low from
+       the first edge at which the logic behind it is in reset. Transfers taken before that are lost with the orders in
+       flight.
+     - assertion in testbench runs reset_core, reset_axi and reset_both, with the reset asserted in each cycle around
+       a transfer
+   * - R4
+     - As reported, the west-edge outputs would miss their 65% budget by 20 ps behind a 300 ps tree. This does not
+       stand, because port budgets count from the mean clock arrival. What stands is that no latency budget was set,
+       leaving about 200 ps of skew on the 2,368 top-to-bank inputs.
+     - medium
+     - The bank's insertion delay at its port registers is held to about 200 ps at the slow corner, and the top
+       balances its registers to the bank port registers within 30 ps. ``axi_clk`` is balanced to ``clk`` at the
+       crossing registers.
+     - post-CTS insertion and skew reports at both levels and the top's hold-buffer count, in the run records
+   * - R5
+     - Each bank draws 20 mW of macro power at 1.7 to 1.9 W/mm2, and two macro columns meet at every channel. The IR
+       split was not derived, and the top grid started at M6, leaving the top's own cells without supply.
+     - medium
+     - The top grid adds M1 and M2 rails and M5 straps in the spine and channels. The 2.5% is shared as 0.5% for the
+       bank and 2.0% for the top. Bumps are placed over the channels too, and static IR is run on one bank and on the
+       top before the bump plan is fixed.
+     - sign-off grid and IR checks at both levels with the bump sources, and the unconnected-supply check of the
+       placement flow in CI
+   * - C1
+     - A request two cycles behind reads its row in the cycle the row is written. The plan said this never happens.
+     - low
+     - The write-back forward replaces that read, so the macro's read-during-write behaviour is never relied on.
+     - testbench run same_slot, with legs one and two cycles apart, and the sub-bank pipeline model
+   * - S1
+     - The ready registers were driven from the first flop of a two-flop reset synchronizer, which can be
+       metastable.
+     - high
+     - ``ptr_reset_sync`` has three flops. Ready registers take stage 2 and the logic stage 3, and the minimum reset
+       length gains one cycle.
+     - testbench runs reset_core, reset_axi and reset_both at the minimum lengths, and the sign-off crossings check
+   * - S2
+     - A 128-bit position load crossed the maintenance port in two halves, and a fill between the halves could tear
+       it.
+     - high
+     - The bank holds the first half and writes all 128 bits in one issue. A slot read is captured in one issue and
+       returned in three beats. Position loads and slot reads are listed among the meeting requests.
+     - testbench run axi, with a fill between the two halves of a position load followed by a slot read
+   * - S3
+     - Lane 0 priority failed when lane 0's order was stalled in the top, because lane 1's order reached the bank
+       first.
+     - medium
+     - Lane 0 goes first only for orders broadcast in the same cycle. Between lanes the order is free whenever either
+       lane has an order waiting in the top.
+     - testbench run contention, which accepts either outcome when an order waits in the top
+   * - S4
+     - After a core reset, orders reported as lost still held their reservations in the positions.
+     - medium
+     - A core reset makes every position invalid and sets kill. Software reloads every slot before it clears kill.
+     - testbench run reset_core, with orders rejected ``KILLED`` until the slots are reloaded and kill is cleared
+   * - S5
+     - The decision of a leg whose limit word has a parity error was undefined, so a leg could pass on a corrupted
+       limit.
+     - high
+     - The leg fails without reserving quantity, with reason ``PARITY``, and raises the alarm. A spread releases its
+       other leg.
+     - testbench runs axi and spreads, with a raw limit load of wrong parity
+   * - S6
+     - An AXI reset clears the slave's own response logic, so it cannot end a cut command with ``SLVERR``.
+     - medium
+     - ``SLVERR`` is given only for a core reset alone. An AXI reset drops outstanding transactions without a
+       response, and the master is reset with the slave.
+     - testbench run reset_axi

@@ -1,0 +1,649 @@
+santolina-ptr plan
+==================
+
+santolina-ptr is the pre-trade position-limit engine of the risk gateway ASIC. For every order leg it checks the
+positions and limits of one trader-contract slot, reserves the working quantity of a leg that passes, and returns one
+decision per order, in order per lane. It is built in ASAP7 as a top level, ``ptr_top``, with eight hardened copies of
+one bank partition, ``ptr_bank``. The 870 MHz revision is signed off and shipped first. The 900 MHz revision is reached
+from the routed 870 MHz databases by timing ECO rounds.
+
+The behaviour at the ports and registers is specified in :doc:`interface`, and what chip integration needs is in
+:doc:`integration`. Figures in this note that rest on an estimate are marked as such. They are set again from the cell
+counts of the first synthesis and from the run records.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 20 16 38
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Macros in each
+   * - top
+     - ``ptr_top``
+     - 1
+     - 18,000 of its own
+     - none
+   * - partition
+     - ``ptr_bank``
+     - ``u_bank0`` to ``u_bank7``
+     - 26,000
+     - 8 ``fakeregfile_128x64`` (two-port, positions), 2 ``fakeram_256x64`` (limits)
+
+Banks 0 to 3 form the north row and banks 4 to 7 the south row, each numbered from west to east. The south row is the
+same master placed mirrored about the X axis, so that the pins of every bank face the spine.
+
+The number of pending-spread entries in a bank is the parameter ``PENDING_SPREADS``. We plan 16, and the specification
+accepts 8 to 32. It moves the size of the bank more than any other choice.
+
+Slots and storage
+-----------------
+
+A slot number is 12 bits wide. Bits [2:0] select the bank, bit [3] the sub-bank and bits [11:4] the row, so
+consecutive slots spread over all 16 sub-banks. Each sub-bank holds 256 rows, and each bank 512 slots.
+
+* Positions are four 32-bit fields per slot (filled long, filled short, working buy, working sell), 128 bits per row.
+  Each sub-bank has four ``fakeregfile_128x64``. One pair holds rows 0 to 127 and the other rows 128 to 255, each
+  macro of a pair holding 64 bits of the row. A request reads one pair and writes it back.
+* Limits are long, short and net, 20 bits each, with even parity in bit 60 of the 64-bit word. Each sub-bank has one
+  ``fakeram_256x64``. The word is read for every leg and written only by a maintenance command, which takes the issue
+  cycle of its sub-bank, so the single port never sees a read and a write in one cycle.
+* Quantities inside the engine are 20 bits. An order quantity of 0 or of at least 2^20 can never pass a 20-bit limit,
+  so the top rejects it without a bank visit.
+
+The checks of a leg and the updates of a fill, cancel or release are given in :doc:`interface`.
+
+Data flow
+---------
+
+An order enters on its lane at the west edge. The top decodes it, splits a calendar spread into a buy leg and a sell
+leg of equal quantity, allocates the lane's reorder entry and broadcasts the legs along the spine with one valid bit
+per bank and leg slot. The bank queues each leg for its sub-bank, issues it, reads positions and limits, checks and
+updates in one cycle and returns a result. The join unit at the spine center collects the results, joins the two legs
+of a spread, tells the banks to commit or release, and retires decisions in lane order to the west edge.
+
+Execution reports (fills and cancels) enter at the north edge above the center channel and are broadcast from the spine
+center with their own credits. Limit loads, position loads and slot reads come from the AXI4-Lite slave at the south
+edge and reach the banks as maintenance commands.
+
+.. _latency:
+
+Latency
+~~~~~~~
+
+Edges are counted from the rising clock edge at which the lane ingress register takes the order, which is the edge of
+the order's handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Edge
+     - Register
+     - Place
+   * - 1
+     - lane ingress, two-entry skid buffer with registered ready
+     - west edge
+   * - 2
+     - decode, credit and reorder checks, broadcast launch
+     - spine, west end
+   * - 3
+     - broadcast repeater
+     - spine center
+   * - 4
+     - bank input (port registers)
+     - bank, at its pins
+   * - 5
+     - issue (matrix select), pending entry granted to a spread leg
+     - bank
+   * - 6
+     - SRAM input registers, inside the macros
+     - bank
+   * - 7
+     - execute register with the check, update and result flops, which drive the result pins
+     - bank
+   * - 8
+     - join input (result store, 16 results a cycle)
+     - spine center
+   * - 9
+     - retire and verdict registers
+     - spine center
+   * - 10
+     - decision output register
+     - west edge
+
+An order whose handshake is at edge 1 has its ``decN_valid`` high in the cycle after edge 10. We count this as a latency
+of 10 cycles, which is the largest latency of an uncontended order. The specification's bound under `Timing targets`_
+is measured the same way, from the handshake edge to the edge that first samples ``decN_valid`` high, and leaves three
+stages to spare.
+An order rejected at decode does not visit a bank, and its decision waits in the reorder buffer behind the earlier
+orders of its lane.
+
+An execution report is taken by the north ingress register at edge 1, passes the credit check and broadcast register
+at the spine center at edge 2 and reaches the bank input at edge 3.
+
+Throughput
+~~~~~~~~~~
+
+Each lane takes one order per cycle, so the engine sustains two orders per cycle when their legs fall in different
+sub-banks. Each sub-bank issues one request per cycle, and back-to-back legs on one slot are included because of the
+forwarding described under `Bank partition`_.
+
+Bank partition
+--------------
+
+Request matrix
+~~~~~~~~~~~~~~
+
+Each sub-bank has one first-in first-out queue per source: lane 0, lane 1, execution reports and service (releases and
+maintenance). The head of a queue is the register of that source in the sub-bank's row of the request matrix. A
+request enters its queue in the cycle after it reaches the bank, whatever else waits, so the matrix never drains before
+it accepts an entry.
+
+The weight of a request is the number of cycles since it entered the bank. Each sub-bank issues the eligible head with
+the largest weight, and ties go to lane 0, then lane 1, then execution reports, then service. Because every queue is
+first in, first out, the oldest request of a sub-bank is always one of the heads. This is the weighting rule of the
+reference method ("Method of parallel-pipeline-parallel packet commutation in multiprocessor", Journal of Instrument
+Engineering 62(6), 2019, section "Packet switching algorithm"), with the weight counted from entry into the bank and a
+fixed lane order in place of the random tie-break. Separate queues per source and sub-bank keep one sub-bank from
+blocking the other.
+
+Two legs of one spread on the same sub-bank enter the same lane queue in one cycle, leg A first.
+
+Pending-spread table
+~~~~~~~~~~~~~~~~~~~~
+
+The table has ``PENDING_SPREADS`` entries shared by both sub-banks. An entry holds the sub-bank, row, side and
+quantity of one spread leg.
+
+* A spread leg takes an entry when it enters the bank, if one is free and no earlier spread leg of the bank still
+  waits. Waiting legs take entries in arrival order, and a leg without an entry is not eligible to issue.
+* A failed leg frees its entry at execute.
+* A commit frees the entry. A release turns it into a service request, which subtracts the quantity from working and
+  frees the entry when it issues.
+
+Every bank sees the broadcast in the same cycle, so arrival order is the same in all banks. The oldest unfinished
+spread therefore always gets both its entries, and the table cannot deadlock.
+
+Sub-bank pipeline
+~~~~~~~~~~~~~~~~~
+
+The issue register drives the read row of one position pair and of the limit RAM. At edge 7 the execute register holds
+the check result and the new 128-bit position, which is written to the pair in the next cycle.
+
+A request to the same row one cycle behind takes its operands from the execute register, inside the one-cycle loop
+(32-bit add, limit compare, select). A request two cycles behind reads its row in the cycle in which the row is
+written, and takes its operands from the write-back register instead. That forward is selected against the SRAM data
+before the loop, so the macro's read-during-write behaviour is never relied on. Fills, cancels, releases and
+maintenance commands pass through the same pipeline.
+
+Results leave from the execute-stage flops with no logic after them. Each sub-bank returns at most one result a cycle,
+and each queue pop returns one credit.
+
+Top
+---
+
+* Ingress and decode at the west end of the spine: skid buffers, descriptor checks, kill switch, reorder allocation
+  (32 entries per lane) and a credit check for every leg. An order is broadcast only when all its legs have credits,
+  so both legs of a spread reach their banks in the same cycle.
+* Join unit at the spine center: a result store indexed by lane and reorder entry, written by all 16 sub-bank result
+  ports in the cycle they arrive. When the second leg of a spread arrives, the unit sets a commit bit for each passed
+  leg if both passed, or a release bit for the passed leg if the other failed, in the verdict mask of the leg's bank.
+  Each lane retires its head when it is complete, at most one decision per lane a cycle, and the west end adds the
+  tag and drives the decision register.
+* Execution-report ingress at the north edge. The center channel may hold repeaters for these wires and no other
+  logic.
+* AXI4-Lite slave on ``axi_clk`` at the south edge of the spine center, with the control, status, slot command and
+  counter registers. Core-side registers are reached across the synchronous ``clk`` and ``axi_clk`` boundary by a
+  request and acknowledge handshake with no synchronizer. Either domain's synchronized reset clears both halves of the
+  handshake.
+
+Sizing
+------
+
+Credits and queue depth
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top holds a credit counter for every bank, sub-bank and credited queue (lane 0, lane 1, reports). A credit spent
+at decode comes back as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Step
+   * - 2
+     - decode spends the credit and launches the leg
+   * - 3
+     - broadcast repeater
+   * - 4
+     - bank input
+   * - 5
+     - the leg issues, the queue pops and the bank registers a credit pulse at its pins
+   * - 6
+     - credit register at the spine center
+   * - 7
+     - credit counter at the west end
+   * - 8
+     - decode can spend the credit again
+
+The loop is 6 cycles, so one request per cycle per queue needs 6 credits. We give each queue 8 entries and 8 credits,
+which leaves 2 for the cycle in which both legs of a spread enter one lane queue.
+
+Pending-spread entries
+~~~~~~~~~~~~~~~~~~~~~~
+
+A spread leg takes its entry at edge 5. The verdict registered at edge 9 reaches the bank input at edge 10, so the
+entry is held for edges 5 to 10 and can be granted again at edge 11.
+
+* Lifetime: 11 - 5 = 6 cycles.
+* Peak demand: two spread legs per bank per cycle, one per sub-bank.
+* Entries for the peak: 6 x 2 = 12.
+* With ``PENDING_SPREADS`` below 12, spread legs issue at ``PENDING_SPREADS``/12 of the peak (8 entries give two
+  thirds).
+* The planned 16 entries cover a lifetime of 16 / 2 = 8 cycles at the peak, so the verdict of a spread can be two
+  cycles late through contention before spreads throttle.
+
+Reorder entries
+~~~~~~~~~~~~~~~
+
+An order holds its reorder entry from decode at edge 2 until it retires at edge 9, and the entry can be taken again at
+edge 10. One order per cycle therefore needs 8 entries. The 32 entries per lane let the lane keep its full rate while
+a leg waits up to 24 cycles in contention. ``ordN_ready`` falls when the lane has no free entry.
+
+Clocks, resets and scan
+-----------------------
+
+Clocks
+~~~~~~
+
+``clk`` is the core clock. ``axi_clk`` runs at half its frequency from a port of its own, synchronous, with its rising
+edges aligned with every other rising edge of ``clk``. In scan shift one clock, ``scan_clk`` at 10 ns, drives both
+clock ports.
+
+Flops and clock buffers are LVT. SLVT is used where timing needs it, within 28% of the cells of each level, and we
+plan under 15% at 870 MHz to leave room for the ECO rounds.
+
+Clock latency budget
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off counts port budgets from the mean clock arrival at the registers, so insertion delay does not consume them.
+What needs a budget is the skew between the top's registers and the bank's port registers on the 8 x 296 = 2,368
+top-to-bank inputs. Left alone, a bank tree of about 200 ps against unbalanced top registers would put hold repair on
+nearly all of them.
+
+* The bank's insertion delay at its port registers is held to about 200 ps at the slow corner (an estimate for a tree
+  across 77 x 182 um). The bank's Liberty view carries it.
+* The top's tree balances every top register, the west-edge port registers included, to the bank port registers within
+  30 ps. The top's own registers are therefore clocked about 200 ps after the bank clock pins.
+* With 30 ps of skew and 8 ps of hold uncertainty, a hold path needs at least about 38 ps plus the capture flop's hold
+  time. The spine wire to the nearest bank supplies most of it, so only the shortest paths get hold buffers.
+* ``axi_clk`` is balanced to ``clk`` at the registers that cross between them, within the same 30 ps.
+
+The clock tree is frozen for the 900 MHz revision, so this budget holds for both.
+
+Resets
+~~~~~~
+
+``rst_n`` (core) and ``axi_rst_n`` (AXI) are asynchronous and active low at the top. The only scan flop, SDFH, has no
+asynchronous reset, so every register has a synchronous reset or none. Each raw reset is sampled by a three-flop
+``ptr_reset_sync``. Its second stage (``early_rst_n``) resets the ready registers and its third stage resets the logic,
+so every ready output is low from the first edge at which the logic behind it is in reset. The first flop may be
+metastable, so nothing but the second flop reads it.
+
+The top registers the core reset once more at the spine center, and each bank registers it again at its pin. A bank's
+logic therefore enters and leaves reset two ``clk`` edges after the top's logic.
+
+The minimum reset length is built up from the stages the reset must pass and the handshake it must clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 30
+
+   * - Term
+     - ``clk`` cycles
+     - Reason
+   * - synchronizer
+     - 3
+     - three flops before the logic
+   * - spine and bank pin registers
+     - 2
+     - the bank logic lags the top
+   * - edge at which the bank logic takes reset
+     - 1
+     - synchronous reset
+   * - one ``axi_clk`` period
+     - 2
+     - the other domain samples the reset once
+   * - ``rst_n``, total
+     - 8
+     -
+
+``axi_rst_n`` needs its own three synchronizer stages and the edge at which the AXI logic takes it, 4 ``axi_clk``
+cycles, which is also 8 ``clk`` cycles and covers at least one sample by the core. The clocks must run during a reset.
+Each reset's effects are specified in :doc:`interface`.
+
+Scan
+~~~~
+
+The design has full scan with clock gating. Each bank has four chains. Top chain k runs through the top's own segment
+k and then the four chains of ``u_bank{k}``, so the top has eight chains. ``scan_en`` is held at 0 in functional mode. Clock gates sit
+behind ``ptr_clock_gate`` (ICGx1 with its test enable on ``scan_en``), SRAMs behind ``ptr_position_ram`` and
+``ptr_limit_ram``, and synchronizers behind ``ptr_reset_sync``. No chain ends on a synchronizer's first stage.
+
+Timing targets
+--------------
+
+Every figure is at SS, 0.63 V, 100 C with 5% OCV derates early and late (10% on the macros, whose views are
+typical-only), and hold is also checked at FF. The I/O delays are the part of the period used outside the level, and
+they keep their fractions of the period at 900 MHz. They are 65% of the ``clk`` period for the order lanes and
+decisions on the west edge, 45% for the execution reports on the north edge and 50% of the ``axi_clk`` period for the
+AXI4-Lite and status ports on the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Target
+     - Rule
+     - 870 MHz
+     - 900 MHz
+   * - ``clk`` period
+     -
+     - 1149.4 ps
+     - 1111.1 ps
+   * - ``axi_clk`` period
+     - twice ``clk``
+     - 2298.9 ps
+     - 2222.2 ps
+   * - ``scan_clk`` period (shift)
+     - 100 MHz
+     - 10 ns
+     - 10 ns
+   * - setup uncertainty, ``clk``
+     - 3% of the period
+     - 34.5 ps
+     - 33.3 ps
+   * - setup uncertainty, ``axi_clk``
+     - 3% of the period
+     - 69.0 ps
+     - 66.7 ps
+   * - hold uncertainty
+     -
+     - 8 ps
+     - 8 ps
+   * - latency, order in to decision out
+     - at most 13 cycles
+     - 10 planned
+     - 10 planned
+   * - SLVT cells per level
+     - at most 28%
+     - under 15% planned
+     - at most 28%
+   * - static IR drop per rail
+     - 2.5% in all
+     - 0.5% bank, 2.0% top
+     - same
+   * - ECO instances per master and round
+     - at most 3%
+     -
+     - about 900 bank, 630 top (estimate)
+
+The ECO figures take 3% of the planned cell counts grown by about a sixth for scan, the tree and repair, and are set
+again from the routed netlists.
+
+The 65% delays come from the session engine, which finishes its parse in the cycle it hands an order over and launches
+each decision in the cycle it arrives. That leaves 35% of the period inside the top for the order and decision ports,
+so the lane ingress and decision output registers stand at the west edge next to their pins.
+
+Port budgets
+------------
+
+Top ports
+~~~~~~~~~
+
+The top's port budgets in picoseconds, with the share left inside, are listed in :doc:`integration`. Each of these
+ports meets a register next to its pins, so its inside share holds only a short wire and the port buffer.
+
+Bank ports
+~~~~~~~~~~
+
+Every bank input is registered at the bank's pins and every output comes straight from a flop, so each top-to-bank
+path is a single wire between two registers. We give the top the larger share because it holds the longer wire and the
+fanout of the broadcast.
+
+* Inputs start at the repeater registers at the spine center. The farthest bank pins are 131 um along the spine from
+  the center (banks 0, 3, 4 and 7, pins at the middle of their spine edge) plus up to 30 um across it, about 160 um.
+* Outputs start at the result, credit and status flops. The execute pipelines stand beside the limit RAMs, about
+  100 um inside the bank from its pins, so the farthest result travels about 100 + 160 = 260 um to the join input.
+* Both budgets are 60% of the ``clk`` period outside the bank, 689.7 ps at 870 MHz. The bank keeps 459.8 ps, or
+  425.3 ps after uncertainty, for a pin-to-register or register-to-pin path.
+
+The wire delays below use the per-layer resistance and capacitance of the ASAP7 platform and are the unbuffered
+Elmore delay (0.5 RC for a single segment). They show that none of these wires is close to its share, so the bank's
+critical paths are its own execute cycle and forwarding loop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 12 14 12 14
+
+   * - Wire
+     - Length
+     - Layer
+     - R
+     - C
+     - Delay
+   * - center to farthest bank pin
+     - 160 um
+     - M6
+     - 1.9 kohm
+     - 28 fF
+     - 27 ps
+   * - execute flop to bank pin
+     - 100 um
+     - M4
+     - 2.0 kohm
+     - 19 fF
+     - 19 ps
+   * - execute flop to join input, unbuffered
+     - 260 um
+     - M4 and M6
+     - 3.9 kohm
+     - 47 fF
+     - 103 ps
+   * - west end to center
+     - 170 um
+     - M6
+     - 2.0 kohm
+     - 30 fF
+     - 30 ps
+
+The bank's budgets are an estimate until both levels are placed, and they must not be tightened at one level without
+the other.
+
+Floorplan
+---------
+
+Every figure here is a first estimate, to be set again from the cell counts of the first synthesis.
+
+Bank outline
+~~~~~~~~~~~~
+
+The height is set by the macro column and the width by the utilization target.
+
+* Macros: 8 x (8.36 x 33.6) + 2 x (16.72 x 42.0) = 2,247.2 + 1,404.5 = 3,651.7 um2.
+* Cells (estimate): 26,000 cells at an average of 0.14 um2 (about a fifth SDFH flops at 0.36 um2, the rest near
+  0.085 um2) = 3,640 um2.
+* Core area at 52% utilization: (3,640 + 3,652) / 0.52 = 14,023 um2.
+* Column: each sub-bank's macros stand in one column along a long edge, sub-bank 0 on the west and sub-bank 1 on the
+  east, in the order two register files, the limit RAM, two register files. That is 4 x 33.6 + 42.0 = 176.4 um, and
+  181 um with about 1.2 um between neighbours.
+* Height: 182 um, which is 674 rows of 0.27 um.
+* Width: 14,023 / 182 = 77.0 um, so the outline is 77 x 182 um and the utilization 7,292 / 14,014 = 52.0%.
+
+Utilization here counts cells and macros against the core area. The macro columns are 16.72 um wide at the RAM,
+which leaves 77 - 2 x 16.72 = 43.6 um between them for logic. Macro pins face inward. Queues, matrix and pending table
+sit at the pin edge, and the two execute pipelines in the middle beside the limit RAMs. The bank routes M1 to M5.
+
+The pins are on M5 near the middle of the spine edge, which is the south edge of the master. About 406 signal pins
+(296 inputs, 110 outputs) at every second M5 track (0.096 um) take 39 um of the 77 um edge.
+
+Top outline and channels
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Width: 4 x 77 + 3 x 10 (channels) + 2 x 5 (west and east borders) = 348 um.
+* Height: 2 x 182 + 60 (spine) + 2 x 4 (north and south borders) = 432 um.
+* Die area: 348 x 432 = 0.150 mm2, of which the banks take 8 x 14,014 = 112,112 um2 (75%).
+
+The channels between banks in a row are plain and 10 um wide, within the specification's 12 um. They carry the top's
+M5 straps and rails. The center channel, between banks 1 and 2 and between banks 5 and 6, also carries the execution
+report and AXI wires to the spine center. The top's own cells (18,000 at about 0.14 um2, 2,520 um2 as an estimate) fill
+about 12% of the 338 x 60 um spine, whose height is set by its wires.
+
+The order and decision ports with the lane ingress and decision registers are at the west end of the spine. The
+repeaters, join unit and AXI slave are at the center. The execution-report pins are on the north edge above the center
+channel and the AXI and status pins on the south edge below it. Clocks, resets and test pins are on the west edge. The
+top routes to M7, over the banks on M6 and M7.
+
+Spine wiring
+~~~~~~~~~~~~
+
+The worst cut of the spine is just west of the center, where the wires of banks 0, 1, 4 and 5 and the west-end traffic
+pass together. The widths are those of the bank ports at 16 pending entries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Group
+     - Each
+     - At the cut
+   * - broadcast bus to the banks (legs 144, reports 31, maintenance 76)
+     - 251
+     - 251
+   * - per bank, inward (leg valid 4, report valid 1, verdicts 32, maintenance valid 1, reset 1)
+     - 39
+     - 156
+   * - per bank, outward (results 30, credits 6, status 4, maintenance response 66)
+     - 106
+     - 424
+   * - per bank, scan into and out of the bank
+     - 2
+     - 8
+   * - legs from the west end to the center (data 144, valid 32)
+     - 176
+     - 176
+   * - decisions to the west end (2 x 12), credits of banks 2, 3, 6 and 7 (4 x 6), kill and reorder frees
+     -
+     - 53
+   * - total
+     -
+     - 1,068
+
+The spine offers 60 / 0.048 = 1,250 M4 tracks and 60 / 0.064 = 938 M6 tracks, 2,188 in all. About half is left for
+long wires after the supply straps and the local routing of the top's cells, so the 60 um spine just holds the 1,068
+wires. If it congests, the M6 tracks over the banks' pin edges are the reserve. The maintenance response (66 bits from
+every bank) is the largest single group.
+
+Edge pins
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 14 26
+
+   * - Edge
+     - Pins
+     - Count
+     - Room
+   * - west
+     - ``ord0_*``, ``ord1_*`` (2 x 130), ``dec0_*``, ``dec1_*`` (2 x 33), clocks, resets, scan (21)
+     - 347
+     - 624 slots in the 60 um spine on M4 and M6 at every fourth and third track
+   * - north
+     - ``exe_*``
+     - 98
+     - 182 slots over the 10 um center channel on M5 and M7 at every second track
+   * - south
+     - ``s_axi_*`` (114), ``sts_*`` (2)
+     - 116
+     - 182 slots, as on the north edge
+
+The north and south pins can spread onto M7 over the neighbouring banks if the channel straps take too many tracks.
+
+Power
+-----
+
+Grid
+~~~~
+
+* Bank: M1 and M2 rails and M5 straps at about 3 um pitch, which reach the macros' M4 rails and are the bank's supply
+  pins.
+* Top: M1 and M2 rails and M5 straps in the spine and channels for the top's own cells, then M6, M7, M8 and M9 over
+  everything, joined to the bank straps by V5.
+* Bumps: VDD and VSS alternate on M9 at about 35 um, so the bumps of one rail are 35 x 1.41 = 49.5 um apart. They are
+  placed over the channels as well as over the banks, and the top's ``power.sources`` lists the strap points under each
+  bump pad.
+
+IR-drop split
+~~~~~~~~~~~~~
+
+The drops of the two levels add, so the 2.5% per rail is shared between them.
+
+* Budget per rail: 2.5% of 0.63 V = 15.75 mV. Bank 0.5% = 3.15 mV, top 2.0% = 12.6 mV.
+* Bank power: 10 macros x 2 mW = 20 mW, plus about 5 mW of logic (an estimate until the workload power run), 25 mW
+  on 0.0140 mm2, or 1.8 W/mm2 and 40 mA at 0.63 V.
+* Bank rails: a cell is at most 1.5 um from a strap. A row rail carries 40 mA x 0.27 / 14,014 um2 = 0.77 uA/um, and
+  over a 3 um span fed from both ends at 46 ohm/um on M2 it drops 0.77 uA x 46 x 9 / 8 = 0.04 mV. The via stack from
+  M1 to M5 (about 63 ohm for one cut) carries 3 um of row, 2.3 uA, for 0.15 mV.
+* The bank path is therefore well inside its 3.15 mV. The strap segments between V5 vias and the macros' own rails are
+  not in this estimate, and the 0.5% leaves room for them.
+* Top: 8 x 40 mA of banks plus about 15 mA for the top's own cells (estimate) is 335 mA. The die holds about 10 x 12
+  bump sites, 60 for each rail, so each VDD bump carries about 5.6 mA. The top's 12.6 mV then allows an effective
+  2.2 ohm from a bump to the farthest strap it feeds.
+* Every channel has a macro column on each side, about 2 x 10 mW in a stripe under 45 um wide, which is why bumps are
+  placed over the channels too.
+
+Static IR is run on one bank and on the top, with the macro currents where the macros are, before the bump plan is
+fixed. Those runs replace the estimates above.
+
+900 MHz revision
+----------------
+
+The period shrinks from 1149.4 ps to 1111.1 ps, 38.3 ps, and the setup uncertainty from 34.5 ps to 33.3 ps, so every
+path must gain about 37 ps. The ECO rounds work on the routed 870 MHz databases with logic, pins, SRAM placement, power
+grid and clock tree frozen. They use sizing, Vt swaps, buffering and legal moves, touch at most 3% of the instances of
+each master per round, and each round is proved equivalent to the frozen RTL. A bank ECO changes the master and so all
+eight copies.
+
+To leave that room, the 870 MHz closure repairs setup to about 40 ps of slack where this is cheap, keeps SLVT under
+15% and leaves whitespace near the critical paths (broadcast, return and forwarding loop).
+
+Verification
+------------
+
+The specification and a Python reference model come before the RTL. Two small Murphi models run before the join and
+pipeline RTL, one of the join protocol with its pending-entry grants and command handshake, and one of a sub-bank
+pipeline cycle by cycle with its forwarding, fills and releases. They are described in :doc:`models`.
+
+The top testbench is self-checking and written from the specification by someone other than the RTL's author. The
+banks are tested where they stand, by the top's testbench. Its runs report these figures against the rates under
+`Throughput`_ and the latency bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Measured on
+   * - ``orders_per_cycle``
+     - sustained workload, both lanes, spreads included, legs in different sub-banks
+   * - ``same_slot_legs_per_cycle``
+     - back-to-back legs on one slot
+   * - ``uncontended_latency_cycles``
+     - largest latency with no contention, counted as under `Latency`_
