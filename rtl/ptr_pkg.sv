@@ -14,7 +14,7 @@ package ptr_pkg;
   localparam int INDEX_W         = 5;
   localparam int QUEUE_DEPTH     = 8;        // lane and execution-report queues
   localparam int CREDIT_W        = 4;
-  localparam int PENDING_SPREADS = 16;       // 8 to 32 accepted
+  localparam int PENDING_SPREADS = 12;       // 8 to 32 accepted
   localparam int LEG_SLOTS       = 4;        // lane 0 leg A, lane 0 leg B, lane 1 leg A, lane 1 leg B
 
   // SLOT NUMBER
