@@ -1,0 +1,85 @@
+export FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+export TMPDIR = /tmp
+
+.PHONY: all bank bank-synth bank-floorplan bank-place bank-cts bank-views bank-picture
+all: bank
+
+# ORFS
+# The platform assigns DONT_USE_CELLS itself, so only the command line can add DFFHQx4, which has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+
+# $(call keyed,WORK,STAGE,INPUTS,COMMAND) runs COMMAND only when the contents of INPUTS or the
+# command itself differ from the last run.
+define keyed
+	$(shell mkdir -p $(1))$(file >$(1)/$(2).command,$(4))
+	@key=$$(cat $(1)/$(2).command $(3) | sha256sum | cut -c1-64); \
+	if [ -f $(1)/$(2).key ] && [ "$$key" = "$$(cat $(1)/$(2).key)" ]; then \
+	  echo "$(2): inputs unchanged"; \
+	else \
+	  rm -f $(1)/$(2).key; \
+	  $(4) && echo "$$key" > $(1)/$(2).key; \
+	fi
+endef
+# BANK PARTITION
+BANK_WORK = build/ptr_bank
+BANK_RESULTS = $(BANK_WORK)/results/asap7/ptr_bank/base
+BANK_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/ptr_bank/config.mk WORK_HOME=$(CURDIR)/$(BANK_WORK)
+BANK_RTL = rtl/ptr_pkg.sv $(sort $(wildcard rtl/ptr_bank*.sv rtl/ptr_sub_bank*.sv)) \
+  rtl/ptr_position_ram.sv rtl/ptr_limit_ram.sv rtl/ptr_clock_gate.sv
+BANK_MODES = func shift
+
+bank: bank-place
+
+bank-synth:
+	$(call keyed,$(BANK_WORK),synth,flow/common/asap7.mk flow/ptr_bank/config.mk flow/ptr_bank/flow.sdc \
+	  constraints/ptr_bank_func.sdc $(BANK_RTL),\
+	  $(BANK_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
+	cp $(BANK_RESULTS)/1_2_yosys.v $(BANK_WORK)/synth.v
+
+bank-floorplan: bank-synth
+	$(call keyed,$(BANK_WORK),floorplan,$(BANK_RESULTS)/1_2_yosys.v $(BANK_RESULTS)/1_synth.sdc \
+	  flow/ptr_bank/floorplan.mk flow/ptr_bank/macros.tcl flow/ptr_bank/scan_swap.tcl flow/ptr_bank/pdn.tcl \
+	  flow/common/scan.tcl flow/common/parasitics.tcl,\
+	  $(BANK_ORFS) do-floorplan)
+	cp $(BANK_RESULTS)/2_floorplan.odb $(BANK_WORK)/floorplan.odb
+
+# Placement stops at detailed placement and then holds the database to its constraints in every mode.
+bank-place: bank-floorplan
+	$(call keyed,$(BANK_WORK),place,$(BANK_RESULTS)/2_floorplan.odb $(BANK_RESULTS)/2_floorplan.sdc \
+	  flow/ptr_bank/place.mk flow/ptr_bank/pins.tcl flow/ptr_bank/scan_stitch.tcl flow/ptr_bank/detail_place.tcl \
+	  flow/common/scan.tcl,\
+	  $(BANK_ORFS) do-place)
+	cp $(BANK_RESULTS)/3_place.odb $(BANK_WORK)/place.odb
+	$(BANK_ORFS) vars
+	for mode in $(BANK_MODES); do \
+	  CHECK_ODB=$(BANK_WORK)/place.odb CHECK_SDC=constraints/ptr_bank_$$mode.sdc \
+	  bash -c 'source $(BANK_WORK)/objects/asap7/ptr_bank/base/vars.sh && \
+	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/common/checks.tcl' || exit 1; \
+	done
+
+bank-cts: bank-place
+	$(call keyed,$(BANK_WORK),cts,$(BANK_RESULTS)/3_place.odb $(BANK_RESULTS)/3_place.sdc \
+	  flow/ptr_bank/cts.mk flow/ptr_bank/cts.tcl flow/ptr_bank/flow.sdc constraints/ptr_bank_func.sdc \
+	  flow/common/clock.tcl flow/common/post_cts.tcl,\
+	  $(BANK_ORFS) do-cts)
+	cp $(BANK_RESULTS)/4_cts.odb $(BANK_WORK)/cts.odb
+
+ASAP7_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef fakeram_256x64.lef)
+
+bank-picture: bank-place
+	echo 'read_db $(BANK_WORK)/place.odb; write_def $(BANK_WORK)/place.def' | openroad -no_init -no_splash
+	klayout -zz -r scripts/layout_png.py -rd layout=$(BANK_WORK)/place.def -rd image=$(BANK_WORK)/place.png \
+	  -rd lefs='$(ASAP7_LEFS)'
+
+# Early views of the bank for the top, from the database after the clock tree.
+bank-views: bank-cts
+	for corner in slow fast; do \
+	  VIEW_CORNER=$$corner VIEW_ODB=$(BANK_WORK)/cts.odb VIEW_DIR=$(BANK_WORK) \
+	  bash -c 'source $(BANK_WORK)/objects/asap7/ptr_bank/base/vars.sh && \
+	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/ptr_bank/views.tcl' || exit 1; \
+	done
+
+-include flow/ptr_top/top.mk

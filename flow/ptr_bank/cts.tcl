@@ -1,0 +1,3 @@
+source $::env(PROJECT_ROOT)/flow/common/clock.tcl
+
+clock_detach_srams clk

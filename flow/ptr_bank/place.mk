@@ -1,0 +1,12 @@
+# GLOBAL PLACEMENT
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BANK_FLOW)/scan_stitch.tcl
+
+# PINS
+export PRE_IO_PLACEMENT_TCL = $(BANK_FLOW)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+
+# DETAILED PLACEMENT
+export POST_DETAIL_PLACE_TCL = $(BANK_FLOW)/detail_place.tcl

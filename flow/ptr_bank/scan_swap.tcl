@@ -1,0 +1,3 @@
+source $::env(PROJECT_ROOT)/flow/common/scan.tcl
+
+scan_replace_flops scan_en
