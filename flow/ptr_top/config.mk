@@ -1,0 +1,67 @@
+export PROJECT_ROOT := $(realpath $(dir $(DESIGN_CONFIG))../..)
+TOP_FLOW = $(PROJECT_ROOT)/flow/ptr_top
+BANK_VIEWS ?= $(PROJECT_ROOT)/build/ptr_bank
+
+include $(PROJECT_ROOT)/flow/common/asap7.mk
+
+# DESIGN
+# The bank is a hardened block here. Its RTL is still read, because the front end resolves every instance inside
+# a black box before it drops the body.
+export DESIGN_NAME = ptr_top
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/ptr_pkg.sv \
+  $(sort $(filter-out %/ptr_pkg.sv,$(wildcard $(PROJECT_ROOT)/rtl/ptr_*.sv))) \
+  $(wildcard $(PROJECT_ROOT)/macros/*.sv)
+export SYNTH_BLACKBOXES = ptr_bank
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth_canonicalize.tcl
+export SDC_FILE = $(TOP_FLOW)/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS := $(shell sed -nE 's/^set clk_period ([0-9.]+)$$/\1/p' $(PROJECT_ROOT)/constraints/ptr_top_func.sdc)
+
+# BANK VIEWS
+# The SRAMs sit inside the bank, so the top reads only the bank's own views, one Liberty file per corner.
+# Synthesis reads no bank Liberty, because the front end gives each black box instance parameters that a Liberty
+# cell lacks.
+BANK_LEF = $(BANK_VIEWS)/ptr_bank.lef
+export ADDITIONAL_LEFS = $(BANK_LEF)
+export ADDITIONAL_LIBS =
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/ptr_bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/ptr_bank_fast.lib
+
+# FLOORPLAN
+# Two rows of four banks on either side of the spine, so the die follows from the bank outline.
+export TOP_MARGIN_X = 5.0
+export TOP_MARGIN_Y = 4.0
+export TOP_CHANNEL = 10.0
+export TOP_SPINE = 60.0
+BANK_SIZE := $(shell awk '/^ *SIZE / {print $$2, $$4; exit}' $(BANK_LEF) 2>/dev/null)
+export DIE_AREA := $(if $(BANK_SIZE),$(shell echo $(BANK_SIZE) | awk '{printf "0 0 %.3f %.3f", \
+  2 * $(TOP_MARGIN_X) + 4 * $$1 + 3 * $(TOP_CHANNEL), 2 * $(TOP_MARGIN_Y) + 2 * $$2 + $(TOP_SPINE)}'))
+# The core leaves two rows free at the north and south edges, so that the outer rails keep their vias.
+export CORE_AREA := $(if $(BANK_SIZE),$(shell echo $(DIE_AREA) | awk '{printf "%.3f %.3f %.3f %.3f", $$1, $$2 + 0.54, $$3, $$4 - 0.54}'))
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/banks.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/spine.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export MACRO_PLACE_HALO = 1 1
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.50
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+
+# CLOCK TREE
+# Port budgets move with the tree, so timing repair waits until the SDC is read again after it.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export CTS_BUF_DISTANCE = 60
+export CTS_CLUSTER_SIZE = 20
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,24 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SPINE ONLY
+# Soft blockages keep the global placer out of the channels and edge strips beside the banks. Repair buffers on
+# the report wires can still be placed there.
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set spine_bottom 0.0
+set spine_top $die_height
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ptr_bank"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMin] * 2 > [$die yMax]} {
+    set spine_top [expr {min($spine_top, [$box yMin] / double($dbu))}]
+  } else {
+    set spine_bottom [expr {max($spine_bottom, [$box yMax] / double($dbu))}]
+  }
+}
+create_blockage -region [list 0 0 $die_width $spine_bottom] -soft
+create_blockage -region [list 0 $spine_top $die_width $die_height] -soft
