@@ -76,7 +76,7 @@ bank-picture: bank-place
 
 # Early views of the bank for the top, from the database after the clock tree.
 bank-views: bank-cts
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	  VIEW_CORNER=$$corner VIEW_ODB=$(BANK_WORK)/cts.odb VIEW_DIR=$(BANK_WORK) \
 	  bash -c 'source $(BANK_WORK)/objects/asap7/ptr_bank/base/vars.sh && \
 	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/ptr_bank/views.tcl' || exit 1; \

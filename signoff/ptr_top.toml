@@ -1,0 +1,56 @@
+include = ["signoff/ptr_top.limits.toml", "flow/ptr_top/power_sources.toml"]
+design = "designs/ptr_top.json"
+patience = 4
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/ptr_top/synth.v"
+odb = "build/ptr_top/final.odb"
+gds = "build/ptr_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ptr_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ptr_top_shift.sdc"]
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each sampled by its own three-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "resets are held inactive during scan shift"
+
+# MACROS
+[[macro]]
+name = "ptr_bank"
+lef = "build/ptr_bank/ptr_bank.lef"
+gds = "build/ptr_bank/final.gds"
+lib = { slow = "build/ptr_bank/ptr_bank_slow.lib", typical = "build/ptr_bank/ptr_bank_typical.lib", fast = "build/ptr_bank/ptr_bank_fast.lib" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["macros/fakeram_256x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into eight chains through the banks after synthesis"
