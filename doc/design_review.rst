@@ -69,7 +69,8 @@ fixes. The runs named are those of the top testbench and of the flow.
        metastable.
      - high
      - ``ptr_reset_sync`` has three flops. Ready registers take stage 2 and the logic stage 3, and the minimum reset
-       length gains one cycle.
+       length gains one cycle. The AXI ready gate of core-side transfers samples stage 1 on ``axi_clk`` as its own
+       second flop, because an AXI handshake lands two ``clk`` edges after its ready register.
      - testbench runs reset_core, reset_axi and reset_both at the minimum lengths, and the sign-off crossings check
    * - S2
      - A 128-bit position load crossed the maintenance port in two halves, and a fill between the halves could tear

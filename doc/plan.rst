@@ -294,7 +294,11 @@ Resets
 asynchronous reset, so every register has a synchronous reset or none. Each raw reset is sampled by a three-flop
 ``ptr_reset_sync``. Its second stage (``early_rst_n``) resets the ready registers and its third stage resets the logic,
 so every ready output is low from the first edge at which the logic behind it is in reset. The first flop may be
-metastable, so nothing but the second flop reads it.
+metastable, so only registers that give it at least one full ``clk`` period to settle read it. The one exception is
+the AXI gate of core-side transfers (slot commands and counter reads). Its ready registers run on ``axi_clk``, and an
+AXI handshake lands two ``clk`` edges after them, so they sample the first stage of the core synchronizer and act as
+its second flop. If one of them resolves differently from the core's second stage, a transfer can at worst be taken
+one edge late, and it then ends with SLVERR as a command cut by a core reset.
 
 The top registers the core reset once more at the spine center, and each bank registers it again at its pin. A bank's
 logic therefore enters and leaves reset two ``clk`` edges after the top's logic.

@@ -11,7 +11,7 @@ module ptr_counters
   input  logic [NUM_LANES-1:0]       order_taken,
   input  logic [NUM_LANES-1:0]       decision_valid,
   input  logic [NUM_LANES-1:0]       decision_pass,
-  input  logic                       report_taken,
+  input  logic                       report_sent,
   input  logic                       report_dropped,
   input  logic [NUM_BANKS-1:0][3:0]  status_event,
 
@@ -26,7 +26,6 @@ module ptr_counters
 );
 
   logic [NUM_LANES-1:0]         order_taken_q;
-  logic                         report_taken_q;
   logic [2*NUM_BANKS-1:0]       saturation;
   logic [2*NUM_BANKS-1:0]       parity;
   logic [$clog2(2*NUM_BANKS):0] saturation_count;
@@ -37,15 +36,13 @@ module ptr_counters
   logic [2:0]                   event_hold;
 
   // EVENT REGISTER
-  // Orders and reports are counted at their port handshakes at the west and north edges, so these
-  // pulses are registered here before they reach the adders.
+  // Orders are counted at their handshakes at the west edge, so these pulses are registered here
+  // before they reach the adders.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       order_taken_q <= '0;
-      report_taken_q <= 1'b0;
     end else begin
       order_taken_q <= order_taken;
-      report_taken_q <= report_taken;
     end
   end
 
@@ -69,7 +66,7 @@ module ptr_counters
   assign increment[1] = {4'd0, order_taken_q[1]};
   assign increment[2] = {4'd0, decision_valid[0] && decision_pass[0]} + {4'd0, decision_valid[1] && decision_pass[1]};
   assign increment[3] = {4'd0, decision_valid[0] && !decision_pass[0]} + {4'd0, decision_valid[1] && !decision_pass[1]};
-  assign increment[4] = {4'd0, report_taken_q};
+  assign increment[4] = {4'd0, report_sent};
   assign increment[5] = {4'd0, report_dropped};
   assign increment[6] = 5'(saturation_count);
   assign increment[7] = 5'(parity_count);

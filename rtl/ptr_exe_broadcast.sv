@@ -17,6 +17,8 @@ module ptr_exe_broadcast
   output logic [NUM_BANKS-1:0]   exe_valid,
   output exe_req_t               exe_req,
 
+  // COUNTER EVENTS
+  output logic                   report_sent,
   output logic                   report_dropped
 );
 
@@ -64,11 +66,13 @@ module ptr_exe_broadcast
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       exe_valid <= '0;
+      report_sent <= 1'b0;
       report_dropped <= 1'b0;
     end else begin
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
         exe_valid[bank] <= send && slot_bank(slot) == 3'(bank);
       end
+      report_sent <= send;
       report_dropped <= head_valid && malformed;
     end
   end

@@ -58,6 +58,7 @@ module ptr_top
   localparam int NUM_PORTS = NUM_BANKS * 2;
 
   // RESETS
+  logic core_first_rst_n;
   logic core_early_rst_n;
   logic core_rst_n;
   logic bank_rst_n;                          // core reset registered at the spine center
@@ -67,6 +68,7 @@ module ptr_top
   ptr_reset_sync u_core_reset (
     .clk        (clk),
     .raw_rst_n  (rst_n),
+    .first_rst_n(core_first_rst_n),
     .early_rst_n(core_early_rst_n),
     .rst_n      (core_rst_n)
   );
@@ -74,6 +76,7 @@ module ptr_top
   ptr_reset_sync u_axi_reset (
     .clk        (axi_clk),
     .raw_rst_n  (axi_rst_n),
+    .first_rst_n(),
     .early_rst_n(axi_early_rst_n),
     .rst_n      (axi_logic_rst_n)
   );
@@ -255,7 +258,7 @@ module ptr_top
   logic [95:0]          exe_head_data;
   logic [NUM_BANKS-1:0] exe_bank_valid;
   exe_req_t             exe_req;
-  logic                 report_taken;
+  logic                 report_sent;
   logic                 report_dropped;
 
   ptr_skid_buffer #(
@@ -270,7 +273,7 @@ module ptr_top
     .out_valid  (exe_head_valid),
     .out_pop    (exe_head_pop),
     .out_data   (exe_head_data),
-    .taken      (report_taken)
+    .taken      ()
   );
 
   ptr_exe_broadcast u_exe_broadcast (
@@ -282,6 +285,7 @@ module ptr_top
     .credit_return (exe_credit),
     .exe_valid     (exe_bank_valid),
     .exe_req       (exe_req),
+    .report_sent   (report_sent),
     .report_dropped(report_dropped)
   );
 
@@ -305,7 +309,7 @@ module ptr_top
     .axi_clk         (axi_clk),
     .early_rst_n     (axi_early_rst_n),
     .rst_n           (axi_logic_rst_n),
-    .core_early_rst_n(core_early_rst_n),
+    .core_first_rst_n(core_first_rst_n),
     .core_rst_n      (bank_rst_n),
     .scan_en         (scan_en),
     .s_axi_awvalid   (s_axi_awvalid),
@@ -387,7 +391,7 @@ module ptr_top
     .order_taken   (order_taken),
     .decision_valid(retire_valid),
     .decision_pass (retire_pass),
-    .report_taken  (report_taken),
+    .report_sent   (report_sent),
     .report_dropped(report_dropped),
     .status_event  (status_event),
     .count_request (count_request),
