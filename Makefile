@@ -2,7 +2,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 export TMPDIR = /tmp
 
-.PHONY: all bank bank-synth bank-floorplan bank-place bank-cts bank-views bank-picture
+.PHONY: all model bank bank-synth bank-floorplan bank-place bank-cts bank-views bank-picture
 all: bank
 
 # ORFS
@@ -81,5 +81,10 @@ bank-views: bank-cts
 	  bash -c 'source $(BANK_WORK)/objects/asap7/ptr_bank/base/vars.sh && \
 	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/ptr_bank/views.tcl' || exit 1; \
 	done
+
+# MODELS
+# The Murphi models run outside CI.
+model:
+	$(MAKE) -C model all
 
 -include flow/ptr_top/top.mk
