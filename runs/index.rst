@@ -1,0 +1,90 @@
+Runs
+====
+
+Each row is one run that decided something. Slacks are at the slow corner (setup) and the fast corner (hold), in ps.
+Runs before routing use parasitics estimated from placement and the typical-only SRAM views, so their figures are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells / area
+   * - bank_synthesis_sizing
+     - 71b8c27
+     - bank
+     - trial synthesis
+     -
+     -
+     -
+     -
+     -
+     - 26,151 cells at 12 entries
+   * - bank_place_1 (placement)
+     - 71b8c27 / 7a47a24
+     - bank
+     - detailed placement
+     - -33.5
+     - -785
+     - -3.4 (ideal clocks)
+     -
+     -
+     - 36,812 cells, 51.3%
+   * - bank_place_1 (tree)
+     - 71b8c27 / 7a47a24
+     - bank
+     - clock tree and repair
+     - +0.2
+     - 0
+     - +10.0
+     -
+     -
+     - 41,521 cells
+   * - bank_route_trial_1
+     - 71b8c27 / 43f308c
+     - bank
+     - global route, detailed route in progress
+     - -10.2
+     - -26.7
+     - +10.0
+     - 0
+     - see record
+     -
+   * - top_pdn_1
+     - before 121f009
+     - top
+     - stopped in the power grid step
+     -
+     -
+     -
+     -
+     -
+     - 34.7 GB
+   * - top_place_1
+     - 71b8c27 / 121f009
+     - top
+     - detailed placement, stand-in bank views
+     - +80.6 (func)
+     - 0
+     - 0.0 (ideal clocks)
+     -
+     -
+     - 36,000 own cells
+   * - top_place_2
+     - 8bd3301 / 43f308c
+     - top
+     - detailed placement, bank views
+     - -19.8 (func)
+     - -19.8
+     -
+     -
+     -
+     - see record
