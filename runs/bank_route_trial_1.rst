@@ -22,9 +22,9 @@ Detailed routing converged slowly::
     Start 0th optimization iteration.  Number of violations = 16877.
     Start 3rd optimization iteration.  Number of violations = 343.
     Start 9th optimization iteration.  Number of violations = 93.
-    later iterations                    Number of violations = 70, 66
+    later iterations                    Number of violations = 70, 66, 61
 
 M3 carries most of the demand (56%), and the remaining violations sit in the strip between the west macro column and
-the logic. The trial was not carried to a clean route in this session, so no DRC count of a finished route, GDS or
+the logic. The run was stopped in its 14th stubborn-tile iteration at 61 violations, after about two hours, so no DRC count of a finished route, GDS or
 extraction exists yet. The next bank run should route from the project's own make targets, with the utilization and
 keep-outs set from this trial.

@@ -51,12 +51,12 @@ estimates.
    * - bank_route_trial_1
      - 71b8c27 / 43f308c
      - bank
-     - global route, detailed route in progress
+     - detailed route, stopped at 61 violations
      - -10.2
      - -26.7
      - +10.0
      - 0
-     - see record
+     - 61 router violations (stopped)
      -
    * - top_pdn_1
      - before 121f009

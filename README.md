@@ -24,7 +24,7 @@ on the SRAM macros' typical-only views, or on parasitics estimated from placemen
 | Same-slot legs per cycle | 1.0 | 1.000 | bench run same_slot, 8bd3301 | met in RTL simulation |
 | Latency, order in to decision out, uncontended | at most 13 cycles | 10 | bench run latency, 8bd3301 | met in RTL simulation |
 | Core clock | 870 MHz (1.1494 ns) | bank placed WNS -33.5 ps, +0.2 ps after tree and repair (estimate) | runs/bank_place_1.rst, 71b8c27 | open: not routed |
-| Core clock, top | 870 MHz | see runs/index.rst | runs/top_place_2.rst | open: not routed |
+| Core clock, top | 870 MHz | placed functional WNS -19.8 ps, one endpoint (estimate) | runs/top_place_2.rst, 8bd3301 | open: not routed |
 | Cells per partition | 26,000 planned | 36,198 synthesized | runs/bank_place_1.rst, 71b8c27 | corrected plan: about 36,000 |
 | Cells at the top | 18,000 planned | 36,000 placed, own logic | runs/top_place_1.rst, 121f009 | corrected plan: about 36,000 |
 | Partition utilization | 52% | 51.3% | runs/bank_place_1.rst | met at placement |
@@ -39,10 +39,12 @@ on the SRAM macros' typical-only views, or on parasitics estimated from placemen
 
 - Closed: specification, review table, reference model and Murphi models (`make model`), RTL at full size, the
   self-checking testbench with all eleven runs passing, constraints of both levels and modes, the bank flow through
-  the clock tree, the top flow through placement, early sign-off runs on both levels.
+  the clock tree, the top flow through placement, early sign-off runs on both levels. The bank has been
+  routed globally without overflow in a trial (runs/bank_route_trial_1.rst).
 - Open: routing, GDS and every layout and timing check of sign-off at both levels, the top clock tree, static IR,
   scan shift simulation, the four-state reset simulation, flat timing, `make signoff`, coverage and the ECO rounds.
-  Items that sign-off judges and that fail stand in `signoff/pending`.
+  Mutants: 18 of 30 caught at the top and 17 of 30 in the bank, against 26 needed; the survivors need sharper bench
+  runs. Items that sign-off judges and that fail stand in `signoff/pending`.
 
 ## Tools
 
