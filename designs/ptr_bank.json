@@ -54,7 +54,8 @@
       "+test=resets_traffic",
       "+test=resets_command +seed=7",
       "+test=resets_counter +seed=11",
-      "+test=cases"
+      "+test=cases",
+      "+test=stress"
     ]
   },
   "spec": "doc/interface.rst",

@@ -53,7 +53,8 @@
       "+test=resets_traffic",
       "+test=resets_command +seed=7",
       "+test=resets_counter +seed=11",
-      "+test=cases"
+      "+test=cases",
+      "+test=stress"
     ]
   },
   "spec": "doc/interface.rst",

@@ -251,6 +251,89 @@ module ptr_tb;
     report_queue.push_back(item);
   endfunction
 
+  // STRESS BOOKKEEPING
+  // Every slot of the stress run belongs to one lane. A slot is held, and takes no new order, while the release of
+  // a spread leg on it is outstanding or a report on it may still be order free against a new leg.
+  bit stress_on = 1'b0;
+  int stress_outstanding [int];                // orders sent and not yet decided, by slot
+  logic [23:0] stress_release_holder [int];    // tag of the spread whose release holds the slot
+  bit stress_report_held [int];
+
+  function automatic int leg_slot(input logic [127:0] desc, input int leg);
+    return int'(leg == 0 ? desc[DESC_SLOT_A_LSB +: SLOT_W] : desc[DESC_SLOT_B_LSB +: SLOT_W]);
+  endfunction
+
+  function automatic int leg_count(input logic [127:0] desc);
+    return (desc[DESC_TYPE_LSB +: 4] == TYPE_SPREAD) ? 2 : 1;
+  endfunction
+
+  function automatic bit stress_free(input int slot);
+    return !stress_release_holder.exists(slot) && !(stress_report_held.exists(slot) && stress_report_held[slot]);
+  endfunction
+
+  function automatic void stress_count(input logic [127:0] desc, input int step);
+    for (int leg = 0; leg < leg_count(desc); leg++) begin
+      int slot;
+      slot = leg_slot(desc, leg);
+      if (!stress_outstanding.exists(slot))
+        stress_outstanding[slot] = 0;
+      stress_outstanding[slot] += step;
+    end
+  endfunction
+
+  // A spread that will release a leg holds that slot until its decision leaves. Orders of the lane still waiting
+  // to be sent on the slot are dropped, because they could reach the bank before the release.
+  function automatic void stress_accepted(input int lane, input logic [127:0] desc, input logic [31:0] word);
+    int released;
+    if (desc[DESC_TYPE_LSB +: 4] != TYPE_SPREAD || word[24] || word[29:26] == REASON_NONE)
+      return;
+    if (word[29:26] >= REASON_BAD_TYPE && word[29:26] <= REASON_KILLED)
+      return;
+    if (word[25] == 1'b1)
+      released = leg_slot(desc, 0);
+    else if (model.leg_reason(leg_slot(desc, 1), !desc[DESC_SIDE_BIT], desc[DESC_QTY_LSB +: QTY_W]) == REASON_NONE)
+      released = leg_slot(desc, 1);
+    else
+      return;
+    stress_release_holder[released] = desc[TAG_W-1:0];
+    for (int i = order_queue[lane].size() - 1; i >= 1; i--) begin
+      logic [127:0] queued;
+      queued = order_queue[lane][i].desc;
+      if (leg_slot(queued, 0) == released || (leg_count(queued) == 2 && leg_slot(queued, 1) == released)) begin
+        stress_count(queued, -1);
+        order_queue[lane].delete(i);
+      end
+    end
+  endfunction
+
+  // Reports go only to a slot with no order outstanding, after the decision of its last order has left.
+  longint stress_last_report = 0;
+  bit     stress_reports = 1'b0;
+
+  function automatic void stress_decided(input logic [127:0] desc, input logic [31:0] word);
+    int slot;
+    logic side;
+    logic [31:0] working;
+
+    stress_count(desc, -1);
+    for (int leg = 0; leg < leg_count(desc); leg++)
+      if (stress_release_holder.exists(leg_slot(desc, leg)) && stress_release_holder[leg_slot(desc, leg)] == word[23:0])
+        stress_release_holder.delete(leg_slot(desc, leg));
+
+    slot = leg_slot(desc, 0);
+    side = desc[DESC_SIDE_BIT];
+    if (!stress_reports || !word[24] || stress_outstanding[slot] != 0 || !stress_free(slot) ||
+        report_queue.size() != 0 || cycle < stress_last_report + 6 || $urandom_range(2) != 0)
+      return;
+    working = (side == SIDE_BUY) ? model.working_buy[slot] : model.working_sell[slot];
+    if (working == 0)
+      return;
+    stress_report_held[slot] = 1'b1;
+    stress_last_report = cycle;
+    send_report(report(slot, ($urandom_range(2) == 0) ? EXE_CANCEL : EXE_FILL, side,
+                       20'($urandom_range(1, (working > 5000) ? 5000 : int'(working)))));
+  endfunction
+
   // CORE PORTS
   // Inputs change at the falling edge and handshakes are read a quarter period later, well before the rising edge
   // that completes them.
@@ -269,6 +352,8 @@ module ptr_tb;
 
     expected[lane].push_back(entry);
     accepted_at[desc[TAG_W-1:0]] = at;
+    if (stress_on)
+      stress_accepted(lane, desc, entry.word);
   endfunction
 
   function automatic void check_decision(input int lane, input logic [31:0] word, input longint at);
@@ -299,6 +384,9 @@ module ptr_tb;
       latency_max = latency;
     if (latency < latency_min)
       latency_min = latency;
+
+    if (stress_on)
+      stress_decided(entry.desc, word);
 
     // fills for passed legs, which execute after the leg because its decision has left
     if (workload_fills && word[24] && word == entry.word && $urandom_range(2) == 0) begin
@@ -1981,8 +2069,196 @@ module ptr_tb;
       "resets_command":  test_resets_command();
       "resets_counter":  test_resets_counter();
       "cases":           test_cases();
+      "stress":          test_stress();
       default:           fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // STRESS
+  // Random slots over the whole slot space, four rows per lane in every sub-bank. Both lanes send every cycle to one
+  // bank at a time, so queues fill, credits run out and every pending entry is in use. Quantities sit at the
+  // headroom the reference sees, give or take a little, with limits and positions wide enough to carry through the
+  // upper bits of the checks.
+  localparam int STRESS_ROWS = 4;
+  localparam int STRESS_PHASE_CYCLES = 260;
+
+  int stress_slots [2][NUM_BANKS][$];
+
+  function automatic int stress_qty(input int slot, input logic side);
+    longint own_filled, own_working, other_filled, side_limit, net_limit, headroom, net_room;
+    longint qty;
+    logic [63:0] word;
+
+    word = model.limit_word[slot];
+    own_filled = longint'(side == SIDE_BUY ? model.filled_long[slot] : model.filled_short[slot]);
+    other_filled = longint'(side == SIDE_BUY ? model.filled_short[slot] : model.filled_long[slot]);
+    own_working = longint'(side == SIDE_BUY ? model.working_buy[slot] : model.working_sell[slot]);
+    side_limit = longint'(side == SIDE_BUY ? word[19:0] : word[39:20]);
+    net_limit = longint'(word[59:40]);
+    headroom = side_limit - own_filled - own_working;
+    net_room = net_limit - (own_filled - other_filled + own_working);
+    if (net_room < headroom && $urandom_range(3) != 0)
+      headroom = net_room;
+
+    case ($urandom_range(7))
+      0, 1:    qty = headroom;
+      2:       qty = headroom + 1;
+      3:       qty = headroom - 1;
+      4:       qty = headroom - longint'($urandom_range(2, 300));
+      5:       qty = headroom + longint'($urandom_range(2, 300));
+      6:       qty = longint'($urandom_range(1, 2000));
+      default: qty = longint'($urandom_range(1, 1 << 19));
+    endcase
+    if (qty < 1)
+      qty = longint'($urandom_range(1, 64));
+    if (qty >= (1 << QTY_W))
+      qty = (1 << QTY_W) - 1;
+    return int'(qty);
+  endfunction
+
+  function automatic int stress_pick(input int lane, input int bank, input int skip);
+    int choices [$];
+    foreach (stress_slots[lane][bank][i])
+      if (stress_slots[lane][bank][i] != skip && stress_free(stress_slots[lane][bank][i]))
+        choices.push_back(stress_slots[lane][bank][i]);
+    if (choices.size() == 0)
+      return -1;
+    return choices[$urandom_range(choices.size() - 1)];
+  endfunction
+
+  task automatic stress_phase(input int bank, input int cycles);
+    repeat (cycles) begin
+      if (report_queue.size() == 0 && cycle >= last_report_accept + 3)
+        stress_report_held.delete();
+
+      for (int lane = 0; lane < 2; lane++) begin
+        int slot_a, slot_b;
+        logic side;
+        logic [127:0] desc;
+
+        if (order_queue[lane].size() >= 2)
+          continue;
+        slot_a = stress_pick(lane, bank, -1);
+        if (slot_a < 0)
+          continue;
+        side = 1'($urandom);
+        slot_b = -1;
+        if ($urandom_range(1) == 0)
+          slot_b = stress_pick(lane, ($urandom_range(7) == 0) ? $urandom_range(NUM_BANKS - 1) : bank, slot_a);
+
+        if (slot_b >= 0) begin
+          int qty;
+          int qty_b;
+          qty = stress_qty(slot_a, side);
+          qty_b = stress_qty(slot_b, !side);
+          if (qty_b < qty || $urandom_range(3) == 0)
+            qty = qty_b;
+          desc = spread_order(lane, slot_a, slot_b, side, 32'(qty));
+        end else begin
+          desc = single_order(lane, slot_a, side, 32'(stress_qty(slot_a, side)));
+        end
+        stress_count(desc, 1);
+        send_order(lane, desc);
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  // Reports stream into row 0 of lane 0 and row 255 of lane 1 of one bank while both lanes load the other rows, so
+  // the report queues back up behind the legs.
+  task automatic report_burst(input int bank, input int cycles);
+    int report_slots [$];
+    for (int lane = 0; lane < 2; lane++) begin
+      report_slots.push_back(stress_slots[lane][bank][0]);
+      report_slots.push_back(stress_slots[lane][bank][STRESS_ROWS]);
+    end
+    foreach (report_slots[i])
+      stress_report_held[report_slots[i]] = 1'b1;
+
+    repeat (cycles) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        int slot;
+        logic [127:0] desc;
+        if (order_queue[lane].size() >= 2)
+          continue;
+        slot = stress_pick(lane, bank, -1);
+        if (slot < 0)
+          continue;
+        desc = single_order(lane, slot, 1'($urandom), 32'($urandom_range(1, 50)));
+        stress_count(desc, 1);
+        send_order(lane, desc);
+      end
+      if (report_queue.size() < 2)
+        send_report(report(report_slots[$urandom_range(report_slots.size() - 1)],
+                           ($urandom_range(1) == 0) ? EXE_FILL : EXE_CANCEL, 1'($urandom), 20'($urandom_range(1, 40))));
+      @(negedge clk);
+    end
+    wait_quiet();
+  endtask
+
+  task automatic test_stress();
+    int order [$];
+
+    // slots and their state
+    for (int lane = 0; lane < 2; lane++)
+      for (int bank = 0; bank < NUM_BANKS; bank++)
+        for (int sub_bank = 0; sub_bank < 2; sub_bank++) begin
+          int rows [$];
+          rows.push_back(lane == 0 ? 0 : 255);
+          rows.push_back(128 + 2 * $urandom_range(62) + lane);
+          while (rows.size() < STRESS_ROWS) begin
+            int row;
+            bit taken;
+            row = 2 * $urandom_range(1, 126) + lane;
+            taken = 1'b0;
+            foreach (rows[i])
+              taken |= rows[i] == row;
+            if (!taken)
+              rows.push_back(row);
+          end
+          foreach (rows[i])
+            stress_slots[lane][bank].push_back(slot_of(rows[i], sub_bank, bank));
+        end
+
+    for (int lane = 0; lane < 2; lane++)
+      for (int bank = 0; bank < NUM_BANKS; bank++)
+        foreach (stress_slots[lane][bank][i]) begin
+          int slot;
+          slot = stress_slots[lane][bank][i];
+          if (i % STRESS_ROWS == 0)
+            setup_slot(slot, LIMIT_MAX, LIMIT_MAX, LIMIT_MAX, 32'($urandom_range(0, 1 << 18)),
+                       32'($urandom_range(0, 1 << 18)), 32'($urandom_range(100000, 400000)),
+                       32'($urandom_range(100000, 400000)));
+          else
+            setup_slot(slot, 20'($urandom_range(1 << 19, (1 << 20) - 1)), 20'($urandom_range(1 << 19, (1 << 20) - 1)),
+                       20'($urandom_range(1 << 18, (1 << 20) - 1)), 32'($urandom_range(0, 1 << 19)),
+                       32'($urandom_range(0, 1 << 19)), 32'($urandom_range(0, 1 << 17)),
+                       32'($urandom_range(0, 1 << 17)));
+        end
+    set_kill(1'b0);
+
+    // one bank at a time, bank 0 twice
+    stress_on = 1'b1;
+    stress_reports = 1'b1;
+    order = '{0, 1, 2, 3, 4, 5, 6, 7, 0};
+    foreach (order[i])
+      stress_phase(order[i], STRESS_PHASE_CYCLES);
+    wait_quiet();
+    stress_reports = 1'b0;
+    stress_report_held.delete();
+
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      report_burst(bank, 40);
+    stress_on = 1'b0;
+
+    // every slot read back
+    for (int lane = 0; lane < 2; lane++)
+      for (int bank = 0; bank < NUM_BANKS; bank++)
+        foreach (stress_slots[lane][bank][i])
+          check_slot(stress_slots[lane][bank][i]);
+    check_counters();
+    check_status();
+    $display("stress: finished at cycle %0d", cycle);
   endtask
 
   // WATCHDOG AND VERDICT
