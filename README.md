@@ -38,7 +38,7 @@ on the SRAM macros' typical-only views, or on parasitics estimated from placemen
 ## Closed and open
 
 - Closed: specification, review table, reference model and Murphi models (`make model`), RTL at full size, the
-  self-checking testbench with all eleven runs passing, constraints of both levels and modes, the bank flow through
+  self-checking testbench with all twelve runs passing, constraints of both levels and modes, the bank flow through
   the clock tree, the top flow through placement, early sign-off runs on both levels. The bank has been
   routed globally without overflow in a trial (runs/bank_route_trial_1.rst).
 - Open: routing, GDS and every layout and timing check of sign-off at both levels, the top clock tree, static IR,
@@ -56,8 +56,7 @@ the Debian package `rumur`.
 
     bash .ci/run
 
-It runs the model's self-test, `signoff run --only lock,design,bench,mutants` on the top and `lock,design,bench` on
-the bank, the bank flow through placement with its constraint gate, `signoff run --early` on both levels, and the
+It runs the model's self-test, `signoff run --only lock,design,bench,mutants` on the top and on the bank, the bank flow through placement with its constraint gate, `signoff run --early` on both levels, and the
 floorplan checks of both levels.
 
 ## Build
