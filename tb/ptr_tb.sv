@@ -317,7 +317,8 @@ module ptr_tb;
 
     stress_count(desc, -1);
     for (int leg = 0; leg < leg_count(desc); leg++)
-      if (stress_release_holder.exists(leg_slot(desc, leg)) && stress_release_holder[leg_slot(desc, leg)] == word[23:0])
+      if (stress_release_holder.exists(leg_slot(desc, leg)) &&
+          stress_release_holder[leg_slot(desc, leg)] == word[TAG_W-1:0])
         stress_release_holder.delete(leg_slot(desc, leg));
 
     slot = leg_slot(desc, 0);
@@ -2075,10 +2076,8 @@ module ptr_tb;
   endtask
 
   // STRESS
-  // Random slots over the whole slot space, four rows per lane in every sub-bank. Both lanes send every cycle to one
-  // bank at a time, so queues fill, credits run out and every pending entry is in use. Quantities sit at the
-  // headroom the reference sees, give or take a little, with limits and positions wide enough to carry through the
-  // upper bits of the checks.
+  // Both lanes send to one bank at a time, so its queues back up and every pending entry is taken. Quantities sit
+  // at the headroom the reference sees, and limits reach bit 19 so that the checks carry through the upper bits.
   localparam int STRESS_ROWS = 4;
   localparam int STRESS_PHASE_CYCLES = 260;
 
@@ -2116,11 +2115,14 @@ module ptr_tb;
     return int'(qty);
   endfunction
 
-  function automatic int stress_pick(input int lane, input int bank, input int skip);
+  function automatic int stress_pick(input int lane, input int bank, input int skip, input int sub_bank = -1);
     int choices [$];
-    foreach (stress_slots[lane][bank][i])
-      if (stress_slots[lane][bank][i] != skip && stress_free(stress_slots[lane][bank][i]))
-        choices.push_back(stress_slots[lane][bank][i]);
+    foreach (stress_slots[lane][bank][i]) begin
+      int slot;
+      slot = stress_slots[lane][bank][i];
+      if (slot != skip && stress_free(slot) && (sub_bank < 0 || ((slot >> 3) & 1) == sub_bank))
+        choices.push_back(slot);
+    end
     if (choices.size() == 0)
       return -1;
     return choices[$urandom_range(choices.size() - 1)];
@@ -2164,14 +2166,12 @@ module ptr_tb;
     end
   endtask
 
-  // Reports stream into row 0 of lane 0 and row 255 of lane 1 of one bank while both lanes load the other rows, so
-  // the report queues back up behind the legs.
-  task automatic report_burst(input int bank, input int cycles);
+  // Reports stream into row 0 of lane 0 and row 255 of lane 1 of one sub-bank while both lanes load its other
+  // rows, so the report queue backs up behind the legs and its credits run out.
+  task automatic report_burst(input int bank, input int sub_bank, input int cycles);
     int report_slots [$];
-    for (int lane = 0; lane < 2; lane++) begin
-      report_slots.push_back(stress_slots[lane][bank][0]);
-      report_slots.push_back(stress_slots[lane][bank][STRESS_ROWS]);
-    end
+    for (int lane = 0; lane < 2; lane++)
+      report_slots.push_back(stress_slots[lane][bank][sub_bank * STRESS_ROWS]);
     foreach (report_slots[i])
       stress_report_held[report_slots[i]] = 1'b1;
 
@@ -2181,7 +2181,7 @@ module ptr_tb;
         logic [127:0] desc;
         if (order_queue[lane].size() >= 2)
           continue;
-        slot = stress_pick(lane, bank, -1);
+        slot = stress_pick(lane, bank, -1, sub_bank);
         if (slot < 0)
           continue;
         desc = single_order(lane, slot, 1'($urandom), 32'($urandom_range(1, 50)));
@@ -2248,7 +2248,8 @@ module ptr_tb;
     stress_report_held.delete();
 
     for (int bank = 0; bank < NUM_BANKS; bank++)
-      report_burst(bank, 40);
+      for (int sub_bank = 0; sub_bank < 2; sub_bank++)
+        report_burst(bank, sub_bank, 32);
     stress_on = 1'b0;
 
     // every slot read back

@@ -43,7 +43,7 @@ on the SRAM macros' typical-only views, or on parasitics estimated from placemen
   routed globally without overflow in a trial (runs/bank_route_trial_1.rst).
 - Open: routing, GDS and every layout and timing check of sign-off at both levels, the top clock tree, static IR,
   scan shift simulation, the four-state reset simulation, flat timing, `make signoff`, coverage and the ECO rounds.
-  Mutants: 27 of 30 caught in the bank (passed) and 24 of 30 at the top, against 26 needed; the top's survivors need
+  Mutants: 27 of 30 caught in the bank (passed) and 25 of 30 at the top, against 26 needed; the top's survivors need
   sharper bench runs. Items that sign-off judges and that fail stand in `signoff/pending`.
 
 ## Tools
