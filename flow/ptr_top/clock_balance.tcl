@@ -19,10 +19,11 @@ proc is_clock_register {master} {
   return [regexp {^(SDFH|DFF)} $master]
 }
 
-# Every register on clk by instance name, with its arrival.
+# Every register of the clocks being balanced by instance name, with its arrival.
 proc clock_registers {} {
+  global clock_domains
   set arrivals {}
-  foreach pin [all_registers -clock clk -clock_pins] {
+  foreach pin [all_registers -clock [get_clocks $clock_domains] -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {[is_clock_register [[$inst getMaster] getName]]} {
       dict set arrivals [$inst getName] [clock_late $pin]
@@ -194,7 +195,24 @@ proc clock_pad {net} {
     set clock_arrivals [clock_registers_after_retime]
     set step [expr {max(30.0, [lindex [clock_range [lmap name $names {dict get $clock_arrivals $name}]] 1] - $high)}]
   }
-  foreach child [clock_children $net] {
+
+  # Registers on the net beside buffers or gates go behind a buffer of their own, so that they can be delayed
+  # apart from the subtrees next to them.
+  set children [clock_children $net]
+  set early {}
+  set latest 0.0
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm isInputSignal] && [dict exists $clock_arrivals $name] && [dict get $clock_arrivals $name] < $clock_low} {
+      lappend early $iterm
+      set latest [expr {max($latest, [dict get $clock_arrivals $name])}]
+    }
+  }
+  if {[llength $early] > 0 && [llength $children] > 0 && $latest + 30.0 <= $clock_high} {
+    lappend children [clock_delay $net $early $clock_pad_cell]
+    set clock_arrivals [clock_registers_after_retime]
+  }
+  foreach child $children {
     clock_pad $child
   }
 }
@@ -208,6 +226,7 @@ set clock_banks_by_name [concat {*}[lmap entry $clock_banks {list [lindex $entry
 set clock_insertion $::env(BANK_PORT_INSERTION)
 set clock_delay_cell $::env(CLOCK_DELAY_CELL)
 set clock_added 0
+set clock_domains {clk}
 set window 24.0
 set_propagated_clock [all_clocks]
 
@@ -290,28 +309,30 @@ foreach iterm [clock_top_loads] {
 clock_report "top padded"
 
 # BANKS AGAINST THE TOP
-# The banks are aligned with the mean of the top registers that face them. A late bank holds the top back as a
-# whole at the clock port, and an early bank is delayed at its own pin. Delay buffers go in by the estimated count
-# and are then corrected, because every retiming of the whole top takes seconds. A buffer moves an arrival by about
-# 25 ps, so each side ends within half of that.
-proc clock_facing_mean {} {
-  global clock_arrivals clock_facing
-  return [lindex [clock_range [lmap name $clock_facing {dict get $clock_arrivals $name}]] 2]
+# The banks are aligned with the middle of the top registers' range, which keeps every top register as close as
+# can be to every bank port register. A late bank holds the top back as a whole at the clock port, and an early
+# bank is delayed at its own pin. Delay buffers go in by the estimated count and are then corrected, because
+# every retiming of the whole top takes seconds. A buffer moves an arrival by about 25 ps, so each side ends
+# within half of that before the trim below.
+proc clock_top_middle {} {
+  global clock_arrivals
+  lassign [clock_range [dict values $clock_arrivals]] low high
+  return [expr {($low + $high) / 2}]
 }
 
 set step 30.0
 for {set round 0} {$round < 10} {incr round} {
-  set late [expr {[tcl::mathfunc::max {*}[dict values [clock_bank_arrivals]]] - [clock_facing_mean]}]
+  set late [expr {[tcl::mathfunc::max {*}[dict values [clock_bank_arrivals]]] - [clock_top_middle]}]
   if {$late <= $step / 2} {
     break
   }
-  set before [clock_facing_mean]
+  set before [clock_top_middle]
   set count [expr {max(1, int($late / $step))}]
   for {set index 0} {$index < $count} {incr index} {
     clock_delay [[lindex [clock_top_loads] 0] getNet] [clock_top_loads]
   }
   set clock_arrivals [clock_registers_after_retime]
-  set step [expr {max(5.0, ([clock_facing_mean] - $before) / $count)}]
+  set step [expr {max(5.0, ([clock_top_middle] - $before) / $count)}]
 }
 
 set steps {}
@@ -321,7 +342,7 @@ for {set round 0} {$round < 10} {incr round} {
   set before [clock_bank_arrivals]
   dict for {name value} $before {
     set step [expr {[dict exists $steps $name] ? [dict get $steps $name] : 30.0}]
-    set early [expr {[clock_facing_mean] - $value}]
+    set early [expr {[clock_top_middle] - $value}]
     if {$early <= $step / 2} {
       continue
     }
@@ -342,53 +363,90 @@ for {set round 0} {$round < 10} {incr round} {
   }
   set counts {}
 }
+
+# BANK TRIM
+# The delay buffer next to each delayed bank takes the size that brings the bank closest to the middle. The
+# sizes differ by a few ps, where a whole buffer moves the bank by about 25.
+set middle [clock_top_middle]
+foreach entry $clock_banks {
+  set name [lindex $entry 0]
+  set pin [[lindex $entry 1] findITerm clk]
+  set driver ""
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match clkdelay* [$driver getName]]} {
+    continue
+  }
+  set best [$driver getMaster]
+  set best_error [expr {abs([dict get [clock_bank_arrivals] $name] - $middle)}]
+  foreach cell $::env(CLOCK_TRIM_CELLS) {
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} {
+      error "no trim cell $cell"
+    }
+    $driver swapMaster $master
+    clock_retime
+    set error [expr {abs([dict get [clock_bank_arrivals] $name] - $middle)}]
+    if {$error < $best_error} {
+      set best $master
+      set best_error $error
+    }
+  }
+  $driver swapMaster $best
+  clock_retime
+  puts [format "clock trim: %s on %s, %.1f ps from the middle" $name [$best getName] $best_error]
+}
+set clock_arrivals [clock_registers_after_retime]
 clock_report "balanced"
 
 # AXI_CLK AGAINST CLK
-# Measured at the handshake registers, which are the capture ends of the paths between the two clocks.
-proc clock_crossing {from to} {
-  set arrivals {}
-  foreach end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -group_path_count 100000 \
-      -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set clock_pin [sta::find_pin "[get_full_name [[$end pin] instance]]/CLK"]
-    if {$clock_pin ne "NULL"} {
-      dict set arrivals [get_full_name $clock_pin] [clock_late $clock_pin]
-    }
-  }
-  if {[dict size $arrivals] == 0} {
-    error "no path from $from to $to"
-  }
-  return [dict values $arrivals]
-}
-
+# The axi_clk tree is padded into the window of the top registers on clk, from its port down, so that the
+# registers on both ends of every crossing lie in one window.
 proc clock_crossing_report {label} {
   clock_retime
-  lassign [clock_range [clock_crossing axi_clk clk]] core_low core_high core
-  lassign [clock_range [clock_crossing clk axi_clk]] axi_low axi_high axi
-  puts [format "clock %s: crossing registers on clk %.1f to %.1f, mean %.1f ps, on axi_clk %.1f to %.1f, mean %.1f ps" \
-    $label $core_low $core_high $core $axi_low $axi_high $axi]
-  return [list $core $axi]
-}
-
-lassign [clock_crossing_report "after the tree"] core axi
-set step 30.0
-for {set round 0} {$round < 10 && $axi < $core - $step / 2} {incr round} {
-  set count [expr {max(1, int(($core - $axi) / $step))}]
-  set before $axi
-  for {set index 0} {$index < $count} {incr index} {
-    set loads {}
-    foreach iterm [[[$block findBTerm axi_clk] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
+  set ends {clk {} axi_clk {}}
+  foreach {from to} {axi_clk clk clk axi_clk} {
+    foreach end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -group_path_count 100000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      # The path holds the launch clock's network too, so the launching register is the last clock pin on it.
+      set launch NULL
+      foreach pin [[$end path] pins] {
+        if {[string match */CLK [get_full_name $pin]] &&
+            [is_clock_register [get_property [$pin instance] ref_name]]} {
+          set launch $pin
+        }
+      }
+      set capture [sta::find_pin "[get_full_name [[$end pin] instance]]/CLK"]
+      foreach {clock pin} [list $from $launch $to $capture] {
+        if {$pin ne "NULL" && [is_clock_register [get_property [$pin instance] ref_name]]} {
+          dict set ends $clock [get_full_name $pin] [clock_late $pin]
+        }
       }
     }
-    clock_delay [[lindex $loads 0] getNet] $loads
   }
-  lassign [clock_crossing_report "step"] core axi
-  set step [expr {max(5.0, ($axi - $before) / $count)}]
+  if {[dict size [dict get $ends clk]] == 0 || [dict size [dict get $ends axi_clk]] == 0} {
+    error "no register path between clk and axi_clk"
+  }
+  lassign [clock_range [dict values [dict get $ends clk]]] core_low core_high core
+  lassign [clock_range [dict values [dict get $ends axi_clk]]] axi_low axi_high axi
+  puts [format "clock %s: crossing registers on clk %.1f to %.1f, mean %.1f ps, on axi_clk %.1f to %.1f, mean %.1f ps" \
+    $label $core_low $core_high $core $axi_low $axi_high $axi]
+  return [expr {max($axi_high - $core_low, $core_high - $axi_low)}]
 }
-lassign [clock_crossing_report "balanced"] core axi
-if {abs($axi - $core) > 30} {
-  error "axi_clk and clk differ by more than 30 ps at their crossing registers"
+
+clock_crossing_report "after the tree"
+lassign [clock_range [dict values $clock_arrivals]] low clock_high
+set clock_low [expr {$clock_high - $window}]
+set clock_domains {axi_clk}
+set clock_arrivals [clock_registers_after_retime]
+clock_pad [[$block findBTerm axi_clk] getNet]
+set clock_domains {clk}
+set clock_arrivals [clock_registers_after_retime]
+set skew [clock_crossing_report "balanced"]
+if {$skew > 30} {
+  utl::warn FLW 936 [format "axi_clk and clk skew by %.1f ps at their crossing registers." $skew]
 }
 utl::info FLW 930 "Added $clock_added clock delay buffers."

@@ -48,6 +48,9 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_gp_pre.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_gp_post.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_dp_post.tcl
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7

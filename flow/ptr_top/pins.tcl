@@ -35,3 +35,44 @@ set_io_pin_constraint -pin_names $lane1 -region left:[expr {$spine_bottom + 1}]-
 # NORTH AND SOUTH EDGES
 set_io_pin_constraint -pin_names [names exe_*] -region top:[join $north_channel -]
 set_io_pin_constraint -pin_names [concat [names s_axi_*] [names sts_*]] -region bottom:[join $south_channel -]
+
+# STRAP CLEARANCE
+# The core reaches the west die edge, so the M6 straps end on it, and a pin on a track beside a strap breaks M6
+# spacing that the router cannot mend. Every strap that comes within a micron of an edge on one of that edge's
+# pin layers is kept out of the pin placer's reach, with one track of clearance on each side.
+set die [$block getDieArea]
+set pin_layers [dict create left $::env(IO_PLACER_H) right $::env(IO_PLACER_H) \
+  top $::env(IO_PLACER_V) bottom $::env(IO_PLACER_V)]
+set reach [expr {round(1.0 * $dbu)}]
+set excluded {}
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [$box getTechLayer]
+      set clearance [expr {[$layer getPitch] / double($dbu)}]
+      set near [dict create \
+        left [expr {[$box xMin] - [$die xMin] < $reach}] right [expr {[$die xMax] - [$box xMax] < $reach}] \
+        bottom [expr {[$box yMin] - [$die yMin] < $reach}] top [expr {[$die yMax] - [$box yMax] < $reach}]]
+      dict for {edge layers} $pin_layers {
+        if {![dict get $near $edge] || [$layer getName] ni $layers} {
+          continue
+        }
+        if {$edge in {left right}} {
+          set low [expr {[$box yMin] / double($dbu) - $clearance}]
+          set high [expr {[$box yMax] / double($dbu) + $clearance}]
+        } else {
+          set low [expr {[$box xMin] / double($dbu) - $clearance}]
+          set high [expr {[$box xMax] / double($dbu) + $clearance}]
+        }
+        dict set excluded "$edge:$low-$high" 1
+      }
+    }
+  }
+}
+foreach span [dict keys $excluded] {
+  lappend ::env(PLACE_PINS_ARGS) -exclude $span
+}
+utl::info FLW 933 "Kept [dict size $excluded] strap spans at the die edges clear of the pin placer."

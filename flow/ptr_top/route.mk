@@ -7,4 +7,5 @@ export DETAILED_ROUTE_END_ITERATION = 64
 
 # FINAL REPORT AND GDS
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/upper_rc.tcl
-export ADDITIONAL_GDS = $(BANK_VIEWS)/final.gds
+# The GDS is always the bank's own final layout, whichever copy of its views the flow read.
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/ptr_bank/final.gds

@@ -2,8 +2,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # SPINE ONLY
-# Soft blockages keep the global placer out of the channels and edge strips beside the banks. Repair buffers on
-# the report wires can still be placed there.
+# A blockage over each bank row keeps logic out of the channels and edge strips beside the banks. It is soft,
+# so that repair buffers on the report and AXI wires can be placed there, and made hard for placement.
 set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]

@@ -2,11 +2,15 @@
   top-bank-insertion top-power-sources top-check
 top: top-final
 
+# The top runs at 7 threads, beside the bank's 8 on the 15 cores.
+top top-synth top-floorplan top-global-place top-place top-cts top-global-route top-route top-final top-ir \
+  top-bank-insertion top-power-sources top-check: NUM_CORES = 7
+
 # TOP LEVEL
 TOP_WORK = build/ptr_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/ptr_top/base
 BANK_VIEWS ?= $(CURDIR)/build/ptr_bank
-BANK_GDS = $(BANK_VIEWS)/final.gds
+BANK_GDS = $(CURDIR)/build/ptr_bank/final.gds
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/ptr_top/config.mk WORK_HOME=$(CURDIR)/$(TOP_WORK) BANK_VIEWS=$(BANK_VIEWS)
 TOP_SETTINGS = flow/ptr_top/config.mk flow/ptr_top/synth_canonicalize.tcl flow/common/asap7.mk flow/common/parasitics.tcl
 TOP_VIEWS = $(BANK_VIEWS)/ptr_bank.lef $(BANK_VIEWS)/ptr_bank_slow.lib $(BANK_VIEWS)/ptr_bank_fast.lib
@@ -27,12 +31,14 @@ top-floorplan: top-synth
 
 top-global-place: top-floorplan
 	$(call keyed,$(TOP_WORK),global_place,$(TOP_SETTINGS) $(TOP_RESULTS)/2_floorplan.odb \
-	  $(TOP_RESULTS)/2_floorplan.sdc flow/ptr_top/scan_stitch.tcl flow/ptr_top/bank_instances.tcl flow/ptr_top/pins.tcl,\
+	  $(TOP_RESULTS)/2_floorplan.sdc flow/ptr_top/scan_stitch.tcl flow/ptr_top/bank_instances.tcl flow/ptr_top/pins.tcl \
+	  flow/ptr_top/bank_rows.tcl flow/ptr_top/place_gp_pre.tcl flow/ptr_top/place_gp_post.tcl,\
 	  $(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 	cp $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_WORK)/global_place.odb
 
 top-place: top-global-place
-	$(call keyed,$(TOP_WORK),place,$(TOP_SETTINGS) $(TOP_RESULTS)/3_3_place_gp.odb,\
+	$(call keyed,$(TOP_WORK),place,$(TOP_SETTINGS) $(TOP_RESULTS)/3_3_place_gp.odb flow/ptr_top/bank_rows.tcl \
+	  flow/ptr_top/place_dp_post.tcl,\
 	  $(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 	cp $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/place.odb
 	cp $(TOP_RESULTS)/3_place.sdc $(TOP_WORK)/place.sdc

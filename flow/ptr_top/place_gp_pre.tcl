@@ -1,0 +1,2 @@
+source $::env(PROJECT_ROOT)/flow/ptr_top/bank_rows.tcl
+bank_rows_set 0
