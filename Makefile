@@ -1,5 +1,5 @@
 export FLOW_HOME ?= /opt/orfs/flow
-# Runs repeat exactly only at a fixed thread count: the bank runs at 8 and the top at 4.
+# Runs repeat exactly only at a fixed thread count: the bank runs at 8 and the top at 7.
 NUM_CORES ?= 4
 export TMPDIR = /tmp
 
@@ -80,19 +80,27 @@ bank-final: bank-route
 	  $(BANK_ORFS) do-finish do-gds)
 	for kind in odb gds spef v; do cp $(BANK_RESULTS)/6_final.$$kind $(BANK_WORK)/route.$$kind || exit 1; done
 
-# Timing repair on the routed and extracted database, as an ECO round of a variant of its own. Its result
-# replaces the final database, GDS and extraction.
+# Timing repair on the routed and extracted database, as an ECO round of a variant of its own. Slew, setup and hold
+# are repaired and the touched nets routed again, and a last pass of threshold swaps on the new extraction takes
+# back what the reroute lost. Its result replaces the final database, GDS and extraction.
 BANK_ECO_RESULTS = $(BANK_WORK)/results/asap7/ptr_bank/eco
-BANK_ECO_ORFS = $(BANK_ORFS) FLOW_VARIANT=eco ECO_SETUP_MARGIN=5
+BANK_ECO_SETUP_MARGIN = 20
+BANK_ECO_HOLD_MARGIN = 10
+BANK_ECO_VT_SWAP_MARGIN = 10
+BANK_ECO_ORFS = $(BANK_ORFS) FLOW_VARIANT=eco ECO_SETUP_MARGIN=$(BANK_ECO_SETUP_MARGIN) \
+  ECO_HOLD_MARGIN=$(BANK_ECO_HOLD_MARGIN) ECO_VT_SWAP_MARGIN=$(BANK_ECO_VT_SWAP_MARGIN)
 
 bank-eco: bank-final
-	$(call keyed,$(BANK_WORK),eco,$(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.spef flow/ptr_bank/eco.tcl,\
+	$(call keyed,$(BANK_WORK),eco,$(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.spef flow/ptr_bank/eco.tcl \
+	  flow/ptr_bank/eco_vt_swap.tcl flow/ptr_bank/eco_vt_apply.tcl flow/ptr_bank/flow.sdc constraints/ptr_bank_func.sdc,\
 	  mkdir -p $(BANK_ECO_RESULTS) && \
 	  cp $(BANK_RESULTS)/6_final.odb $(BANK_ECO_RESULTS)/eco_start.odb && \
 	  cp $(BANK_RESULTS)/6_final.sdc $(BANK_ECO_RESULTS)/eco_start.sdc && \
 	  cp $(BANK_RESULTS)/6_final.spef $(BANK_ECO_RESULTS)/eco_start.spef && \
 	  cp $(BANK_RESULTS)/6_final.sdc $(BANK_ECO_RESULTS)/6_1_fill.sdc && \
 	  $(BANK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ptr_bank/eco.tcl && \
+	  $(BANK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ptr_bank/eco_vt_swap.tcl RUN_LOG_NAME_STEM=vt_swap && \
+	  $(BANK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ptr_bank/eco_vt_apply.tcl RUN_LOG_NAME_STEM=vt_apply && \
 	  $(BANK_ECO_ORFS) do-6_report do-gds)
 	for kind in odb gds spef v; do cp $(BANK_ECO_RESULTS)/6_final.$$kind $(BANK_WORK)/final.$$kind || exit 1; done
 

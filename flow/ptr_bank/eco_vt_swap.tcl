@@ -1,0 +1,55 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_routed.odb eco_start.sdc
+
+# EXTRACTION OF THE REROUTED DATABASE
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco_routed.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_routed.spef
+}
+set_propagated_clock [all_clocks]
+
+# GLOBAL ROUTES
+# Without global routes the router's callback on a master swap crashes (signal 11 in addDirtyNet). The routes only
+# serve that callback, and no parasitics are estimated from them, so the extraction stands for every net.
+source $::env(PLATFORM_DIR)/fastroute.tcl
+global_route -resistance_aware
+
+# CELLS BEFORE THE SWAPS
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# THRESHOLD SWAPS
+# Registers are left alone, so that the shift paths keep the hold slack that the routed round gave them.
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/constraints/ptr_bank_func.sdc
+report_worst_slack -max
+report_worst_slack -min
+set_dont_touch [all_registers -cells]
+repair_timing -setup -setup_margin $::env(ECO_VT_SWAP_MARGIN) -sequence "vt_swap" -repair_tns 100
+unset_dont_touch [all_registers -cells]
+report_worst_slack -max
+report_worst_slack -min
+
+read_sdc $::env(FLOW_SDC)
+report_worst_slack -min
+
+# SWAP LIST
+# The resizer removes the detailed wires of every net on a cell that it swaps, so this session only chooses the
+# swaps. They are applied to the routed database in a session of their own (eco_vt_apply.tcl).
+set swaps [open $::env(RESULTS_DIR)/eco_vt_swaps.txt w]
+set count 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $before $name] && [dict get $before $name] ne $master} {
+    puts $swaps [list $name $master]
+    incr count
+  }
+}
+close $swaps
+utl::info FLW 942 "Chose $count threshold swaps."
