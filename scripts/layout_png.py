@@ -10,4 +10,6 @@ view = lay.LayoutView()
 view.load_layout(layout, options, True)
 view.max_hier()
 view.zoom_fit()
-view.save_image(image, 600, 1170)
+# The image keeps the bank's proportions unless a size is given (-rd size=WIDTHxHEIGHT).
+width, height = (int(value) for value in globals().get("size", "600x1170").split("x"))
+view.save_image(image, width, height)

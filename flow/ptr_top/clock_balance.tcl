@@ -219,7 +219,7 @@ proc clock_pad {net} {
 
 # SETTINGS
 global clock_banks clock_banks_by_name clock_insertion clock_arrivals clock_facing port_net trunk_root
-global clock_delay_cell clock_pad_cell clock_added clock_low clock_high
+global clock_delay_cell clock_pad_cell clock_added clock_low clock_high clock_domains
 set block [ord::get_db_block]
 set clock_banks [bank_instances $block]
 set clock_banks_by_name [concat {*}[lmap entry $clock_banks {list [lindex $entry 0] [list [lindex $entry 1]]}]]

@@ -1,5 +1,5 @@
 .PHONY: top top-synth top-floorplan top-global-place top-place top-cts top-global-route top-route top-final top-ir \
-  top-bank-insertion top-power-sources top-check
+  top-bank-insertion top-power-sources top-check top-picture
 top: top-final
 
 # The top runs at 7 threads, beside the bank's 8 on the 15 cores.
@@ -93,3 +93,10 @@ top-power-sources: top-floorplan
 top-check: top-place
 	python3 scripts/check_top_floorplan.py --config flow/ptr_top/config.mk --lef $(BANK_VIEWS)/ptr_bank.lef \
 	  --def $(TOP_WORK)/place.def
+
+TOP_LEFS = $(ASAP7_LEFS) $(BANK_VIEWS)/ptr_bank.lef
+top-picture: top-final
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ptr_top/write_def.tcl \
+	  DEF_ODB=$(CURDIR)/$(TOP_WORK)/final.odb DEF_OUT=$(CURDIR)/$(TOP_WORK)/final.def
+	klayout -zz -r scripts/layout_png.py -rd layout=$(TOP_WORK)/final.def -rd image=$(TOP_WORK)/final.png \
+	  -rd lefs='$(TOP_LEFS)' -rd size=1000x1043
