@@ -139,7 +139,7 @@ signoff:
 signoff-bank: bank-views
 	signoff run signoff/ptr_bank.toml
 
-signoff-top: top-final
+signoff-top: top-eco
 	signoff run signoff/ptr_top.toml
 
 # MODELS

@@ -138,3 +138,13 @@ estimates.
      -
      - 0 router violations
      - slew misses 0
+   * - bank_eco_3
+     - 8bd3301 / 24560b0
+     - bank
+     - GDS, whole sign-off run: SIGNOFF PASS
+     - +10.1 (sign-off, SS func)
+     - 0
+     - +9.6 (sign-off, FF)
+     -
+     - 0 router violations, DRC and LVS pass
+     - 41,103 cells, 53.5%

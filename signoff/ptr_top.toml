@@ -23,11 +23,16 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, each sampled by its own three-flop synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "resets are held inactive during scan shift"
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["dec0_data[30]", "dec0_data[31]", "dec1_data[30]", "dec1_data[31]"]
+reason = "bits 31 and 30 of a decision word are reserved and always zero"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY and SLVERR, whose codes share a low bit of zero"
 
 # MACROS
 [[macro]]
@@ -47,6 +52,13 @@ name = "fakeram_256x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
 model = ["macros/fakeram_256x64.sv"]
+
+# POWER OF THE BANKS
+# The specification takes 2 mW for each SRAM macro in the drop analysis. The bank's own run draws 69.08 mW, of
+# which 63.42 mW is the power that the SRAMs' Liberty views state, so each bank counts here with its logic
+# (5.66 mW) and ten macros at 2 mW.
+[power]
+macro_mw.ptr_bank = 25.7
 
 # SCAN
 [[inserted]]

@@ -1,10 +1,10 @@
-.PHONY: top top-synth top-floorplan top-global-place top-place top-cts top-global-route top-route top-final top-ir \
-  top-bank-insertion top-power-sources top-check top-picture
-top: top-final
+.PHONY: top top-synth top-floorplan top-global-place top-place top-cts top-global-route top-route top-final top-eco \
+  top-ir top-bank-insertion top-power-sources top-check top-picture
+top: top-eco
 
 # The top runs at 7 threads, beside the bank's 8 on the 15 cores.
-top top-synth top-floorplan top-global-place top-place top-cts top-global-route top-route top-final top-ir \
-  top-bank-insertion top-power-sources top-check: NUM_CORES = 7
+top top-synth top-floorplan top-global-place top-place top-cts top-global-route top-route top-final top-eco \
+  top-ir top-bank-insertion top-power-sources top-check top-picture: NUM_CORES = 7
 
 # TOP LEVEL
 TOP_WORK = build/ptr_top
@@ -76,7 +76,26 @@ top-final: top-route
 	$(call keyed,$(TOP_WORK),final,$(TOP_SETTINGS) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc \
 	  flow/ptr_top/route.mk flow/ptr_top/upper_rc.tcl $(BANK_GDS),\
 	  $(TOP_ORFS) do-finish do-gds)
-	for kind in odb gds spef v; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_WORK)/final.$$kind || exit 1; done
+	for kind in odb gds spef v; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_WORK)/route.$$kind || exit 1; done
+
+# Repairs on the routed database, as an ECO round of a variant of its own. Its result is the final database, GDS
+# and extraction.
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/ptr_top/eco
+TOP_ECO_SETUP_MARGIN = 20
+TOP_ECO_HOLD_MARGIN = 5
+TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
+
+top-eco: top-final
+	$(call keyed,$(TOP_WORK),eco,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc \
+	  flow/ptr_top/eco.tcl flow/ptr_top/flow.sdc constraints/ptr_top_func.sdc,\
+	  mkdir -p $(TOP_ECO_RESULTS) && \
+	  cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/eco_start.odb && \
+	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/eco_start.sdc && \
+	  cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/eco_start.spef && \
+	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc && \
+	  $(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ptr_top/eco.tcl && \
+	  $(TOP_ECO_ORFS) do-6_report do-gds)
+	for kind in odb gds spef v; do cp $(TOP_ECO_RESULTS)/6_final.$$kind $(TOP_WORK)/final.$$kind || exit 1; done
 
 # Static IR on the placed top, fed from the committed bump sources. Each bank draws its planned 25 mW, because
 # its view carries no power.
@@ -95,7 +114,7 @@ top-check: top-place
 	  --def $(TOP_WORK)/place.def
 
 TOP_LEFS = $(ASAP7_LEFS) $(BANK_VIEWS)/ptr_bank.lef
-top-picture: top-final
+top-picture: top-eco
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ptr_top/write_def.tcl \
 	  DEF_ODB=$(CURDIR)/$(TOP_WORK)/final.odb DEF_OUT=$(CURDIR)/$(TOP_WORK)/final.def
 	klayout -zz -r scripts/layout_png.py -rd layout=$(TOP_WORK)/final.def -rd image=$(TOP_WORK)/final.png \
