@@ -148,3 +148,13 @@ estimates.
      -
      - 0 router violations, DRC and LVS pass
      - 41,103 cells, 53.5%
+   * - top_route_2 (before the ECO round)
+     - 8bd3301 / 2b53037
+     - top
+     - GDS, sign-off timing, layout and power groups
+     - -54.8 (sign-off, SS func)
+     - -1,548 (sign-off)
+     - -0.014 (sign-off, FF)
+     - 0
+     - 3 router violations
+     - 42,361 cells, 79.6%

@@ -9,32 +9,36 @@ an AXI4-Lite slave loads limits, reads slots, holds the kill switch and reads th
 signed off first, and the 900 MHz revision is to be reached by timing ECO rounds on the routed databases.
 
 ![Routed bank partition](runs/ptr_bank_route.png)
+![Routed top before its ECO round, fill cells over the spine and channels](runs/ptr_top_route.png)
 
 The specification is in `doc/` (plan, interface, integration notes, design review, models). Runs and their records
 are in `runs/`.
 
 ## Targets and measured results
 
-The design is **not signed off**. The bank partition has been taken to GDS and through a whole sign-off run, which
-is OPEN on one pending item (scan-enable slew); the top has reached global routing. The figures below come from the runs named, at the commits named. Figures that rest on
-the SRAM macros' typical-only views, or on parasitics estimated before extraction, are estimates.
+The design is **not signed off**. The bank partition is signed off at 870 MHz: its whole sign-off run gives SIGNOFF
+PASS after the third ECO round (runs/bank_eco_3.rst). The top has reached GDS (runs/top_route_2.rst), and its open
+items stand in `signoff/pending`. The figures below come from the runs named, at the commits named. Figures that rest
+on the SRAM macros' typical-only views, or on parasitics estimated before extraction, are estimates.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Orders per cycle, legs in different sub-banks | 2.0 | 2.000 | sign-off bench, 6b4d976 | met in RTL simulation |
 | Same-slot legs per cycle | 1.0 | 1.000 | sign-off bench, 6b4d976 | met in RTL simulation |
 | Latency, order in to decision out, uncontended | at most 13 cycles | 10 | sign-off bench, 6b4d976 | met in RTL simulation |
-| Core clock, bank | 870 MHz (1.1494 ns) | setup +2.9 ps in sign-off after one ECO round (-27.1 ps before it) | runs/bank_route_2.rst, 28c3772 | met (estimate: SRAM views are typical only) |
-| Core clock, top | 870 MHz | +0.21 ps at global route (estimate) | runs/top_route_1.rst, fc9301e | open: not routed |
-| Hold, bank | 0 ps | +3.3 ps in sign-off | runs/bank_route_2.rst, 28c3772 | met, thin margin |
-| Cells per partition | 26,000 planned | 36,198 synthesized, 41,011 routed | runs/bank_route_2.rst | corrected plan: about 36,000 |
-| Cells at the top | 18,000 planned | 36,000 placed, own logic | runs/top_place_1.rst, 121f009 | corrected plan: about 36,000 |
-| Partition utilization | 52% | 53.4% (cells and macros in the core) | check-targets on bank_route_2 | met (52% +/- 3 points) |
-| SLVT share per level | at most 28% | bank 9.1% of cells, top 5.8% (placement) | check-targets on bank_route_2 and top_place_1 | met |
-| Channels between partitions | at most 12 um | 9.984 um | check-targets on top_place_1 | met |
-| Bank insertion at port registers | about 200 ps, slow | 174.0 to 189.7 ps, mean 182.2 ps | check-targets on bank_route_2 | met |
-| Top registers against bank port registers | within 30 ps | 113.7 ps (33 ps for the registers facing the banks) | runs/top_route_1.rst, run 3 | open |
-| Static IR drop | 2.5% per rail | bank passes in sign-off; top 5.1% VDD, 5.2% VSS on placement (estimate) | runs/top_route_1.rst | open at the top |
+| Core clock, bank | 870 MHz (1.1494 ns) | setup +10.1 ps in sign-off (SS, both modes) | runs/bank_eco_3.rst, 24560b0 | met (estimate: SRAM views are typical only) |
+| Hold, bank | 0 ps | +9.6 ps in sign-off (FF) | runs/bank_eco_3.rst, 24560b0 | met |
+| Core clock, top | 870 MHz | -54.8 ps in sign-off before the ECO round (report and AXI inputs) | runs/top_route_2.rst, 2b53037 | open: ECO round running |
+| Hold, top | 0 ps | -0.014 ps in sign-off before the ECO round (2 shift endpoints) | runs/top_route_2.rst, 2b53037 | open: ECO round running |
+| Cells per partition | 26,000 planned | 36,198 synthesized, 41,103 routed | runs/bank_eco_3.rst | corrected plan: about 36,000 |
+| Cells at the top | 18,000 planned | about 36,000 own logic cells synthesized, 42,361 routed | runs/top_route_2.rst | corrected plan: about 36,000 |
+| Partition utilization | 52% | 53.5% (cells and macros in the core) | check-targets on bank_eco_3 | met (52% +/- 3 points) |
+| SLVT share per level | at most 28% | bank 9.7% of cells, top 5.1% (routed) | check-targets on bank_eco_3 and top_route_2 | met |
+| Channels between partitions | at most 12 um | 9.984 um, repeaters and tie cells only | check-targets and placement on top_route_2 | met |
+| Bank insertion at port registers | about 200 ps, slow | 174.1 to 189.7 ps, mean 182.3 ps | check-targets on bank_eco_3 | met |
+| Top registers against bank port registers | within 30 ps | 66.5 ps on the extracted top (38.8 ps on the tree's estimate) | runs/top_route_2.rst | open |
+| `axi_clk` against `clk` at the crossing registers | balanced | 39.7 ps at the crossing registers | runs/top_route_2.rst | open |
+| Static IR drop | 2.0% top, 0.5% bank (2.5% per rail) | bank 0.21% in sign-off; top 2.48% VDD, 2.26% VSS in sign-off, each bank's current on one node | runs/bank_eco_3.rst, runs/top_route_2.rst | open at the top |
 | Coverage | 90% lines and branches | passes in sign-off on both levels | sign-off coverage, 6b4d976 | met |
 | Mutants | 26 of 30, 14 of 20 in control | bank 27 and 19, top 27 and 20 | sign-off mutants, 6b4d976 | met |
 | 900 MHz by ECO | 3% of instances per round | not started | | open |
@@ -43,10 +47,12 @@ the SRAM macros' typical-only views, or on parasitics estimated before extractio
 
 ## RTL freeze
 
-The RTL is frozen at commit `8bd3301`, the last change to `rtl/` and `macros/`. The
-whole-flow runs of the bank and the top called for no RTL change: the bank's timing misses were closed in the flow
-(SRAM clock attachment, resistance-aware layer assignment, an ECO round), and the top's open items are physical.
-From here on, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
+The RTL is frozen at commit `8bd3301`, the last change to `rtl/` and `macros/`. The bank's timing misses were closed
+in the flow (SRAM clock attachment, resistance-aware layer assignment, ECO rounds). The top's first sign-off run on
+its layout found one fault in the RTL: the AXI slave's core-side ready gate takes the first stage of the core reset
+synchronizer, which must feed only the second stage (runs/top_route_2.rst). That crossings report is the reason for
+the next RTL change, which needs a new top netlist. Any other RTL change needs a reason from a report, a review
+finding or a failing test, named in its commit.
 
 Outline at the freeze:
 
@@ -59,15 +65,15 @@ Outline at the freeze:
 
 - Closed: specification, review table, reference and Murphi models (`make model`), RTL at full size, the
   self-checking testbench (twelve runs, coverage and mutants passing in sign-off on both levels), constraints of both
-  levels and modes, the bank partition through GDS with a whole sign-off run in both modes at every corner, and the
-  project's own checks of the bank (targets, scan shift through its four chains of the final netlist, four-state
-  reset run of the top RTL).
-- Open, bank: scan-enable slew (31 to 35 pins at up to 0.37 ns against 0.32 ns), so its sign-off run is OPEN,
-  not PASS; flat timing across the hierarchy; hold margin of 3.3 ps.
-- Open, top: detailed routing, GDS and a whole sign-off run; the 30 ps clock balance against the bank port registers
-  and `axi_clk` against `clk` at the crossings; static IR (5.1% against 2.5%); the top's scan shift simulation and
-  flat timing, which need the top's final netlist and extraction. The top's detailed route met 27,077 violations in
-  its first pass, most likely from the spine's cell density (about 79%).
+  levels and modes, and the bank partition: GDS, a whole sign-off run with SIGNOFF PASS in both modes at every
+  corner, and its own target checks.
+- Top, done: placement with logic kept out of the channels, clock tree, detailed route, extraction and GDS
+  (runs/top_route_2.rst), and a sign-off run of its timing, layout and power groups on that database.
+- Open, top: the ECO round for the report and AXI input paths (setup, slew), the three pins beside M6 straps and the
+  two hold endpoints, then a whole sign-off run; the reset-synchronizer fault in the RTL (crossings); the 30 ps clock
+  balance (66.5 ps on the extracted top) and `axi_clk` against `clk` (39.7 ps); static IR (2.48% against 2.0%,
+  with each bank's current on one node); flat timing and the scan shift through the top's chains on its final
+  netlist.
 - Open: the 900 MHz ECO rounds.
 - Every item that sign-off judges and that fails stands in `signoff/pending` with its figure.
 
@@ -100,9 +106,10 @@ of the bank.
 
     make signoff        # every level from the sources to GDS, sign-off of both levels and the own checks
     make bank-views     # bank: synthesis to routing, ECO round, GDS and the views for the top
-    make top-final      # top: synthesis to routing, final report and GDS on the bank views
+    make top-eco        # top: synthesis to routing, final report, the ECO round and GDS on the bank views
+    make top-picture    # top: layout picture of the final database
     make top-ir         # top: static IR on the placed top from the bump sources
     make model          # Murphi models (outside CI)
 
-The bank runs at 8 threads and the top at 4 (`NUM_CORES`), and each stage is redone only when the content of its
+The bank runs at 8 threads and the top at 7 (`NUM_CORES`), and each stage is redone only when the content of its
 inputs changes. `build/` holds every result and is never committed.
