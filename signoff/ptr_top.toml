@@ -3,10 +3,14 @@ design = "designs/ptr_top.json"
 patience = 4
 related_clocks = [["clk", "axi_clk"]]
 
+# The layout folder can be named on the command line (-D layout=FOLDER) to judge a copy of the final database.
+[vars]
+layout = "build/ptr_top"
+
 [files]
 synth = "build/ptr_top/synth.v"
-odb = "build/ptr_top/final.odb"
-gds = "build/ptr_top/final.gds"
+odb = "$layout/final.odb"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"

@@ -209,7 +209,7 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
     error $message
   }
-  set pin_name [string map {\\ {}} $pin_name]
+  # The router prints the name as the database holds it, with its brackets escaped.
   set split [string last / $pin_name]
   set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
   if {$inst eq "NULL"} {
