@@ -148,3 +148,23 @@ that the repairs after placement added.
 The first ECO attempt stopped in its detailed route after 55 minutes with DRT-1231 (no access point on
 ``g_lane[0].u_decision.g_entry[12].tag[18]$_DFF_P_/SI``). The script now removes the wires of that instance's nets and
 routes again when it meets the error, and the hold margin went from 10 to 5 ps (20 hold buffers in place of 205).
+
+Whole sign-off run before the ECO round
+---------------------------------------
+
+``signoff run signoff/ptr_top.toml -D layout=build/top_base_final`` judged a copy of the final database before the
+ECO round, with every group, while the round ran. At the time of writing it had passed lock, size, placement,
+structure, design, grid, parasitics, corners, macros, bench, coverage, exceptions, constrained, clocks, SDC, power,
+antenna, gate-level simulation, LVS (metal and vias traced to the pins) and mutants, and was in DRC. Besides the
+slack, slew, routing, IR and crossings findings above, two more checks failed:
+
+- equiv: 32 bank scan inputs differ from the synthesized netlist, because the chain stitch rewires them from their
+  tie-offs. They are now listed under ``[[inserted]]``.
+- rtl: 2,681 registers found no partner or differed. The 2-D register arrays of the decoder and the report broadcast
+  (``credit_count``, 192 registers), ``leg_data`` and ``leg_b`` have no partner by name in the final netlist, and the
+  registers that read them are then unmatched in turn. Four ``entry_done`` registers of the join store differ and 22
+  have no partner. This has not been analysed yet. The final netlist matches the synthesized one (equiv) and passes
+  the bench in gate-level simulation, which is not a proof against the RTL.
+
+The scan shift simulation passed through the bank's four chains (1,131 and 1,132 bits) and the top's eight chains
+(5,222 and 5,223 bits) of the final netlists of the bank and of the top before the ECO round.
