@@ -151,10 +151,10 @@ estimates.
    * - top_route_2 (before the ECO round)
      - 8bd3301 / 2b53037
      - top
-     - GDS, sign-off timing, layout and power groups
+     - GDS, whole sign-off run
      - -54.8 (sign-off, SS func)
      - -1,548 (sign-off)
      - -0.014 (sign-off, FF)
      - 0
-     - 3 router violations
+     - 3 router violations, DRC and LVS pass
      - 42,361 cells, 79.6%

@@ -153,10 +153,16 @@ Whole sign-off run before the ECO round
 ---------------------------------------
 
 ``signoff run signoff/ptr_top.toml -D layout=build/top_base_final`` judged a copy of the final database before the
-ECO round, with every group, while the round ran. At the time of writing it had passed lock, size, placement,
-structure, design, grid, parasitics, corners, macros, bench, coverage, exceptions, constrained, clocks, SDC, power,
-antenna, gate-level simulation, LVS (metal and vias traced to the pins) and mutants, and was in DRC. Besides the
-slack, slew, routing, IR and crossings findings above, two more checks failed:
+ECO round, with every group, while the round ran (about 40 minutes, 2,391 s of it in DRC)::
+
+    SIGNOFF FAIL ptr_top (not signed off): 19 passed; failed: gatesim, antenna, drc, lvs; open: equiv, rtl,
+      crossings, routing, ir, slack, electrical, record; not applicable: frozen, rebuilt, faults
+
+Gate-level simulation, antenna, DRC (370 of 1,848 windows, no judged marker) and LVS (metal and vias traced to the
+pins) failed only because their pending rows, written before the run, had nothing under them; the rows are gone.
+Lock, size, placement, structure, design, grid, parasitics, corners, macros, bench, coverage, mutants, exceptions,
+constrained, clocks, SDC, power, levels and goals passed. Besides the slack, slew, routing, IR and crossings findings
+above, two more checks failed:
 
 - equiv: 32 bank scan inputs differ from the synthesized netlist, because the chain stitch rewires them from their
   tie-offs. They are now listed under ``[[inserted]]``.
@@ -165,6 +171,9 @@ slack, slew, routing, IR and crossings findings above, two more checks failed:
   registers that read them are then unmatched in turn. Four ``entry_done`` registers of the join store differ and 22
   have no partner. This has not been analysed yet. The final netlist matches the synthesized one (equiv) and passes
   the bench in gate-level simulation, which is not a proof against the RTL.
+
+The top's figures are not in ``runs/signoff.csv`` yet. They go there with the whole run of the database after the
+ECO round.
 
 The scan shift simulation passed through the bank's four chains (1,131 and 1,132 bits) and the top's eight chains
 (5,222 and 5,223 bits) of the final netlists of the bank and of the top before the ECO round.
