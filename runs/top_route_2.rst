@@ -177,3 +177,21 @@ ECO round.
 
 The scan shift simulation passed through the bank's four chains (1,131 and 1,132 bits) and the top's eight chains
 (5,222 and 5,223 bits) of the final netlists of the bank and of the top before the ECO round.
+
+Flat timing
+-----------
+
+``make flat-timing FINAL_FROM=signoff`` linked both final netlists of that sign-off run (the top before its ECO
+round), read the top's SPEF and each bank's with ``-path`` per instance, and timed both modes at both corners::
+
+    flat slow func: setup WNS -44.6 ps, TNS -1208.9 ps, 52 failing endpoints
+    flat slow func: hold WNS 1.8 ps, TNS 0.0 ps, 0 failing endpoints
+    flat slow shift: setup WNS 958.2 ps ... hold WNS 4.9 ps, 0 failing endpoints
+    flat fast func: setup WNS 102.9 ps ... hold WNS -0.0 ps, 2 failing endpoints
+    flat fast shift: setup WNS 978.5 ps ... hold WNS -0.0 ps, 1 failing endpoints
+
+The setup misses are the report and AXI input paths that sign-off also reports (``u_exe_ingress.entry_data`` at
+-44.6 ps, ``u_axi.s_axi_rdata`` at -40.2 ps), and the hold misses are the same two top registers, below 0.1 ps. No
+path inside a bank or across a bank's pins fails, so the bank's hold margin of 9.6 ps held across the hierarchy.
+The SRAM delays come from typical-only views, so these are estimates. 2,753 drivers had no parasitics, none of
+them with loads.
