@@ -191,7 +191,8 @@ round), read the top's SPEF and each bank's with ``-path`` per instance, and tim
     flat fast shift: setup WNS 978.5 ps ... hold WNS -0.0 ps, 1 failing endpoints
 
 The setup misses are the report and AXI input paths that sign-off also reports (``u_exe_ingress.entry_data`` at
--44.6 ps, ``u_axi.s_axi_rdata`` at -40.2 ps), and the hold misses are the same two top registers, below 0.1 ps. No
-path inside a bank or across a bank's pins fails, so the bank's hold margin of 9.6 ps held across the hierarchy.
+-44.6 ps, ``u_axi.s_axi_rdata`` at -40.2 ps), and the hold misses are the same two top registers, below 0.1 ps. The report lists the ten worst
+endpoints of each group, and every one listed is a top register on those paths. Hold at the slow corner and in
+shift mode passes everywhere, banks included.
 The SRAM delays come from typical-only views, so these are estimates. 2,753 drivers had no parasitics, none of
 them with loads.
