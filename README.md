@@ -68,12 +68,13 @@ Outline at the freeze:
   levels and modes, and the bank partition: GDS, a whole sign-off run with SIGNOFF PASS in both modes at every
   corner, and its own target checks.
 - Top, done: placement with logic kept out of the channels, clock tree, detailed route, extraction and GDS
-  (runs/top_route_2.rst), a sign-off run of every group on that database, and the scan shift through the top's eight
-  chains of its final netlist.
+  (runs/top_route_2.rst), a sign-off run of every group on that database, the scan shift through the top's eight
+  chains of its final netlist, and flat timing across the hierarchy (it fails only on the same top input paths and
+  two top hold endpoints below 0.1 ps).
 - Open, top: the ECO round for the report and AXI input paths (setup, slew), the three pins beside M6 straps and the
   two hold endpoints, then a whole sign-off run; the reset-synchronizer fault in the RTL (crossings); the 30 ps clock
   balance (66.5 ps on the extracted top) and `axi_clk` against `clk` (39.7 ps); static IR (2.48% against 2.0%,
-  with each bank's current on one node); the register matching of the top against its RTL (rtl); flat timing.
+  with each bank's current on one node); the register matching of the top against its RTL (rtl).
 - Open: the 900 MHz ECO rounds.
 - Every item that sign-off judges and that fails stands in `signoff/pending` with its figure.
 
