@@ -42,17 +42,13 @@ foreach term [$block getBTerms] {
 # Only pins on the west and east edges run along horizontal straps, which is where the spacing was broken.
 proc strap_conflict {layer x_low x_high low high} {
   global straps wide_spacing
-  set worst ""
   foreach strap [expr {[dict exists $straps $layer] ? [dict get $straps $layer] : {}}] {
     lassign $strap sx_low sy_low sx_high sy_high
-    if {$sx_high < $x_low || $sx_low > $x_high} {
-      continue
-    }
-    if {[gap $low $high $sy_low $sy_high] < $wide_spacing} {
-      set worst [list $sy_low $sy_high]
+    if {$sx_high >= $x_low && $sx_low <= $x_high && [gap $low $high $sy_low $sy_high] < $wide_spacing} {
+      return 1
     }
   }
-  return $worst
+  return 0
 }
 
 proc pin_conflict {layer term low high} {
@@ -67,16 +63,17 @@ proc pin_conflict {layer term low high} {
   return 0
 }
 
+# A moved pin's entry takes its new place at once, so that a later pin is not moved onto it.
 set moved {}
-dict for {layer entries} $pins {
+foreach layer [dict keys $pins] {
   set pitch [[[[ord::get_db] getTech] findLayer $layer] getPitch]
-  foreach entry $entries {
-    lassign $entry term pin x_low low x_high high
+  set entries [dict get $pins $layer]
+  for {set index 0} {$index < [llength $entries]} {incr index} {
+    lassign [lindex $entries $index] term pin x_low low x_high high
     if {$x_low > [$die xMin] && $x_high < [$die xMax]} {
       continue
     }
-    set strap [strap_conflict $layer $x_low $x_high $low $high]
-    if {$strap eq ""} {
+    if {![strap_conflict $layer $x_low $x_high $low $high]} {
       continue
     }
     set found 0
@@ -84,7 +81,7 @@ dict for {layer entries} $pins {
       foreach direction {1 -1} {
         set new_low [expr {$low + $direction * $step * $pitch}]
         set new_high [expr {$high + $direction * $step * $pitch}]
-        if {[strap_conflict $layer $x_low $x_high $new_low $new_high] eq "" &&
+        if {![strap_conflict $layer $x_low $x_high $new_low $new_high] &&
             ![pin_conflict $layer $term $new_low $new_high]} {
           set found 1
           break
@@ -99,6 +96,8 @@ dict for {layer entries} $pins {
     set pin [odb::dbBPin_create $term]
     odb::dbBox_create $pin [[[ord::get_db] getTech] findLayer $layer] $x_low $new_low $x_high $new_high
     $pin setPlacementStatus $status
+    lset entries $index [list $term $pin $x_low $new_low $x_high $new_high]
+    dict set pins $layer $entries
     lappend moved $term
     utl::info FLW 951 [format "Moved pin %s on %s by %.3f um." [$term getName] $layer \
       [expr {($new_low - $low) / double($dbu)}]]
