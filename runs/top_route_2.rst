@@ -165,7 +165,8 @@ constrained, clocks, SDC, power, levels and goals passed. Besides the slack, sle
 above, two more checks failed:
 
 - equiv: 32 bank scan inputs differ from the synthesized netlist, because the chain stitch rewires them from their
-  tie-offs. They are now listed under ``[[inserted]]``.
+  tie-offs. Listing them under ``[[inserted]]`` was tried and refused (``u_bank*/scan_in* matches no port of the final
+  netlist``), since that entry takes only top ports, so the miss stays open.
 - rtl: 2,681 registers found no partner or differed. The 2-D register arrays of the decoder and the report broadcast
   (``credit_count``, 192 registers), ``leg_data`` and ``leg_b`` have no partner by name in the final netlist, and the
   registers that read them are then unmatched in turn. Four ``entry_done`` registers of the join store differ and 22

@@ -67,6 +67,6 @@ macro_mw.ptr_bank = 25.7
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_bank*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched into eight chains through the banks after synthesis, which rewires the banks' scan inputs from their tie-offs to the top's chain segments"
+reason = "scan flops are swapped in and stitched into eight chains through the banks after synthesis"
