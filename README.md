@@ -74,7 +74,8 @@ Outline at the freeze:
 - Open, top: the ECO round for the report and AXI input paths (setup, slew), the three pins beside M6 straps and the
   two hold endpoints, then a whole sign-off run; the reset-synchronizer fault in the RTL (crossings); the 30 ps clock
   balance (66.5 ps on the extracted top) and `axi_clk` against `clk` (39.7 ps); static IR (2.48% against 2.0%,
-  with each bank's current on one node); the register matching of the top against its RTL (rtl).
+  with each bank's current on one node); the register matching of the top against its RTL (rtl); the 32 bank scan
+  inputs that the chain stitch rewires (equiv).
 - Open: the 900 MHz ECO rounds.
 - Every item that sign-off judges and that fails stands in `signoff/pending` with its figure.
 
