@@ -15,7 +15,7 @@ period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
 
 [limits]
-ir_drop_pct = 0.5
+ir_drop_pct = 0.3
 
 [routing]
 top_layer = "M5"
@@ -24,3 +24,7 @@ top_supply_layer = "M5"
 [power]
 macro_mw.fakeregfile_128x64 = 2.0
 macro_mw.fakeram_256x64 = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 16931

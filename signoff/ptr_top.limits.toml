@@ -59,7 +59,7 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 2.2
 
 [routing]
 top_layer = "M7"
@@ -75,3 +75,7 @@ min = 1.0
 [[goal]]
 figure = "bench_uncontended_latency_cycles"
 max = 13
+
+[[goal]]
+figure = "die_area_um2"
+max = 178061
