@@ -68,9 +68,10 @@ fixes. The runs named are those of the top testbench and of the flow.
      - The ready registers were driven from the first flop of a two-flop reset synchronizer, which can be
        metastable.
      - high
-     - ``ptr_reset_sync`` has three flops. Ready registers take stage 2 and the logic stage 3, and the minimum reset
-       length gains one cycle. The AXI ready gate of core-side transfers samples stage 1 on ``axi_clk`` as its own
-       second flop, because an AXI handshake lands two ``clk`` edges after its ready register.
+     - Ready registers take the stage before the last of ``ptr_reset_sync`` and the logic the last. The AXI ready
+       gate of core-side transfers must lead the core logic by two ``clk`` edges, because an AXI handshake lands two
+       edges after its ready register, so the core synchronizer has four flops and the gate takes stage 2. The AXI
+       synchronizer has three. Each extra flop adds one cycle to the minimum reset length.
      - testbench runs reset_core, reset_axi and reset_both at the minimum lengths, and the sign-off crossings check
    * - S2
      - A 128-bit position load crossed the maintenance port in two halves, and a fill between the halves could tear

@@ -125,7 +125,7 @@ Reset and bring-up
 ------------------
 
 Both resets may be asserted and released at any time relative to the clocks, and both clocks must run while either is
-low. The minimum lengths are 8 ``clk`` cycles for ``rst_n`` and 4 ``axi_clk`` cycles for ``axi_rst_n``. What each
+low. The minimum lengths are 9 ``clk`` cycles for ``rst_n`` and 4 ``axi_clk`` cycles for ``axi_rst_n``. What each
 reset does alone and together is specified in :doc:`interface`.
 
 At power-up software brings the engine into service as follows:

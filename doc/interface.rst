@@ -656,36 +656,37 @@ be sampled at that edge or the next. An output that changes at an edge holds its
      - ``rst_n`` on ``clk``
      - ``axi_rst_n`` on ``axi_clk``
    * - last edge at which a transfer can be taken
-     - E+2
+     - E+3
      - E+2
    * - ready outputs fall
-     - E+2
+     - E+3
      - E+2
    * - logic takes its reset value, valid outputs fall
-     - E+3
+     - E+4
      - E+3
    * - bank logic takes its reset value
-     - E+5
+     - E+6
      -
    * - ready outputs can rise
-     - F+2
+     - F+3
      - F+2
    * - first edge at which a transfer can be taken
-     - F+3
+     - F+4
      - F+3
    * - bank logic leaves reset
-     - F+5
+     - F+6
      -
 
 The ready outputs are ``ord0_ready``, ``ord1_ready`` and ``exe_ready`` in the core and ``s_axi_awready``,
 ``s_axi_wready`` and ``s_axi_arready`` in the AXI domain. No port takes a transfer while the logic behind it is in
-reset. Transfers taken at E+1 or E+2 are lost with the other orders and reports in flight.
+reset. Transfers taken from E+1 up to the last edge in the table are lost with the other orders and reports in
+flight.
 
 Minimum length
 ~~~~~~~~~~~~~~
 
-The clocks must run during a reset. ``rst_n`` must be low for at least 8 ``clk`` cycles and ``axi_rst_n`` for at least
-4 ``axi_clk`` cycles (also 8 ``clk`` cycles). The lengths are derived in the plan.
+The clocks must run during a reset. ``rst_n`` must be low for at least 9 ``clk`` cycles and ``axi_rst_n`` for at least
+4 ``axi_clk`` cycles (8 ``clk`` cycles). The lengths are derived in the plan.
 
 Effects
 ~~~~~~~
@@ -975,5 +976,5 @@ in [19:0], the short limit in [39:20], the net limit in [59:40] and the parity i
 Bank reset
 ~~~~~~~~~~
 
-The top drives ``rst_n`` low for as long as its own logic is in reset, at least 8 cycles. While its logic is in reset a
+The top drives ``rst_n`` low for as long as its own logic is in reset, at least 9 cycles. While its logic is in reset a
 bank drives ``result_valid``, the credits, ``status_event`` and ``maint_resp_valid`` low, and the top sends it nothing.

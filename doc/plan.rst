@@ -291,14 +291,15 @@ Resets
 ~~~~~~
 
 ``rst_n`` (core) and ``axi_rst_n`` (AXI) are asynchronous and active low at the top. The only scan flop, SDFH, has no
-asynchronous reset, so every register has a synchronous reset or none. Each raw reset is sampled by a three-flop
-``ptr_reset_sync``. Its second stage (``early_rst_n``) resets the ready registers and its third stage resets the logic,
-so every ready output is low from the first edge at which the logic behind it is in reset. The first flop may be
-metastable, so only registers that give it at least one full ``clk`` period to settle read it. The one exception is
-the AXI gate of core-side transfers (slot commands and counter reads). Its ready registers run on ``axi_clk``, and an
-AXI handshake lands two ``clk`` edges after them, so they sample the first stage of the core synchronizer and act as
-its second flop. If one of them resolves differently from the core's second stage, a transfer can at worst be taken
-one edge late, and it then ends with SLVERR as a command cut by a core reset.
+asynchronous reset, so every register has a synchronous reset or none. Each raw reset is sampled by a
+``ptr_reset_sync``, with four flops for ``rst_n`` and three for ``axi_rst_n``. The last stage resets the logic and the
+stage before it (``early_rst_n``) resets the ready registers, so every ready output is low from the first edge at which
+the logic behind it is in reset. The first flop may be metastable and feeds only the second.
+
+The core has the extra flop for the AXI gate of core-side transfers (slot commands and counter reads). Its ready
+registers run on ``axi_clk``, and an AXI handshake lands two ``clk`` edges after them, so the gate must see the core
+reset two ``clk`` edges before the core logic does. It takes the core's second stage, which has settled, and the two
+stages after it give the lead.
 
 The top registers the core reset once more at the spine center, and each bank registers it again at its pin. A bank's
 logic therefore enters and leaves reset two ``clk`` edges after the top's logic.
@@ -313,8 +314,8 @@ The minimum reset length is built up from the stages the reset must pass and the
      - ``clk`` cycles
      - Reason
    * - synchronizer
-     - 3
-     - three flops before the logic
+     - 4
+     - four flops before the logic
    * - spine and bank pin registers
      - 2
      - the bank logic lags the top
@@ -325,7 +326,7 @@ The minimum reset length is built up from the stages the reset must pass and the
      - 2
      - the other domain samples the reset once
    * - ``rst_n``, total
-     - 8
+     - 9
      -
 
 ``axi_rst_n`` needs its own three synchronizer stages and the edge at which the AXI logic takes it, 4 ``axi_clk``

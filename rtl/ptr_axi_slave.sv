@@ -5,7 +5,7 @@ module ptr_axi_slave
   input  logic         axi_clk,
   input  logic         early_rst_n,          // AXI reset, for the ready registers
   input  logic         rst_n,                // AXI reset, for the logic
-  input  logic         core_first_rst_n,     // first stage of the core reset synchronizer
+  input  logic         core_gate_rst_n,      // core reset, two clk edges ahead of the core logic
   input  logic         core_rst_n,           // core reset of the handshake partners
   input  logic         scan_en,
 
@@ -86,18 +86,17 @@ module ptr_axi_slave
   // READY REGISTERS
   // A ready is raised for one cycle once a request is seen, so it can depend on the address, and is
   // held low for the core-side addresses while the core is in reset.
-  // The gate takes the first stage of the core reset synchronizer, because the handshake lands two clk
-  // edges after this register, when the third stage holds what the first holds now. This register is
-  // then the second flop of a two-flop synchronizer for the core reset.
+  // The gate takes the core reset two clk edges ahead of the core logic, because the handshake lands two
+  // clk edges after this register.
   always_ff @(posedge axi_clk) begin
     if (!early_rst_n) begin
       s_axi_awready <= 1'b0;
       s_axi_arready <= 1'b0;
     end else begin
       s_axi_awready <= s_axi_awvalid && s_axi_wvalid && !s_axi_awready && !s_axi_bvalid && !cmd_request && !cmd_ack
-                       && (!write_is_command || core_first_rst_n);
+                       && (!write_is_command || core_gate_rst_n);
       s_axi_arready <= s_axi_arvalid && !s_axi_arready && !s_axi_rvalid && !count_request && !count_ack
-                       && (!read_is_counter || core_first_rst_n);
+                       && (!read_is_counter || core_gate_rst_n);
     end
   end
 

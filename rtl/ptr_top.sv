@@ -58,27 +58,33 @@ module ptr_top
   localparam int NUM_PORTS = NUM_BANKS * 2;
 
   // RESETS
-  logic core_first_rst_n;
+  logic core_gate_rst_n;                     // two clk edges ahead of the core logic
   logic core_early_rst_n;
   logic core_rst_n;
   logic bank_rst_n;                          // core reset registered at the spine center
   logic axi_early_rst_n;
   logic axi_logic_rst_n;
 
-  ptr_reset_sync u_core_reset (
-    .clk        (clk),
-    .raw_rst_n  (rst_n),
-    .first_rst_n(core_first_rst_n),
-    .early_rst_n(core_early_rst_n),
-    .rst_n      (core_rst_n)
+  // The core synchronizer has four stages, so the AXI gate of core-side transfers can take a settled stage
+  // that is still two clk edges ahead of the core logic.
+  ptr_reset_sync #(
+    .STAGES(4)
+  ) u_core_reset (
+    .clk          (clk),
+    .raw_rst_n    (rst_n),
+    .settled_rst_n(core_gate_rst_n),
+    .early_rst_n  (core_early_rst_n),
+    .rst_n        (core_rst_n)
   );
 
-  ptr_reset_sync u_axi_reset (
-    .clk        (axi_clk),
-    .raw_rst_n  (axi_rst_n),
-    .first_rst_n(),
-    .early_rst_n(axi_early_rst_n),
-    .rst_n      (axi_logic_rst_n)
+  ptr_reset_sync #(
+    .STAGES(3)
+  ) u_axi_reset (
+    .clk          (axi_clk),
+    .raw_rst_n    (axi_rst_n),
+    .settled_rst_n(),
+    .early_rst_n  (axi_early_rst_n),
+    .rst_n        (axi_logic_rst_n)
   );
 
   // LANE SIGNALS
@@ -309,7 +315,7 @@ module ptr_top
     .axi_clk         (axi_clk),
     .early_rst_n     (axi_early_rst_n),
     .rst_n           (axi_logic_rst_n),
-    .core_first_rst_n(core_first_rst_n),
+    .core_gate_rst_n (core_gate_rst_n),
     .core_rst_n      (bank_rst_n),
     .scan_en         (scan_en),
     .s_axi_awvalid   (s_axi_awvalid),

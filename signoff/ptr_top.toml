@@ -25,7 +25,7 @@ sdc = ["constraints/ptr_top_shift.sdc"]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
-reason = "asynchronous resets, each sampled by its own three-flop synchronizer"
+reason = "asynchronous resets, sampled by synchronizers of four flops (core) and three flops (AXI)"
 
 # CONSTANT OUTPUTS
 [[allow]]

@@ -28,8 +28,9 @@ module ptr_reset_monitor
   output int          errors
 );
 
-  // Each domain samples its raw reset through three flops and the logic is reset from the third.
-  logic [2:0] core_stage = '0;
+  // The core samples its raw reset through four flops and the AXI domain through three, and the logic is reset
+  // from the last.
+  logic [3:0] core_stage = '0;
   logic [2:0] axi_stage = '0;
 
   int core_errors = 0;
@@ -49,7 +50,7 @@ module ptr_reset_monitor
     return $sformatf("at axi_clk edge %s+%0d", axi_stage[0] ? "F" : "E", axi_edge + 1 - axi_change_edge);
   endfunction
 
-  assign core_logic_reset = !core_stage[2];
+  assign core_logic_reset = !core_stage[3];
   assign axi_logic_reset = !axi_stage[2];
   assign errors = core_errors + axi_errors;
 
@@ -61,12 +62,12 @@ module ptr_reset_monitor
 
   // CORE PORTS
   always @(posedge clk) begin
-    core_stage <= {core_stage[1:0], rst_n};
+    core_stage <= {core_stage[2:0], rst_n};
     core_edge <= core_edge + 1;
     if (rst_n != core_stage[0])
       core_change_edge <= core_edge + 1;
 
-    if (enable && !core_stage[2]) begin
+    if (enable && !core_stage[3]) begin
       if (ord0_valid && ord0_ready) begin
         $display("ERROR %0t ord0 handshake while the core logic is in reset, %s", $time, core_when());
         core_errors++;
@@ -97,7 +98,7 @@ module ptr_reset_monitor
       end
     end
 
-    if (enable && !core_stage[2]) begin
+    if (enable && !core_stage[3]) begin
       if ((s_axi_awvalid && s_axi_awready && core_side(s_axi_awaddr, 1'b0)) ||
           (s_axi_arvalid && s_axi_arready && core_side(s_axi_araddr, 1'b1))) begin
         $display("ERROR %0t AXI transfer to a core-side address while the core logic is in reset, %s", $time, core_when());

@@ -853,8 +853,8 @@ module ptr_tb;
     axi_rst_n = 1'b1;
   endtask
 
-  // Minimum lengths: 8 clk cycles for rst_n and 4 axi_clk cycles for axi_rst_n.
-  localparam int CORE_RESET_MIN = 8;
+  // Minimum lengths: 9 clk cycles for rst_n and 4 axi_clk cycles for axi_rst_n.
+  localparam int CORE_RESET_MIN = 9;
   localparam int AXI_RESET_MIN = 8;
 
   // TRAFFIC SLOTS
@@ -1992,9 +1992,11 @@ module ptr_tb;
   endtask
 
   // RESETS ACROSS CLOCK DOMAIN TRANSFERS
-  // Each kind of reset, at its minimum length, is asserted in every cycle of a slot command or counter read and a
-  // few cycles past it. Traffic runs with the kill switch set, so orders end at decode and reports keep the banks
-  // busy on slots whose positions are not checked.
+  // Each kind of reset, at its minimum length, is asserted from three cycles before a slot command or counter read
+  // is offered until a few cycles past it. A negative offset holds the reset at offset 1 and delays the offer by
+  // that many cycles instead, so that the first clk edge of the reset falls on an axi_clk edge and the offer lands
+  // just after it. Traffic runs with the kill switch set, so orders end at decode and reports keep the banks busy on
+  // slots whose positions are not checked.
   localparam string RESET_KIND [3] = '{"core", "AXI", "both"};
 
   int errors_seen = 0;
@@ -2015,7 +2017,7 @@ module ptr_tb;
     if (kind != 0)
       axi_rst_n = 1'b0;
     stop_traffic();
-    wait_cycles(CORE_RESET_MIN);
+    wait_cycles(kind == 1 ? AXI_RESET_MIN : CORE_RESET_MIN);
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
   endtask
@@ -2050,7 +2052,7 @@ module ptr_tb;
     $display("slot command takes %0d clk cycles from AWVALID to the response", length);
 
     for (int kind = 0; kind < 3; kind++) begin
-      for (int offset = 0; offset <= length + 2; offset++) begin
+      for (int offset = -3; offset <= length + 2; offset++) begin
         random_start();
         foreach (new_limits[i])
           new_limits[i] = 20'($urandom);
@@ -2065,10 +2067,11 @@ module ptr_tb;
         axi_sample_point();
         fork
           begin
+            wait_cycles(offset < 0 ? -offset : 0);
             slot_command(command_slot, CMD_LOAD_LIMITS, cut_response);
             cut_answered = write_answered;
           end
-          cut_by_reset(kind, offset);
+          cut_by_reset(kind, offset < 0 ? 1 : offset);
         join
 
         // the access in the first cycle after the reset
@@ -2125,7 +2128,7 @@ module ptr_tb;
     $display("counter read takes %0d clk cycles from ARVALID to the data", length);
 
     for (int kind = 0; kind < 3; kind++) begin
-      for (int offset = 0; offset <= length + 2; offset++) begin
+      for (int offset = -3; offset <= length + 2; offset++) begin
         which = (offset % 2 == 0) ? 0 : 4;
         random_start();
         count_before = model.counter[which];
@@ -2133,10 +2136,11 @@ module ptr_tb;
         axi_sample_point();
         fork
           begin
+            wait_cycles(offset < 0 ? -offset : 0);
             axi_read(16'(ADDR_COUNTER + 4 * which), data, response);
             cut_answered = read_answered;
           end
-          cut_by_reset(kind, offset);
+          cut_by_reset(kind, offset < 0 ? 1 : offset);
         join
 
         // the access in the first cycle after the reset

@@ -4,7 +4,7 @@ module ptr_xcheck_tb;
   import ptr_pkg::*;
 
   localparam real PERIOD_NS      = 1.1494;
-  localparam int  RESET_CYCLES   = 8;          // minimum core reset, also 4 axi_clk cycles
+  localparam int  RESET_CYCLES   = 9;          // minimum core reset, longer than 4 axi_clk cycles
   localparam int  CHECK_FROM     = 7;          // E+3 of the AXI domain, counted in clk edges
   localparam int  TRAFFIC_CYCLES = 600;
   localparam int  WAIT_LIMIT     = 2000;
