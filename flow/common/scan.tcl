@@ -30,12 +30,8 @@ proc scan_replace_flops {enable_port} {
   return $count
 }
 
-# CHAINS
-# Each chain takes an equal share of the flops in a strip from west to east. It runs north through
-# the west half of its strip and back south through the east half, so both ends lie near the spine
-# edge. No chain ends on a flop that matches avoid_last (a synchronizer's first stage).
-proc scan_stitch_chains {in_ports out_ports {avoid_last {}}} {
-  set block [ord::get_db_block]
+# Each scan flop with its location, as {inst x y}.
+proc scan_flops {block} {
   set flops {}
   foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -43,7 +39,15 @@ proc scan_stitch_chains {in_ports out_ports {avoid_last {}}} {
       lappend flops [list $inst $x $y]
     }
   }
-  set flops [lsort -integer -index 1 $flops]
+  return $flops
+}
+
+# CHAINS
+# Each chain takes an equal share of the flops in a strip from west to east. It runs north through
+# the west half of its strip and back south through the east half, so both ends lie near the spine
+# edge. No chain ends on a flop that matches avoid_last (a synchronizer's first stage).
+proc scan_stitch_chains {in_ports out_ports {avoid_last {}}} {
+  set flops [lsort -integer -index 1 [scan_flops [ord::get_db_block]]]
 
   set chains [llength $in_ports]
   set total [llength $flops]

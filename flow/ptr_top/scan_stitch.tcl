@@ -17,19 +17,12 @@ set banks [bank_instances $block]
 # TOP SEGMENTS
 # The flops are cut into four columns of equal count west to east, and each column into a north half for chains
 # 0 to 3 and a south half for chains 4 to 7, so that every segment stays on its bank's side of the spine.
-set flops {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lassign [$inst getLocation] x y
-    lappend flops [list $x $y $inst]
-  }
-}
-set flops [lsort -integer -index 0 $flops]
+set flops [lsort -integer -index 1 [scan_flops $block]]
 set count [llength $flops]
 for {set column 0} {$column < 4} {incr column} {
   set first [expr {$column * $count / 4}]
   set last [expr {($column + 1) * $count / 4 - 1}]
-  set part [lsort -integer -index 1 [lrange $flops $first $last]]
+  set part [lsort -integer -index 2 [lrange $flops $first $last]]
   set half [expr {[llength $part] / 2}]
   set segment($column) [lrange $part $half end]
   set segment([expr {$column + 4}]) [lrange $part 0 [expr {$half - 1}]]
@@ -41,7 +34,7 @@ set bin [expr {3 * [$block getDbUnitsPerMicron]}]
 for {set chain 0} {$chain < 8} {incr chain} {
   set ordered {}
   foreach flop $segment($chain) {
-    lassign $flop x y inst
+    lassign $flop inst x y
     set column [expr {$x / $bin}]
     set key [expr {$column % 2 ? -$y : $y}]
     set data [[$inst findITerm D] getNet]
