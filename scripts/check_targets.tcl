@@ -1,6 +1,7 @@
 set level $::env(CHECK_LEVEL)
 set corner $::env(CHECK_CORNER)
 set parts $::env(CHECK_PARTS)
+source $::env(PROJECT_ROOT)/flow/common/bank_instances.tcl
 
 # LIBRARIES
 set code [dict get {slow SS fast FF typical TT} $corner]
@@ -79,11 +80,10 @@ if {"floorplan" in $parts} {
 # Banks in one row share their lower edge, and the channel is the gap between neighbours in that row.
 if {"floorplan" in $parts && $level eq "top"} {
   set rows {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "ptr_bank"} {
-      set box [$inst getBBox]
-      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName] $box]
-    }
+  foreach entry [bank_instances $block] {
+    set inst [lindex $entry 1]
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName] $box]
   }
   foreach y [lsort -integer [dict keys $rows]] {
     set row [lsort -integer -index 0 [dict get $rows $y]]

@@ -1,4 +1,4 @@
-source $::env(PROJECT_ROOT)/flow/ptr_top/bank_instances.tcl
+source $::env(PROJECT_ROOT)/flow/common/bank_instances.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,4 +1,4 @@
-source $::env(PROJECT_ROOT)/flow/ptr_top/bank_instances.tcl
+source $::env(PROJECT_ROOT)/flow/common/bank_instances.tcl
 
 # ARRIVALS
 # Late rising arrival in ps. With both corners loaded the latest one is the slow corner's.

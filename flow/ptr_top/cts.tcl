@@ -1,4 +1,4 @@
-source $::env(PROJECT_ROOT)/flow/ptr_top/bank_instances.tcl
+source $::env(PROJECT_ROOT)/flow/common/bank_instances.tcl
 
 # BANK CLOCK PINS
 # The tree builder would put the banks on one macro tree with the clock gates and then delay the whole register

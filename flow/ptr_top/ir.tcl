@@ -1,4 +1,4 @@
-source $::env(PROJECT_ROOT)/flow/ptr_top/bank_instances.tcl
+source $::env(PROJECT_ROOT)/flow/common/bank_instances.tcl
 
 # BUMP SOURCES
 # Every strap point of the sources file becomes a source of 1 um at the rail voltage.

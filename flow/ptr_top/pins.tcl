@@ -1,3 +1,4 @@
+source $::env(PROJECT_ROOT)/flow/common/bank_instances.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -10,13 +11,7 @@ proc names {pattern} {
 }
 
 # SPINE AND CENTER CHANNEL
-set banks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "ptr_bank"} {
-    lappend banks [list [$inst getName] [$inst getBBox]]
-  }
-}
-set banks [lsort -dictionary -index 0 $banks]
+set banks [lmap entry [bank_instances $block] {list [lindex $entry 0] [[lindex $entry 1] getBBox]}]
 set spine_top [expr {[[lindex $banks 0 1] yMin] / double($dbu)}]
 set spine_bottom [expr {[[lindex $banks 4 1] yMax] / double($dbu)}]
 set north_channel [list [expr {[[lindex $banks 1 1] xMax] / double($dbu)}] [expr {[[lindex $banks 2 1] xMin] / double($dbu)}]]

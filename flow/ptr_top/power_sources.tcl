@@ -1,3 +1,4 @@
+source $::env(PROJECT_ROOT)/flow/common/bank_instances.tcl
 read_db $::env(POWER_SOURCES_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -14,10 +15,8 @@ set row_pitch 35.0
 set north {}
 set spine_top $die_height
 set spine_bottom 0.0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "ptr_bank"} {
-    continue
-  }
+foreach entry [bank_instances $block] {
+  set inst [lindex $entry 1]
   set box [$inst getBBox]
   if {[$box yMin] * 2 > [$die yMax]} {
     lappend north [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]

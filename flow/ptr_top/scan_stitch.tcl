@@ -1,5 +1,5 @@
 source $::env(PROJECT_ROOT)/flow/common/scan.tcl
-source $::env(PROJECT_ROOT)/flow/ptr_top/bank_instances.tcl
+source $::env(PROJECT_ROOT)/flow/common/bank_instances.tcl
 
 set block [ord::get_db_block]
 

@@ -1,3 +1,4 @@
+source $::env(PROJECT_ROOT)/flow/common/bank_instances.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -9,10 +10,8 @@ set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
 set spine_bottom 0.0
 set spine_top $die_height
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "ptr_bank"} {
-    continue
-  }
+foreach entry [bank_instances $block] {
+  set inst [lindex $entry 1]
   set box [$inst getBBox]
   if {[$box yMin] * 2 > [$die yMax]} {
     set spine_top [expr {min($spine_top, [$box yMin] / double($dbu))}]

@@ -25,13 +25,13 @@ top-synth:
 
 top-floorplan: top-synth
 	$(call keyed,$(TOP_WORK),floorplan,$(TOP_SETTINGS) $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc \
-	  flow/ptr_top/banks.tcl flow/ptr_top/bank_instances.tcl flow/ptr_top/spine.tcl flow/ptr_top/scan_swap.tcl flow/ptr_top/pdn.tcl $(TOP_VIEWS),\
+	  flow/ptr_top/banks.tcl flow/common/bank_instances.tcl flow/ptr_top/spine.tcl flow/ptr_top/scan_swap.tcl flow/ptr_top/pdn.tcl $(TOP_VIEWS),\
 	  $(TOP_ORFS) do-1_synth do-floorplan)
 	cp $(TOP_RESULTS)/2_floorplan.odb $(TOP_WORK)/floorplan.odb
 
 top-global-place: top-floorplan
 	$(call keyed,$(TOP_WORK),global_place,$(TOP_SETTINGS) $(TOP_RESULTS)/2_floorplan.odb \
-	  $(TOP_RESULTS)/2_floorplan.sdc flow/ptr_top/scan_stitch.tcl flow/ptr_top/bank_instances.tcl flow/ptr_top/pins.tcl \
+	  $(TOP_RESULTS)/2_floorplan.sdc flow/ptr_top/scan_stitch.tcl flow/common/bank_instances.tcl flow/ptr_top/pins.tcl \
 	  flow/ptr_top/bank_rows.tcl flow/ptr_top/place_gp_pre.tcl flow/ptr_top/place_gp_post.tcl,\
 	  $(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 	cp $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_WORK)/global_place.odb
@@ -56,7 +56,7 @@ top-bank-insertion:
 top-cts: top-place
 	$(call keyed,$(TOP_WORK),cts,$(TOP_SETTINGS) $(TOP_SDC) $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc \
 	  flow/ptr_top/cts.mk flow/ptr_top/cts.tcl flow/ptr_top/post_cts.tcl flow/ptr_top/clock_balance.tcl \
-	  flow/ptr_top/bank_instances.tcl,\
+	  flow/common/bank_instances.tcl,\
 	  $(TOP_ORFS) do-cts)
 	cp $(TOP_RESULTS)/4_cts.odb $(TOP_WORK)/cts.odb
 
