@@ -92,7 +92,8 @@ BANK_ECO_ORFS = $(BANK_ORFS) FLOW_VARIANT=eco ECO_SETUP_MARGIN=$(BANK_ECO_SETUP_
 
 bank-eco: bank-final
 	$(call keyed,$(BANK_WORK),eco,$(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.spef flow/ptr_bank/eco.tcl \
-	  flow/ptr_bank/eco_vt_swap.tcl flow/ptr_bank/eco_vt_apply.tcl flow/ptr_bank/flow.sdc constraints/ptr_bank_func.sdc,\
+	  flow/ptr_bank/eco_vt_swap.tcl flow/ptr_bank/eco_vt_apply.tcl flow/common/eco.tcl flow/ptr_bank/flow.sdc \
+	  constraints/ptr_bank_func.sdc,\
 	  mkdir -p $(BANK_ECO_RESULTS) && \
 	  cp $(BANK_RESULTS)/6_final.odb $(BANK_ECO_RESULTS)/eco_start.odb && \
 	  cp $(BANK_RESULTS)/6_final.sdc $(BANK_ECO_RESULTS)/eco_start.sdc && \

@@ -2,20 +2,10 @@ set level $::env(CHECK_LEVEL)
 set corner $::env(CHECK_CORNER)
 set parts $::env(CHECK_PARTS)
 source $::env(PROJECT_ROOT)/flow/common/bank_instances.tcl
+source $::env(PROJECT_ROOT)/flow/common/libraries.tcl
 
 # LIBRARIES
-set code [dict get {slow SS fast FF typical TT} $corner]
-set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {LVT SLVT} {
-  foreach library [list AO_${vt}_${code}_nldm_211120.lib.gz INVBUF_${vt}_${code}_nldm_220122.lib.gz \
-                     OA_${vt}_${code}_nldm_211120.lib.gz SIMPLE_${vt}_${code}_nldm_211120.lib.gz \
-                     SEQ_${vt}_${code}_nldm_220123.lib] {
-    read_liberty $nldm/asap7sc7p5t_$library
-  }
-}
-foreach sram {fakeregfile_128x64 fakeram_256x64} {
-  read_liberty $nldm/$sram.lib
-}
+read_asap7_libraries [dict get {slow SS fast FF typical TT} $corner]
 if {$level eq "top"} {
   read_liberty $::env(CHECK_BANK_LIB)
 }

@@ -22,21 +22,8 @@ set corner_codes {slow SS fast FF}
 if {![dict exists $corner_codes $corner]} {
   fail "$label: corner must be slow or fast"
 }
-set code [dict get $corner_codes $corner]
-set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {LVT SLVT} {
-  foreach library [list AO_${vt}_${code}_nldm_211120.lib.gz INVBUF_${vt}_${code}_nldm_220122.lib.gz \
-                     OA_${vt}_${code}_nldm_211120.lib.gz SIMPLE_${vt}_${code}_nldm_211120.lib.gz \
-                     SEQ_${vt}_${code}_nldm_220123.lib] {
-    read_liberty $nldm/asap7sc7p5t_$library
-  }
-}
-
-# The SRAMs have a typical view only, which stands in at both corners.
-set srams {fakeregfile_128x64 fakeram_256x64}
-foreach sram $srams {
-  read_liberty $nldm/$sram.lib
-}
+source flow/common/libraries.tcl
+set srams [read_asap7_libraries [dict get $corner_codes $corner]]
 
 # NETLISTS
 read_verilog $::env(FLAT_BANK_NETLIST)

@@ -1,10 +1,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PROJECT_ROOT)/flow/common/eco.tcl
 load_design eco_routed.odb eco_start.sdc
 
 # GLOBAL ROUTES
-# Only for the router's callback on a master swap, which crashes without routes.
-source $::env(PLATFORM_DIR)/fastroute.tcl
-global_route -resistance_aware
+# Only for the router's callback on a master swap.
+eco_global_route
 
 # THRESHOLD SWAPS
 # A swap must keep the footprint, so that the detailed wires and the placement stay valid.

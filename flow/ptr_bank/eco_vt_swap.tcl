@@ -1,27 +1,21 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PROJECT_ROOT)/flow/common/eco.tcl
 load_design eco_routed.odb eco_start.sdc
 
 # EXTRACTION OF THE REROUTED DATABASE
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/eco_routed.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco_routed.spef
-}
-set_propagated_clock [all_clocks]
+eco_read_extraction $::env(RESULTS_DIR)/eco_routed.spef
 
 # GLOBAL ROUTES
-# Without global routes the router's callback on a master swap crashes (signal 11 in addDirtyNet). The routes only
-# serve that callback, and no parasitics are estimated from them, so the extraction stands for every net.
-source $::env(PLATFORM_DIR)/fastroute.tcl
-global_route -resistance_aware
+# They only serve the router's callback on a master swap, and no parasitics are estimated from them, so the
+# extraction stands for every net.
+eco_global_route
 
 # CELLS BEFORE THE SWAPS
 set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
+set before [eco_cells $block]
 
 # THRESHOLD SWAPS
 # Registers are left alone, so that the shift paths keep the hold slack that the routed round gave them.
@@ -46,7 +40,7 @@ set count 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if {[dict exists $before $name] && [dict get $before $name] ne $master} {
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne $master} {
     puts $swaps [list $name $master]
     incr count
   }

@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PROJECT_ROOT)/flow/common/eco.tcl
 load_design eco_start.odb eco_start.sdc
 
 set block [ord::get_db_block]
@@ -106,71 +107,29 @@ foreach layer [dict keys $pins] {
 utl::info FLW 952 "Moved [llength $moved] pins clear of the straps."
 
 # CELLS BEFORE THE REPAIR
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set before [eco_cells $block]
 
 # GLOBAL ROUTES
-# The database holds detailed wires but no global routes, so a full global route comes first: without it the
-# router's callbacks stop the resizer.
 remove_fillers
-source $::env(PLATFORM_DIR)/fastroute.tcl
-global_route -resistance_aware
+eco_global_route
 global_route -start_incremental
 
-# ROUTED PARASITICS
-# The extraction is read after the estimate, so that it stands for every net the repair leaves alone.
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco_start.spef
-}
-set_propagated_clock [all_clocks]
-report_worst_slack -max
-report_worst_slack -min
-
-# SLEW
+# REPAIR
 # The report and AXI inputs cross the center channels from the die edge to the spine, and the global route's
-# estimate left some of those wires with a single driver at the pin.
-repair_design -slew_margin 10
+# estimate left some of those wires with a single driver at the pin. The slew repair mends them.
+eco_repair $::env(RESULTS_DIR)/eco_start.spef $::env(PROJECT_ROOT)/constraints/ptr_top_func.sdc \
+  $::env(PROJECT_ROOT)/flow/ptr_top/flow.sdc
 
-# SETUP
-# Setup is repaired in functional mode, where scan_en is held at 0. Repaired nets are estimated from placement
-# until they are routed again, so the margin is wide. Setup repair only swaps threshold voltage and sizes up,
-# because its buffering reads global routes that incremental routing has not brought up to date (RSZ-0074).
-set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/constraints/ptr_top_func.sdc
-report_worst_slack -max
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "vt_swap,sizeup" -repair_tns 100
-report_worst_slack -max
-
-# HOLD
-# The flow's constraints come back for hold, so that the shift paths are repaired too.
-read_sdc $::env(PROJECT_ROOT)/flow/ptr_top/flow.sdc
-report_worst_slack -min
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-report_worst_slack -min
+# CLOCK TRIM
+# Sourced when present, with the routed parasitics and the flow's constraints loaded. The cells it changes are
+# legalized and rerouted with the repair's.
+set clock_trim $::env(PROJECT_ROOT)/flow/ptr_top/clock_trim.tcl
+if {[file exists $clock_trim]} {
+  source $clock_trim
+}
 
 # LEGALIZATION
-# Unchanged cells are locked, so that only new and resized cells move.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
-    lappend changed $inst
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
+set changed [eco_legalize $block $before]
 utl::info FLW 953 "ECO changed or added [llength $changed] cells."
 
 # WIRES OF TOUCHED NETS
@@ -178,20 +137,8 @@ set touched {}
 foreach term $moved {
   dict set touched [[$term getNet] getName] [$term getNet]
 }
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+set touched [eco_touched_nets $changed $touched]
+eco_destroy_wires [dict values $touched]
 utl::info FLW 954 "Rerouting [dict size $touched] nets."
 global_route -end_incremental -resistance_aware
 
@@ -214,12 +161,7 @@ for {set attempt 1} {1} {incr attempt} {
   if {$inst eq "NULL"} {
     error "$message: no instance for $pin_name"
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  eco_destroy_wires [dict values [eco_touched_nets [list $inst]]]
   utl::warn FLW 955 "No access point on $pin_name; its instance's nets are routed again."
 }
 filler_placement $::env(FILL_CELLS)

@@ -82,12 +82,13 @@ top-final: top-route
 # and extraction.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/ptr_top/eco
 TOP_ECO_SETUP_MARGIN = 20
-TOP_ECO_HOLD_MARGIN = 5
+TOP_ECO_HOLD_MARGIN = 10
 TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
 
 top-eco: top-final
 	$(call keyed,$(TOP_WORK),eco,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc \
-	  flow/ptr_top/eco.tcl flow/ptr_top/flow.sdc constraints/ptr_top_func.sdc,\
+	  flow/ptr_top/eco.tcl flow/common/eco.tcl $(wildcard flow/ptr_top/clock_trim.tcl) flow/ptr_top/flow.sdc \
+	  constraints/ptr_top_func.sdc,\
 	  mkdir -p $(TOP_ECO_RESULTS) && \
 	  cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/eco_start.odb && \
 	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/eco_start.sdc && \
