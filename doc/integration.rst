@@ -154,10 +154,19 @@ high. Clock gates pass the clock while ``scan_en`` is high.
    * - Chain
      - Path
    * - k = 0 to 7
-     - ``scan_in[k]``, the top's segment k, ``u_bank{k}`` chains 0, 1, 2 and 3, ``scan_out[k]``
+     - ``scan_in[k]``, ``u_bank{k}`` chains 0, 1, 2 and 3, the top's segment k, ``scan_out[k]``
 
-Each bank chain holds about a quarter of the bank's flops, about 1,300 if a fifth of its 26,000 cells are flops, so a
-top chain is about 5,600 flops long and a load takes about 56 us at 100 MHz. These are estimates until scan insertion.
+The RTL joins ``scan_in[k]`` and the four chains of ``u_bank{k}``, so every bank pin keeps its RTL net and the
+netlist after layout stays equivalent to the synthesized one. The flow stitches only the top's own flops, after the
+first global placement, between chain 3 of ``u_bank{k}`` and ``scan_out[k]``. The top flops are split into four
+columns of equal count from west to east, and each column into a north and a south half (north for chains 0 to 3,
+south for 4 to 7). Chain k takes bank k because banks and columns are both counted from west to east. The last
+scan output of each bank then lies at most 17 um from its segment's column, and no two of these links cross.
+Each segment runs east to west, so it ends near the scan pins on the west edge. The split follows the first
+placement, and the placement that follows moves some flops across the middle of the spine.
+
+Each bank chain holds 1,131 or 1,132 flops and each top segment 697 or 698, so a top chain is 5,222 or 5,223 flops
+long and a load takes about 52 us at 100 MHz. The scan shift simulation measures these lengths on the netlists.
 SDFH has only an inverting output, so a chain may invert its data, and the pattern tool must take each chain's
 polarity from the netlist. The reset synchronizers are in the chains, but no chain ends on a synchronizer's first
 stage.

@@ -336,8 +336,9 @@ Each reset's effects are specified in :doc:`interface`.
 Scan
 ~~~~
 
-The design has full scan with clock gating. Each bank has four chains. Top chain k runs through the top's own segment
-k and then the four chains of ``u_bank{k}``, so the top has eight chains. ``scan_en`` is held at 0 in functional mode. Clock gates sit
+The design has full scan with clock gating. Each bank has four chains. Top chain k runs through the four chains of
+``u_bank{k}`` and then the top's own segment k, so the top has eight chains. The RTL joins the bank chains, and only
+the top's own flops are stitched after synthesis. ``scan_en`` is held at 0 in functional mode. Clock gates sit
 behind ``ptr_clock_gate`` (ICGx1 with its test enable on ``scan_en``), SRAMs behind ``ptr_position_ram`` and
 ``ptr_limit_ram``, and synchronizers behind ``ptr_reset_sync``. No chain ends on a synchronizer's first stage.
 

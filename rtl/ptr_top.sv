@@ -408,8 +408,9 @@ module ptr_top
   );
 
   // SCAN
-  // Chains are stitched in the netlist, so the RTL ties them off.
-  assign scan_out = '0;
+  // Top chain k runs through chains 0 to 3 of u_bank{k}. The flow places the top's own scan flops between
+  // u_bank{k} chain 3 and scan_out[k] and leaves the bank pins as they are wired here.
+  logic [2:0] bank_scan_link [8];  // bank chain j out to chain j + 1 in
 
   // BANKS
   // North row 0 to 3 and south row 4 to 7, each numbered west to east.
@@ -418,8 +419,8 @@ module ptr_top
     .clk             (clk),
     .rst_n           (bank_rst_n),
     .scan_en         (scan_en),
-    .scan_in         (4'b0000),
-    .scan_out        (),
+    .scan_in         ({bank_scan_link[0], scan_in[0]}),
+    .scan_out        ({scan_out[0], bank_scan_link[0]}),
     .leg_valid       (leg_valid[0]),
     .leg_data        (leg_data),
     .exe_valid       (exe_bank_valid[0]),
@@ -446,8 +447,8 @@ module ptr_top
     .clk             (clk),
     .rst_n           (bank_rst_n),
     .scan_en         (scan_en),
-    .scan_in         (4'b0000),
-    .scan_out        (),
+    .scan_in         ({bank_scan_link[1], scan_in[1]}),
+    .scan_out        ({scan_out[1], bank_scan_link[1]}),
     .leg_valid       (leg_valid[1]),
     .leg_data        (leg_data),
     .exe_valid       (exe_bank_valid[1]),
@@ -474,8 +475,8 @@ module ptr_top
     .clk             (clk),
     .rst_n           (bank_rst_n),
     .scan_en         (scan_en),
-    .scan_in         (4'b0000),
-    .scan_out        (),
+    .scan_in         ({bank_scan_link[2], scan_in[2]}),
+    .scan_out        ({scan_out[2], bank_scan_link[2]}),
     .leg_valid       (leg_valid[2]),
     .leg_data        (leg_data),
     .exe_valid       (exe_bank_valid[2]),
@@ -502,8 +503,8 @@ module ptr_top
     .clk             (clk),
     .rst_n           (bank_rst_n),
     .scan_en         (scan_en),
-    .scan_in         (4'b0000),
-    .scan_out        (),
+    .scan_in         ({bank_scan_link[3], scan_in[3]}),
+    .scan_out        ({scan_out[3], bank_scan_link[3]}),
     .leg_valid       (leg_valid[3]),
     .leg_data        (leg_data),
     .exe_valid       (exe_bank_valid[3]),
@@ -530,8 +531,8 @@ module ptr_top
     .clk             (clk),
     .rst_n           (bank_rst_n),
     .scan_en         (scan_en),
-    .scan_in         (4'b0000),
-    .scan_out        (),
+    .scan_in         ({bank_scan_link[4], scan_in[4]}),
+    .scan_out        ({scan_out[4], bank_scan_link[4]}),
     .leg_valid       (leg_valid[4]),
     .leg_data        (leg_data),
     .exe_valid       (exe_bank_valid[4]),
@@ -558,8 +559,8 @@ module ptr_top
     .clk             (clk),
     .rst_n           (bank_rst_n),
     .scan_en         (scan_en),
-    .scan_in         (4'b0000),
-    .scan_out        (),
+    .scan_in         ({bank_scan_link[5], scan_in[5]}),
+    .scan_out        ({scan_out[5], bank_scan_link[5]}),
     .leg_valid       (leg_valid[5]),
     .leg_data        (leg_data),
     .exe_valid       (exe_bank_valid[5]),
@@ -586,8 +587,8 @@ module ptr_top
     .clk             (clk),
     .rst_n           (bank_rst_n),
     .scan_en         (scan_en),
-    .scan_in         (4'b0000),
-    .scan_out        (),
+    .scan_in         ({bank_scan_link[6], scan_in[6]}),
+    .scan_out        ({scan_out[6], bank_scan_link[6]}),
     .leg_valid       (leg_valid[6]),
     .leg_data        (leg_data),
     .exe_valid       (exe_bank_valid[6]),
@@ -614,8 +615,8 @@ module ptr_top
     .clk             (clk),
     .rst_n           (bank_rst_n),
     .scan_en         (scan_en),
-    .scan_in         (4'b0000),
-    .scan_out        (),
+    .scan_in         ({bank_scan_link[7], scan_in[7]}),
+    .scan_out        ({scan_out[7], bank_scan_link[7]}),
     .leg_valid       (leg_valid[7]),
     .leg_data        (leg_data),
     .exe_valid       (exe_bank_valid[7]),

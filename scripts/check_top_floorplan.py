@@ -169,21 +169,21 @@ def main():
             failures.append(f"pin {name} has no assigned side")
 
     # SCAN CHAINS
-    # Chain k runs from scan_in[k] through top flops into the four chains of u_bank{k}, then out at scan_out[k].
+    # Chain k runs from scan_in[k] into the four chains of u_bank{k}, then through top flops out at scan_out[k].
     net_of = {pin: name for name, members in nets.items() for pin in members}
     for chain in range(8):
         bank = f"u_bank{chain}"
-        flops = chain_of(nets, net_of, masters, ("PIN", f"scan_in[{chain}]"), (bank, "scan_in[0]"))
+        for part in range(4):
+            source = (bank, f"scan_out[{part - 1}]") if part else ("PIN", f"scan_in[{chain}]")
+            if chain_of(nets, net_of, masters, source, (bank, f"scan_in[{part}]")) != 0:
+                failures.append(f"{source[0]}/{source[1]} does not drive {bank}/scan_in[{part}] directly")
+        flops = chain_of(nets, net_of, masters, (bank, "scan_out[3]"), ("PIN", f"scan_out[{chain}]"))
         if flops is None:
-            failures.append(f"scan_in[{chain}] does not reach {bank}/scan_in[0] through SI and QN")
+            failures.append(f"{bank}/scan_out[3] does not reach scan_out[{chain}] through SI and QN")
         elif flops == 0:
             failures.append(f"chain {chain} has no top flops")
-        for part in range(4):
-            target = (bank, f"scan_in[{part + 1}]") if part < 3 else ("PIN", f"scan_out[{chain}]")
-            if chain_of(nets, net_of, masters, (bank, f"scan_out[{part}]"), target) != 0:
-                failures.append(f"{bank}/scan_out[{part}] does not drive {target[0]}/{target[1]} directly")
-        if flops:
-            print(f"chain {chain}: {flops} top flops, then the four chains of {bank}")
+        else:
+            print(f"chain {chain}: the four chains of {bank}, then {flops} top flops")
     return report(failures)
 
 

@@ -177,7 +177,7 @@ def trace_chains(module, chains, bank_chains=None):
         length = 0
         inverted = False
         own = 0
-        late = 0
+        ahead = 0
         parts = []
         while True:
             sinks = scan_sinks(module, net, inverted, out_ports)
@@ -195,7 +195,7 @@ def trace_chains(module, chains, bank_chains=None):
                 used.add(name)
                 length += 1
                 own += 1
-                late += bool(parts)
+                ahead += not parts
                 inverted = not inverted
                 net = module.instances[name][1]["QN"][0]
                 continue
@@ -211,7 +211,7 @@ def trace_chains(module, chains, bank_chains=None):
             inverted ^= bank_inverted
             parts.append(part)
             net = pins["scan_out"][width - 1 - bank_chain]
-        results.append({"chain": chain, "length": length, "inverted": inverted, "own": own, "late": late,
+        results.append({"chain": chain, "length": length, "inverted": inverted, "own": own, "ahead": ahead,
                         "parts": parts})
 
     flops = [name for name, (master, _) in module.instances.items() if SCAN_FLOP.match(master)]
@@ -393,13 +393,13 @@ def check_level(module, modules, netlists, chains, bank_chains, work, threads, s
     build_seconds, run_seconds = simulate(work, sources + [Path(netlist).resolve() for netlist in netlists], threads)
     failures = compare(work, patterns, chains, traced)
 
-    # Top chain k runs through its own segment and then chains 0 to 3 of u_bank{k}.
+    # Top chain k runs through chains 0 to 3 of u_bank{k} and then through its own segment.
     if bank_chains:
         for result in traced:
             order = [f"u_bank{result['chain']}.{bank_chain}" for bank_chain in range(len(bank_chains))]
-            if result["parts"] != order or result["late"]:
-                failures.append(f"chain {result['chain']}: runs through {', '.join(result['parts'])} "
-                                f"with {result['late']} top flops after the first bank")
+            if result["parts"] != order or result["ahead"]:
+                failures.append(f"chain {result['chain']}: runs through {', '.join(result['parts']) or 'no bank'} "
+                                f"with {result['ahead']} top flops ahead of the first bank")
     return traced, failures, cycles, build_seconds, run_seconds
 
 

@@ -69,4 +69,4 @@ macro_mw.ptr_bank = 25.7
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched into eight chains through the banks after synthesis"
+reason = "the top's scan flops are swapped in after synthesis and stitched between the last bank chain and scan_out, while the RTL wires scan_in through the bank chains"
