@@ -108,10 +108,15 @@ bank-eco: bank-final
 ASAP7_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef fakeram_256x64.lef)
 
+# Fill, decaps and taps are left out of the pictures, and only cell outlines, implants and pins are drawn, because
+# fill covers every free site and the straps cover the rest.
+PICTURE_SKIP = FILLER* DECAP* TAPCELL*
+PICTURE_LAYERS = OUTLINE LVTN.OBS SLVTN.OBS M4.PIN M5.PIN M6.PIN M7.PIN
+PICTURE = klayout -zz -r scripts/layout_png.py -rd skip='$(PICTURE_SKIP)' -rd layers='$(PICTURE_LAYERS)'
+
 bank-picture: bank-eco
 	echo 'read_db $(BANK_WORK)/final.odb; write_def $(BANK_WORK)/final.def' | openroad -no_init -no_splash
-	klayout -zz -r scripts/layout_png.py -rd layout=$(BANK_WORK)/final.def -rd image=$(BANK_WORK)/final.png \
-	  -rd lefs='$(ASAP7_LEFS)'
+	$(PICTURE) -rd layout=$(BANK_WORK)/final.def -rd image=$(BANK_WORK)/final.png -rd lefs='$(ASAP7_LEFS)'
 
 # Views of the routed bank for the top, one session a corner, on the extracted parasitics.
 bank-views: bank-eco

@@ -26,19 +26,33 @@ Levels and names
    * - top
      - ``ptr_top``
      - 1
-     - 18,000 of its own
+     - about 36,000 of its own
      - none
    * - partition
      - ``ptr_bank``
      - ``u_bank0`` to ``u_bank7``
-     - 26,000
+     - about 36,000
      - 8 ``fakeregfile_128x64`` (two-port, positions), 2 ``fakeram_256x64`` (limits)
 
 Banks 0 to 3 form the north row and banks 4 to 7 the south row, each numbered from west to east. The south row is the
 same master placed mirrored about the X axis, so that the pins of every bank face the spine.
 
-The number of pending-spread entries in a bank is the parameter ``PENDING_SPREADS``. We plan 16, and the specification
-accepts 8 to 32. It moves the size of the bank more than any other choice.
+The number of pending-spread entries in a bank is the parameter ``PENDING_SPREADS``. It is 12, the smallest count that
+keeps spreads at full rate (see `Pending-spread entries`_), and the specification accepts 8 to 32. It moves the size of
+the bank more than any other choice, by about 280 cells an entry in a trial synthesis (26,151 cells at 12 entries and
+27,258 at 16, run record "Bank trial synthesis: pending-spread entries").
+
+The specification estimates 26,000 cells for a partition and 18,000 for the top. The first synthesis gave about 36,000
+for each, and these are the planned sizes.
+
+* Partition: 36,198 cells at 12 entries, 4,525 of them flip-flops (run record "Bank placement and clock tree, first
+  run"). The trial synthesis counted fewer because it mapped the registers to ``DFFHQx4``, while the flow maps them to
+  the scan-capable ``DFFHQN`` and keeps the LVT and SLVT adders apart.
+* Top: about 36,000 cells of its own (run record "Top placement on stand-in bank views"), of which the join unit takes
+  about 20,500. Each of the 16 sub-bank result ports can write any of the 64 reorder entries (32 per lane), so every
+  entry of the result store has a 16-way write select.
+* Routed, with scan, clock trees and repair buffers, the bank has 41,103 cells (run record "Bank ECO round, third
+  version") and the top 42,361 (run record "Top route 2 (first GDS of the top)").
 
 Slots and storage
 -----------------
@@ -246,8 +260,9 @@ entry is held for edges 5 to 10 and can be granted again at edge 11.
 * Entries for the peak: 6 x 2 = 12.
 * With ``PENDING_SPREADS`` below 12, spread legs issue at ``PENDING_SPREADS``/12 of the peak (8 entries give two
   thirds).
-* The planned 16 entries cover a lifetime of 16 / 2 = 8 cycles at the peak, so the verdict of a spread can be two
-  cycles late through contention before spreads throttle.
+* The 12 entries cover the six-cycle lifetime at the peak and no more. A verdict that contention delays by d cycles
+  lowers the spread rate to 6 / (6 + d) of the peak while the delay lasts. Sixteen entries would have covered two late
+  cycles at about 1,100 cells more in each bank.
 
 Reorder entries
 ~~~~~~~~~~~~~~~
@@ -393,15 +408,14 @@ AXI4-Lite and status ports on the south edge.
      - at most 28%
    * - static IR drop per rail
      - 2.5% in all
-     - 0.5% bank, 2.0% top
+     - 0.3% bank, 2.2% top
      - same
    * - ECO instances per master and round
      - at most 3%
      -
-     - about 900 bank, 630 top (estimate)
+     - about 1,230 bank, 1,270 top
 
-The ECO figures take 3% of the planned cell counts grown by about a sixth for scan, the tree and repair, and are set
-again from the routed netlists.
+The ECO figures take 3% of the routed cell counts, taps and fill left out (41,103 in the bank and 42,361 at the top).
 
 The 65% delays come from the session engine, which finishes its parse in the cycle it hands an order over and launches
 each decision in the cycle it arrives. That leaves 35% of the period inside the top for the order and decision ports,
@@ -475,7 +489,7 @@ the other.
 Floorplan
 ---------
 
-Every figure here is a first estimate, to be set again from the cell counts of the first synthesis.
+The outlines were set from the cell counts of the first synthesis and are frozen.
 
 Bank outline
 ~~~~~~~~~~~~
@@ -483,33 +497,40 @@ Bank outline
 The height is set by the macro column and the width by the utilization target.
 
 * Macros: 8 x (8.36 x 33.6) + 2 x (16.72 x 42.0) = 2,247.2 + 1,404.5 = 3,651.7 um2.
-* Cells (estimate): 26,000 cells at an average of 0.14 um2 (about a fifth SDFH flops at 0.36 um2, the rest near
-  0.085 um2) = 3,640 um2.
-* Core area at 52% utilization: (3,640 + 3,652) / 0.52 = 14,023 um2.
 * Column: each sub-bank's macros stand in one column along a long edge, sub-bank 0 on the west and sub-bank 1 on the
   east, in the order two register files, the limit RAM, two register files. That is 4 x 33.6 + 42.0 = 176.4 um, and
   181 um with about 1.2 um between neighbours.
-* Height: 182 um, which is 674 rows of 0.27 um.
-* Width: 14,023 / 182 = 77.0 um, so the outline is 77 x 182 um and the utilization 7,292 / 14,014 = 52.0%.
+* Height: 181.44 um, which is 672 rows of 0.27 um. The core leaves two rows free at the north and south edges and is
+  180.36 um high.
+* Width: the outline was sized for 52% from an earlier synthesis of 37,263 cells (run record "Bank placement and clock
+  tree, first run"), which gave 93.312 um. The core of 93.312 x 180.36 = 16,829.8 um2 then holds
+  0.52 x 16,829.8 - 3,651.7 = 5,100 um2 of cells at 52%.
+* Routed: 5,344.2 um2 of cells, so the utilization is (5,344.2 + 3,651.7) / 16,829.8 = 53.5%.
 
-Utilization here counts cells and macros against the core area. The macro columns are 16.72 um wide at the RAM,
-which leaves 77 - 2 x 16.72 = 43.6 um between them for logic. Macro pins face inward. Queues, matrix and pending table
-sit at the pin edge, and the two execute pipelines in the middle beside the limit RAMs. The bank routes M1 to M5.
+Utilization here counts cells and macros against the core area, without well taps, fill and decaps. The macro columns
+are 16.72 um wide at the RAM, which leaves 93.312 - 2 x 16.72 = 59.9 um between them for logic. Macro pins face
+inward. Queues, matrix and pending table sit at the pin edge, and the two execute pipelines in the middle beside the
+limit RAMs. The bank routes M1 to M5.
 
-The pins are on M5 near the middle of the spine edge, which is the south edge of the master. About 406 signal pins
-(296 inputs, 110 outputs) at every second M5 track (0.096 um) take 39 um of the 77 um edge.
+The pins are on M5 near the middle of the spine edge, which is the south edge of the master. The 398 pins
+(288 inputs, 110 outputs) at every second M5 track (0.096 um) take 38 um of the 93.3 um edge.
 
 Top outline and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Width: 4 x 77 + 3 x 10 (channels) + 2 x 5 (west and east borders) = 348 um.
-* Height: 2 x 182 + 60 (spine) + 2 x 4 (north and south borders) = 432 um.
-* Die area: 348 x 432 = 0.150 mm2, of which the banks take 8 x 14,014 = 112,112 um2 (75%).
+* Width: 4 x 93.312 + 3 x 10 (channels) + 2 x 5 (west and east borders) = 413.248 um.
+* Height: 2 x 181.44 + 60 (spine) + 2 x 4 (north and south borders) = 430.88 um.
+* Die area: 413.248 x 430.88 = 0.178 mm2, of which the banks take 8 x 16,930.5 = 135,444 um2 (76%).
 
 The channels between banks in a row are plain and 10 um wide, within the specification's 12 um. They carry the top's
 M5 straps and rails. The center channel, between banks 1 and 2 and between banks 5 and 6, also carries the execution
-report and AXI wires to the spine center. The top's own cells (18,000 at about 0.14 um2, 2,520 um2 as an estimate) fill
-about 12% of the 338 x 60 um spine, whose height is set by its wires.
+report and AXI wires to the spine center. The spine's height is set by its wires and not by its cells.
+
+On the routed top before its ECO round (run record "Top route 2 (first GDS of the top)"), ``make check-targets``
+finds 41,945 of the top's 42,361 cells in the spine, 5,748 um2 in 23,944 um2 of spine rows. The spine's own
+utilization is therefore 24.0%, which leaves room for the sizing and buffers of the 900 MHz ECO rounds. The other 416
+cells are repeaters and tie cells in the channels and edge strips. The 79.6% that the same check reports for the whole
+core counts the eight banks as macros.
 
 The order and decision ports with the lane ingress and decision registers are at the west end of the spine. The
 repeaters, join unit and AXI slave are at the center. The execution-report pins are on the north edge above the center
@@ -520,7 +541,7 @@ Spine wiring
 ~~~~~~~~~~~~
 
 The worst cut of the spine is just west of the center, where the wires of banks 0, 1, 4 and 5 and the west-end traffic
-pass together. The widths are those of the bank ports at 16 pending entries.
+pass together. The widths are those of the bank ports at 12 pending entries.
 
 .. list-table::
    :header-rows: 1
@@ -532,9 +553,9 @@ pass together. The widths are those of the bank ports at 16 pending entries.
    * - broadcast bus to the banks (legs 144, reports 31, maintenance 76)
      - 251
      - 251
-   * - per bank, inward (leg valid 4, report valid 1, verdicts 32, maintenance valid 1, reset 1)
-     - 39
-     - 156
+   * - per bank, inward (leg valid 4, report valid 1, verdicts 24, maintenance valid 1, reset 1)
+     - 31
+     - 124
    * - per bank, outward (results 30, credits 6, status 4, maintenance response 66)
      - 106
      - 424
@@ -549,10 +570,10 @@ pass together. The widths are those of the bank ports at 16 pending entries.
      - 53
    * - total
      -
-     - 1,068
+     - 1,036
 
 The spine offers 60 / 0.048 = 1,250 M4 tracks and 60 / 0.064 = 938 M6 tracks, 2,188 in all. About half is left for
-long wires after the supply straps and the local routing of the top's cells, so the 60 um spine just holds the 1,068
+long wires after the supply straps and the local routing of the top's cells, so the 60 um spine just holds the 1,036
 wires. If it congests, the M6 tracks over the banks' pin edges are the reserve. The maintenance response (66 bits from
 every bank) is the largest single group.
 
@@ -599,24 +620,27 @@ Grid
 IR-drop split
 ~~~~~~~~~~~~~
 
-The drops of the two levels add, so the 2.5% per rail is shared between them.
+The drops of the two levels add, so the 2.5% per rail is shared between them. The bank gets 0.3% and the top 2.2%,
+where we first split it 0.5% and 2.0%. The bank's own drop is small because its M5 straps are 3 um apart, and its
+sign-off run measured 0.21% (1.48 mV, run record "Bank ECO round, third version"). The bank therefore keeps 0.3%, and
+the top, whose path from the bumps through M9 down to the bank straps is the long one, gets the rest of the budget.
 
-* Budget per rail: 2.5% of 0.63 V = 15.75 mV. Bank 0.5% = 3.15 mV, top 2.0% = 12.6 mV.
-* Bank power: 10 macros x 2 mW = 20 mW, plus about 5 mW of logic (an estimate until the workload power run), 25 mW
-  on 0.0140 mm2, or 1.8 W/mm2 and 40 mA at 0.63 V.
-* Bank rails: a cell is at most 1.5 um from a strap. A row rail carries 40 mA x 0.27 / 14,014 um2 = 0.77 uA/um, and
-  over a 3 um span fed from both ends at 46 ohm/um on M2 it drops 0.77 uA x 46 x 9 / 8 = 0.04 mV. The via stack from
-  M1 to M5 (about 63 ohm for one cut) carries 3 um of row, 2.3 uA, for 0.15 mV.
-* The bank path is therefore well inside its 3.15 mV. The strap segments between V5 vias and the macros' own rails are
-  not in this estimate, and the 0.5% leaves room for them.
-* Top: 8 x 40 mA of banks plus about 15 mA for the top's own cells (estimate) is 335 mA. The die holds about 10 x 12
-  bump sites, 60 for each rail, so each VDD bump carries about 5.6 mA. The top's 12.6 mV then allows an effective
-  2.2 ohm from a bump to the farthest strap it feeds.
+* Budget per rail: 2.5% of 0.63 V = 15.75 mV. Bank 0.3% = 1.89 mV, top 2.2% = 13.86 mV.
+* Bank power: 10 macros x 2 mW = 20 mW, plus 5.7 mW of logic in the bank's workload run, 25.7 mW on 0.0169 mm2, or
+  1.5 W/mm2 and 40.8 mA at 0.63 V.
+* Bank rails: a cell is at most 1.5 um from a strap. A row rail carries 40.8 mA x 0.27 / 16,830 um2 = 0.65 uA/um, and
+  over a 3 um span fed from both ends at 46 ohm/um on M2 it drops 0.65 uA x 46 x 9 / 8 = 0.03 mV. The via stack from
+  M1 to M5 (about 63 ohm for one cut) carries 3 um of row, 2.0 uA, for 0.12 mV.
+* The bank path is therefore well inside its 1.89 mV. The strap segments between V5 vias and the macros' own rails are
+  not in this estimate, and the measured 1.48 mV includes them.
+* Top: 8 x 40.8 mA of banks plus 15 mA for the top's own cells (9.7 mW of logic in the top's sign-off run before its
+  ECO round) is 342 mA. The die holds about 10 x 12 bump sites, 60 for each rail, so each VDD bump carries about
+  5.7 mA. The top's 13.86 mV then allows an effective 2.4 ohm from a bump to the farthest strap it feeds.
 * Every channel has a macro column on each side, about 2 x 10 mW in a stripe under 45 um wide, which is why bumps are
   placed over the channels too.
 
-Static IR is run on one bank and on the top, with the macro currents where the macros are, before the bump plan is
-fixed. Those runs replace the estimates above.
+Static IR is run on one bank and on the top, with the macro currents where the macros are. Where a run and an
+estimate here differ, the run counts.
 
 900 MHz revision
 ----------------

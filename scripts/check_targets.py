@@ -141,15 +141,20 @@ def judge_floorplan(check, lines, level):
     flavours = {vt: field(check, lines, "vt", 2, vt) for vt in ("SLVT", "LVT", "RVT", "other")}
     if core is None or None in areas.values() or None in flavours.values():
         return
+    if core[0] <= 0:
+        check.fail("the database has no core area, so it has no floorplan yet")
+        return
 
     used = areas["cell"][1] + areas["macro"][1]
     utilization = 100.0 * used / core[0]
     taps = 100.0 * areas["tap"][1] / core[0]
-    check.note(f"utilization {utilization:.1f}% ({areas['cell'][0]:.0f} cells of {areas['cell'][1]:.1f} um2 and "
-               f"{areas['macro'][0]:.0f} macros of {areas['macro'][1]:.1f} um2 in {core[0]:.1f} um2 of core; "
-               f"well taps add {taps:.1f} points, fill and decaps are not counted)")
+    macros = "banks" if level == "top" else "macros"
+    check.note(f"utilization {utilization:.1f}% of the {core[0]:.1f} um2 core area: {areas['cell'][0]:.0f} standard "
+               f"cells of {areas['cell'][1]:.1f} um2 and {areas['macro'][0]:.0f} {macros} of "
+               f"{areas['macro'][1]:.1f} um2 (well taps would add {taps:.1f} points, fill and decap cells are left out)")
     if level == "top":
         check.note(f"the {UTILIZATION:.0f}% utilization target belongs to the partitions, so the top's is not judged")
+        judge_spine(check, lines, areas)
     elif abs(utilization - UTILIZATION) > UTILIZATION_SPREAD:
         check.fail(f"utilization {utilization:.1f}% is not within {UTILIZATION_SPREAD} points of {UTILIZATION}%")
 
@@ -163,6 +168,28 @@ def judge_floorplan(check, lines, level):
         check.fail("no standard cells were counted")
     if count_share > MAX_SLVT_SHARE:
         check.fail(f"SLVT is {count_share:.1f}% of the cells, over {MAX_SLVT_SHARE}%")
+
+
+def judge_spine(check, lines, areas):
+    """Standard-cell utilization of the spine rows, which hold every top cell but the channel repeaters."""
+    spine = field(check, lines, "spine", 3)
+    inside = {kind: field(check, lines, "spine_area", 2, kind) for kind in ("cell", "tap", "fill")}
+    if spine is None or None in inside.values():
+        return
+    bottom, top, rows = spine
+    if rows <= 0:
+        check.fail(f"no rows found in the spine between y = {bottom:.3f} and {top:.3f} um")
+        return
+    cells, area = inside["cell"]
+    utilization = 100.0 * area / rows
+    taps = 100.0 * inside["tap"][1] / rows
+    fill = 100.0 * inside["fill"][1] / rows
+    check.note(f"spine utilization {utilization:.1f}% of the {rows:.1f} um2 of rows between the bank rows "
+               f"(y = {bottom:.3f} to {top:.3f} um): {cells:.0f} standard cells of {area:.1f} um2 (well taps would add "
+               f"{taps:.1f} points, fill and decap cells cover {fill:.1f}% and are left out)")
+    outside = areas["cell"][0] - cells
+    check.note(f"{outside:.0f} standard cells of {areas['cell'][1] - area:.1f} um2 stand outside the spine, in the "
+               f"channels and edge strips of the bank rows")
 
 
 def judge_channels(check, lines):

@@ -32,6 +32,34 @@ proc area {box} {
 # take whatever room the logic leaves.
 if {"floorplan" in $parts} {
   puts "core_um2 [format %.1f [area [$block getCoreArea]]]"
+
+  # Spine bounds and row area
+  # The spine is the band between the south row's top edge and the north row's bottom edge, as the floorplan
+  # draws it. Rows are clipped to the band, so the halo rows beside the banks count only where they exist.
+  if {$level eq "top"} {
+    set die [$block getDieArea]
+    set spine_bottom [$die yMin]
+    set spine_top [$die yMax]
+    foreach entry [bank_instances $block] {
+      set box [[lindex $entry 1] getBBox]
+      if {[$box yMin] * 2 > [$die yMax]} {
+        set spine_top [expr {min($spine_top, [$box yMin])}]
+      } else {
+        set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+      }
+    }
+    set spine_rows 0.0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set height [expr {min([$box yMax], $spine_top) - max([$box yMin], $spine_bottom)}]
+      if {$height > 0} {
+        set spine_rows [expr {$spine_rows + double([$box xMax] - [$box xMin]) * $height / $micron / $micron}]
+      }
+    }
+    puts [format "spine %.3f %.3f %.1f" [expr {double($spine_bottom) / $micron}] \
+            [expr {double($spine_top) / $micron}] $spine_rows]
+  }
+
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set type [$master getType]
@@ -53,11 +81,26 @@ if {"floorplan" in $parts} {
     }
     add class_count $class 1
     add class_area $class [area [$inst getBBox]]
+
+    if {$level eq "top" && $class ne "macro"} {
+      set box [$inst getBBox]
+      if {[$box yMin] >= $spine_bottom && [$box yMax] <= $spine_top} {
+        add spine_count $class 1
+        add spine_area $class [area $box]
+      }
+    }
   }
   foreach class {cell macro tap fill} {
     add class_count $class 0
     add class_area $class 0
     puts [format "area %s %d %.1f" $class [dict get $class_count $class] [dict get $class_area $class]]
+  }
+  if {$level eq "top"} {
+    foreach class {cell tap fill} {
+      add spine_count $class 0
+      add spine_area $class 0
+      puts [format "spine_area %s %d %.1f" $class [dict get $spine_count $class] [dict get $spine_area $class]]
+    }
   }
   foreach vt {SLVT LVT RVT other} {
     add vt_count $vt 0

@@ -115,8 +115,14 @@ top-check: top-place
 	  --def $(TOP_WORK)/place.def
 
 TOP_LEFS = $(ASAP7_LEFS) $(BANK_VIEWS)/ptr_bank.lef
+
+# The whole die at a small size, then two close views at the frozen outline: the west end of the spine with the order
+# pins, and the north mouth of the center channel with its repeaters.
 top-picture: top-eco
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ptr_top/write_def.tcl \
 	  DEF_ODB=$(CURDIR)/$(TOP_WORK)/final.odb DEF_OUT=$(CURDIR)/$(TOP_WORK)/final.def
-	klayout -zz -r scripts/layout_png.py -rd layout=$(TOP_WORK)/final.def -rd image=$(TOP_WORK)/final.png \
-	  -rd lefs='$(TOP_LEFS)' -rd size=1000x1043
+	$(PICTURE) -rd layout=$(TOP_WORK)/final.def -rd lefs='$(TOP_LEFS)' -rd image=$(TOP_WORK)/final.png -rd size=600x626
+	$(PICTURE) -rd layout=$(TOP_WORK)/final.def -rd lefs='$(TOP_LEFS)' -rd image=$(TOP_WORK)/final_west.png \
+	  -rd size=600x600 -rd window=0,175,80,255
+	$(PICTURE) -rd layout=$(TOP_WORK)/final.def -rd lefs='$(TOP_LEFS)' -rd image=$(TOP_WORK)/final_channel.png \
+	  -rd size=600x600 -rd window=186,226,227,267

@@ -8,8 +8,7 @@ released, and a 32-bit decision returns in order per lane. Execution reports mov
 an AXI4-Lite slave loads limits, reads slots, holds the kill switch and reads the counters. The 870 MHz revision is
 signed off first, and the 900 MHz revision is to be reached by timing ECO rounds on the routed databases.
 
-![Routed bank partition](runs/ptr_bank_route.png)
-![Routed top before its ECO round, fill cells over the spine and channels](runs/ptr_top_route.png)
+![Routed top before its ECO round, eight banks around the spine, fill left out](runs/ptr_top_route.png)
 
 The specification is in `doc/` (plan, interface, integration notes, design review, models). Runs and their records
 are in `runs/`.
