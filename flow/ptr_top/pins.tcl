@@ -34,7 +34,8 @@ set_io_pin_constraint -pin_names [concat [names s_axi_*] [names sts_*]] -region 
 # STRAP CLEARANCE
 # The core reaches the west die edge, so the M6 straps end on it, and a pin on a track beside a strap breaks M6
 # spacing that the router cannot mend. Every strap that comes within a micron of an edge on one of that edge's
-# pin layers is kept out of the pin placer's reach, with one track of clearance on each side.
+# pin layers is kept out of the pin placer's reach, with two tracks of clearance on each side. One track left
+# pins 0.048 um from a wide M6 strap, which needs 0.072 um, and two tracks (0.128 um on M6) leave at least 0.12 um.
 set die [$block getDieArea]
 set pin_layers [dict create left $::env(IO_PLACER_H) right $::env(IO_PLACER_H) \
   top $::env(IO_PLACER_V) bottom $::env(IO_PLACER_V)]
@@ -47,7 +48,7 @@ foreach net_name {VDD VSS} {
         continue
       }
       set layer [$box getTechLayer]
-      set clearance [expr {[$layer getPitch] / double($dbu)}]
+      set clearance [expr {2 * [$layer getPitch] / double($dbu)}]
       set near [dict create \
         left [expr {[$box xMin] - [$die xMin] < $reach}] right [expr {[$die xMax] - [$box xMax] < $reach}] \
         bottom [expr {[$box yMin] - [$die yMin] < $reach}] top [expr {[$die yMax] - [$box yMax] < $reach}]]

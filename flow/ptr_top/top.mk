@@ -1,10 +1,10 @@
 .PHONY: top top-synth top-floorplan top-global-place top-place top-cts top-global-route top-route top-final top-eco \
-  top-ir top-bank-insertion top-power-sources top-check top-picture
+  top-ir top-ir-banks top-bank-insertion top-power-sources top-check top-picture
 top: top-eco
 
 # The top runs at 7 threads, beside the bank's 8 on the 15 cores.
 top top-synth top-floorplan top-global-place top-place top-cts top-global-route top-route top-final top-eco \
-  top-ir top-bank-insertion top-power-sources top-check top-picture: NUM_CORES = 7
+  top-ir top-ir-banks top-bank-insertion top-power-sources top-check top-picture: NUM_CORES = 7
 
 # TOP LEVEL
 TOP_WORK = build/ptr_top
@@ -98,12 +98,22 @@ top-eco: top-final
 	  $(TOP_ECO_ORFS) do-6_report do-gds)
 	for kind in odb gds spef v; do cp $(TOP_ECO_RESULTS)/6_final.$$kind $(TOP_WORK)/final.$$kind || exit 1; done
 
-# Static IR on the placed top, fed from the committed bump sources. Each bank draws its planned 25 mW, because
-# its view carries no power.
+# Static IR on the placed top, fed from the committed bump sources and judged against the top's limit. Each bank
+# draws the power that sign-off gives it, because its view carries none. top-ir puts that current on one node at
+# each bank, as sign-off does, and top-ir-banks spreads it along the bank's M5 pins, with each SRAM's share over
+# its outline.
 IR_ODB ?= $(TOP_WORK)/place.odb
+IR_LIMIT_PCT = $(shell sed -n 's/^ir_drop_pct = //p' signoff/ptr_top.limits.toml)
+IR_BANK_MW = $(shell sed -n 's/^macro_mw.ptr_bank = //p' signoff/ptr_top.toml)
+TOP_IR = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ptr_top/ir.tcl IR_ODB=$(CURDIR)/$(IR_ODB) \
+  IR_SOURCES=$(CURDIR)/flow/ptr_top/power_sources.toml IR_LIMIT_PCT=$(IR_LIMIT_PCT) IR_BANK_MW=$(IR_BANK_MW)
 top-ir:
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ptr_top/ir.tcl RUN_LOG_NAME_STEM=ir IR_ODB=$(CURDIR)/$(IR_ODB) \
-	  IR_SOURCES=$(CURDIR)/flow/ptr_top/power_sources.toml IR_REPORTS=$(CURDIR)/$(TOP_WORK)/ir IR_BANK_POWER=0.025
+	$(TOP_IR) RUN_LOG_NAME_STEM=ir IR_REPORTS=$(CURDIR)/$(TOP_WORK)/ir
+
+# The targets of the requirements (Requirements, item 6) take 2 mW for each SRAM macro in the drop analysis.
+top-ir-banks:
+	$(TOP_IR) RUN_LOG_NAME_STEM=ir_banks IR_REPORTS=$(CURDIR)/$(TOP_WORK)/ir_banks \
+	  IR_BANK_ODB=$(BANK_VIEWS)/final.odb IR_SRAM_MW=2
 
 # The bump sources are committed, so sign-off reads them without a flow run. Rerun this after a floorplan change.
 top-power-sources: top-floorplan
