@@ -36,7 +36,36 @@ proc bank_rows_cells {} {
   return $cells
 }
 
-# Tie cells count with the repeaters, because each drives one constant output pin at the die edge.
+# The spine lies between the south and north bank rows, in database units.
+proc bank_rows_spine {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set bottom [$die yMin]
+  set top [$die yMax]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box yMin] == [$die yMin]} {
+      set bottom [$box yMax]
+    } else {
+      set top [$box yMin]
+    }
+  }
+  return [list $bottom $top]
+}
+
+# Moves a cell from a bank row to the spine edge next to it, for the legalizer to settle.
+proc bank_rows_to_spine {inst} {
+  lassign [bank_rows_spine] bottom top
+  lassign [$inst getLocation] x y
+  if {$y < $bottom} {
+    $inst setLocation $x $bottom
+  } else {
+    $inst setLocation $x [expr {$top - [[$inst getMaster] getHeight]}]
+  }
+}
+
+# Tie cells count with the repeaters, because each drives one constant output pin at the die edge. Inverters do
+# not, because the logic has its own, and the placer had left some of them beside the pins.
 proc is_repeater {inst} {
-  return [regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|TIE)} [[$inst getMaster] getName]]
 }

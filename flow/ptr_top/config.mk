@@ -51,6 +51,12 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_gp_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_gp_post.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_dp_post.tcl
+# Report and AXI wires across the center channels get a repeater every CHANNEL_REPEATER_SPACING at most, which
+# makes three segments of 62 um across a bank row. Extraction puts the coupling capacitance of a straight wire at
+# one end, and with that model a buffer of about 30 ps on M3 (32 ohm/um, 0.15 fF/um) gives the least delay per
+# micron at 80 um. BUFx6f crossed 15 ps faster than BUFx4f at global route, and BUFx8 loads its driver too much.
+export CHANNEL_REPEATER_SPACING = 80
+export CHANNEL_REPEATER_CELL = BUFx6f_ASAP7_75t_L
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7

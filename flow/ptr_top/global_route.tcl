@@ -3,3 +3,16 @@
 # after hold repair stopped on a few congested cells (GRT-0116), and it cannot take the extra iterations that the
 # first route needed there. A smaller reserve leaves those cells room.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.15
+
+# M4 AND M6 CAPACITANCE
+# Extraction of the routed top read 0.202 fF/um on M4 and 0.210 fF/um on M6 for nets routed mostly on one of
+# them, where the platform has 0.189 and 0.176, probably because of the wide M6 straps. The estimate takes the
+# extracted values. Extraction also read less resistance on M2 and M3 (32 ohm/um), which is not taken over,
+# because it puts the coupling capacitance of a straight wire at one end and then reads the wire slower.
+set_layer_rc -layer M4 -resistance 2.03083E-02 -capacitance 2.02E-01
+set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 2.10E-01
+
+# SETUP MARGIN
+# The repair at global route keeps 30 ps of setup slack, because extraction reads a straight wire slower than this
+# estimate. Along a channel chain of repeaters the difference is about 22 ps, and up to 35 ps on the worst.
+set ::env(SETUP_SLACK_MARGIN) 30

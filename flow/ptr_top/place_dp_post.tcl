@@ -4,18 +4,6 @@ source $::env(PROJECT_ROOT)/flow/ptr_top/bank_rows.tcl
 # The global placer treats a blockage as density only, so the pins at the north and south edges still pull
 # report and AXI logic up to 180 um into the center channels, beyond the legalizer's reach. That logic is moved
 # to the spine edge next to it and legalized again with the rows closed. Repeaters and tie cells stay.
-set block [ord::get_db_block]
-set die [$block getDieArea]
-set spine_bottom [$die yMin]
-set spine_top [$die yMax]
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {[$box yMin] == [$die yMin]} {
-    set spine_bottom [$box yMax]
-  } else {
-    set spine_top [$box yMin]
-  }
-}
 set held {}
 set moved 0
 foreach inst [bank_rows_cells] {
@@ -26,12 +14,7 @@ foreach inst [bank_rows_cells] {
     }
     continue
   }
-  lassign [$inst getLocation] x y
-  if {$y < $spine_bottom} {
-    $inst setLocation $x $spine_bottom
-  } else {
-    $inst setLocation $x [expr {$spine_top - [[$inst getMaster] getHeight]}]
-  }
+  bank_rows_to_spine $inst
   incr moved
 }
 utl::info FLW 936 "Moved $moved cells from the bank rows to the spine edge."
