@@ -1506,7 +1506,86 @@ module ptr_tb;
       check_slot(slot_of(row, 0, 2));
       check_slot(slot_of(row, 1, 2));
     end
+    spreads_on_last_entries();
     check_counters();
+  endtask
+
+  // SPREADS ON THE LAST REORDER ENTRIES
+  // A lane gives its k-th order after a core reset reorder entry k modulo REORDER_DEPTH, so the lane's order count
+  // tells which entry the next order takes.
+  task automatic fill_to_entry(input int lane, input int entry, input int slot);
+    int count;
+    count = (entry - int'(model.counter[lane] % REORDER_DEPTH) + REORDER_DEPTH) % REORDER_DEPTH;
+    repeat (count)
+      send_order(lane, single_order(lane, slot, SIDE_BUY, 1));
+    wait_quiet(4);
+    if (model.counter[lane] % REORDER_DEPTH != entry)
+      fail($sformatf("lane %0d is at reorder entry %0d, the case needs %0d", lane, model.counter[lane] % REORDER_DEPTH,
+                     entry));
+  endtask
+
+  // Lane 1 takes spreads on entries 23, 27 and 31 and lane 0 on entry 31, and both lanes then wrap to entry 0.
+  task automatic spreads_on_last_entries();
+    int near_a, near_b, far_b, fail_slot, filler [2];
+    logic [127:0] desc, first, second;
+    longint start;
+
+    near_a = slot_of(8'h30, 0, 1);
+    near_b = slot_of(8'h30, 1, 1);
+    far_b = slot_of(8'h30, 1, 6);
+    fail_slot = slot_of(8'h30, 0, 6);
+    filler[0] = slot_of(8'h31, 0, 3);
+    filler[1] = slot_of(8'h31, 1, 5);
+    setup_slot(near_a, 5000, 5000, 5000);
+    setup_slot(near_b, 5000, 5000, 5000);
+    setup_slot(far_b, 5000, 5000, 5000);
+    setup_slot(fail_slot, 0, 0, 0);
+    setup_slot(filler[0], LIMIT_MAX, LIMIT_MAX, LIMIT_MAX);
+    setup_slot(filler[1], LIMIT_MAX, LIMIT_MAX, LIMIT_MAX);
+
+    // entry 23, both legs in one bank, one in each sub-bank
+    fill_to_entry(1, 23, filler[1]);
+    desc = spread_order(1, near_a, near_b, SIDE_BUY, 7);
+    isolated(1, desc);
+    expect_decision(desc, 1'b1, 1'b0, REASON_NONE);
+
+    // entry 27, leg B fails and leg A is released
+    fill_to_entry(1, 27, filler[1]);
+    desc = spread_order(1, near_a, fail_slot, SIDE_SELL, 5);
+    isolated(1, desc);
+    expect_decision(desc, 1'b0, 1'b1, REASON_SIDE_LIMIT);
+
+    // entry 31 of both lanes in one cycle, on four sub-banks
+    fill_to_entry(0, 31, filler[0]);
+    fill_to_entry(1, 31, filler[1]);
+    start = cycle + 4;
+    first = spread_order(0, fail_slot, near_b, SIDE_BUY, 3);
+    second = spread_order(1, near_a, far_b, SIDE_BUY, 4);
+    send_order(0, first, start);
+    send_order(1, second, start);
+    wait_quiet(4);
+    expect_same_cycle(first, second);
+    expect_decision(first, 1'b0, 1'b0, REASON_SIDE_LIMIT);
+    expect_decision(second, 1'b1, 1'b0, REASON_NONE);
+
+    // entry 0 again
+    start = cycle + 4;
+    first = single_order(0, near_b, SIDE_SELL, 2);
+    second = single_order(1, far_b, SIDE_BUY, 2);
+    send_order(0, first, start);
+    send_order(1, second, start);
+    wait_quiet(4);
+    if (model.counter[0] % REORDER_DEPTH != 1 || model.counter[1] % REORDER_DEPTH != 1)
+      fail("the lanes did not wrap to reorder entry 0");
+    expect_decision(first, 1'b1, 1'b0, REASON_NONE);
+    expect_decision(second, 1'b1, 1'b0, REASON_NONE);
+
+    check_slot(near_a);
+    check_slot(near_b);
+    check_slot(far_b);
+    check_slot(fail_slot);
+    check_slot(filler[0]);
+    check_slot(filler[1]);
   endtask
 
   // EXECUTION REPORTS
