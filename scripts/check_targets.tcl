@@ -139,7 +139,7 @@ if {"floorplan" in $parts && $level eq "top"} {
         if {[$box xMax] <= $west_x_max || [$box xMin] >= $east_x_min || [$box yMax] <= $y_min || [$box yMin] >= $y_max} {
           continue
         }
-        if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        if {[regexp {^(BUF|HB)} [$master getName]]} {
           incr buffers
         } else {
           incr logic
