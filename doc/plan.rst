@@ -302,6 +302,70 @@ nearly all of them.
 
 The clock tree is frozen for the 900 MHz revision, so this budget holds for both.
 
+Top clock tree
+~~~~~~~~~~~~~~
+
+The top's tree is placed from the floorplan before the tree builder runs. The bank clock pins stand at 1/8, 3/8, 5/8
+and 7/8 of the die width (x = 51.5, 154.8, 258.1 and 361.4 um), on either side of the spine center line at
+y = 215.5 um. A binary tree from the spine center (x = 206.4 um) therefore reaches all four bank columns in three
+hops of 51.6 um, and we build every level of the top's tree from that hop.
+
+* Trunks. Each clock port on the west edge drives a chain of five buffers at hop spacing along the spine center line,
+  ending at the center. The ``axi_clk`` trunk runs one row north of the ``clk`` trunk.
+* Bank tree. From the end of the ``clk`` trunk, a half buffer and a quarter buffer on each side feed one buffer per
+  column, which drives the north and south bank clock pins 30 um away. Every bank pin is eight buffers and the same
+  wire length from the clock port.
+* Register trees. A second tree of the same shape ends at two taps per column, one for the registers of that quarter
+  of the spine and one for its clock gates. ``axi_clk`` has the same tree, with taps only in the columns where it has
+  registers (the AXI slave at the center and its reset synchronizer at the west edge).
+* Leaves. The tree builder runs only below the taps and the clock gate outputs (``clock_tree_synthesis -clk_nets``).
+  Every buffer of the trunks and trees is BUFx24 (LVT).
+
+The taps cannot all be equal, because the columns hold very different loads. Column 0 has about 2,650 registers and
+column 3 has 57, and a gated register sits behind a gate and one more tree level than an ungated one. Each tap
+therefore gets a chain of BUFx4 delay buffers ahead of its input, about 24 ps each, and the buffer next to the tap
+takes the size from BUFx2 to BUFx6f that brings the tap's mean arrival closest to its target. This is done after the
+tree is built, from the estimated arrivals (``flow/ptr_top/clock_balance.tcl``).
+
+* A ``clk`` tap aims at the mean bank clock pin plus 182 ps, the middle of the bank port registers' insertion
+  (174.1 to 189.7 ps at the slow corner, measured on the bank's routed database).
+* An ``axi_clk`` tap aims at the mean arrival of the ``clk`` registers that cross to or from ``axi_clk``.
+* Arrivals are compared without the OCV derates, because the bank's insertion is a nominal figure.
+
+The placement estimate at the slow corner (``check-targets`` on the database after the tree and its timing repair)
+gives the following insertion delays, so the top registers are clocked about 490 ps after the clock port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Point
+     - Buffers from the port
+     - Arrival (ps)
+   * - Bank clock pins
+     - 8
+     - 315 to 317
+   * - Bank port registers (bank view)
+     - 8 and the bank's tree
+     - 489 to 507
+   * - Top registers on ``clk``
+     - 8, delay buffers and 2 to 4 leaf levels
+     - 482 to 509
+   * - Crossing registers on ``axi_clk``
+     - 8, delay buffers and 2 to 4 leaf levels
+     - 485 to 496
+
+After routing, the ECO stage trims the tree on the extracted parasitics (``flow/ptr_top/clock_trim.tcl``).
+
+* Each bank clock pin is delayed to the latest one. When the latest top registers lie more than 20 ps after the
+  target, the banks are delayed further, so that the window moves up to them. The 20 ps are the 30 ps of allowed
+  skew less half of the bank port registers' own 15.6 ps spread, less 2 ps.
+* A leaf buffer or gate whose registers lie more than 5 ps before the target then gets delay buffers ahead of its
+  clock input, with the same steps and sizes as the taps.
+* The ``axi_clk`` leaves aim at the mean of the crossing ``clk`` registers in the same way.
+
+No part of the tree is made faster, so a late leaf keeps its place and sets the others.
+
 Resets
 ~~~~~~
 

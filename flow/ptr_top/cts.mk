@@ -1,4 +1,6 @@
 # CLOCK TREE
+# cts.tcl places the trunks and H-trees and hands the tree builder only the leaf nets below them, through CTS_ARGS,
+# which it writes with these two settings.
 export PRE_CTS_TCL = $(TOP_FLOW)/cts.tcl
 export CTS_BUF_DISTANCE = 60
 export CTS_CLUSTER_SIZE = 20
@@ -13,12 +15,17 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # BALANCE AGAINST THE BANKS
-# Clock insertion of the bank at its port registers, slow corner, late rise, in ps. It is measured on the bank's own
-# database (make top-bank-insertion), because the bank view gives only the range over all its registers. Measure it
-# again whenever the bank is routed anew.
-export BANK_PORT_INSERTION = 185
-export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
+# Clock insertion of the bank at its port registers, slow corner, in ps: the middle of the 174.1 to 189.7 ps that
+# the bank's own database gives (make top-bank-insertion, or the bank's check-targets record). The bank view gives
+# only the range over all its registers. Measure it again whenever the bank is routed anew.
+export BANK_PORT_INSERTION = 182
 export CLOCK_TRUNK_CELL = BUFx24_ASAP7_75t_L
-export CLOCK_PAD_CELL = BUFx12_ASAP7_75t_L
+export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
+# What one delay buffer ahead of a BUFx24 input adds at the slow corner, in ps, as the first guess of the balance.
+export CLOCK_DELAY_STEP = 24
+# The ECO's trim on the extracted clock (clock_trim.tcl) delays a leaf whose registers lie more than the tolerance
+# before the target, and keeps the latest top registers within the window after it, both in ps.
+export CLOCK_TRIM_TOLERANCE = 5
+export CLOCK_TRIM_WINDOW = 20
 export CLOCK_TRIM_CELLS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
   BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L

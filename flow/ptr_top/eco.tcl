@@ -114,19 +114,20 @@ remove_fillers
 eco_global_route
 global_route -start_incremental
 
+# CLOCK TRIM
+# Leaves that the routed clock reaches early are delayed on the extraction, ahead of the repair, so that hold is
+# repaired after the trim.
+estimate_parasitics -placement
+eco_read_extraction $::env(RESULTS_DIR)/eco_start.spef
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/flow/ptr_top/flow.sdc
+source $::env(PROJECT_ROOT)/flow/ptr_top/clock_trim.tcl
+
 # REPAIR
-# The report and AXI inputs cross the center channels from the die edge to the spine, and the global route's
-# estimate left some of those wires with a single driver at the pin. The slew repair mends them.
+# The report and AXI inputs cross the center channels from the die edge to the spine. The slew repair mends what
+# the repeaters at placement left.
 eco_repair $::env(RESULTS_DIR)/eco_start.spef $::env(PROJECT_ROOT)/constraints/ptr_top_func.sdc \
   $::env(PROJECT_ROOT)/flow/ptr_top/flow.sdc
-
-# CLOCK TRIM
-# Sourced when present, with the routed parasitics and the flow's constraints loaded. The cells it changes are
-# legalized and rerouted with the repair's.
-set clock_trim $::env(PROJECT_ROOT)/flow/ptr_top/clock_trim.tcl
-if {[file exists $clock_trim]} {
-  source $clock_trim
-}
 
 # LEGALIZATION
 set changed [eco_legalize $block $before]

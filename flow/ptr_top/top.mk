@@ -57,7 +57,7 @@ top-bank-insertion:
 top-cts: top-place
 	$(call keyed,$(TOP_WORK),cts,$(TOP_SETTINGS) $(TOP_SDC) $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc \
 	  flow/ptr_top/cts.mk flow/ptr_top/cts.tcl flow/ptr_top/post_cts.tcl flow/ptr_top/clock_balance.tcl \
-	  flow/common/bank_instances.tcl,\
+	  flow/ptr_top/clock_arrivals.tcl flow/common/bank_instances.tcl,\
 	  $(TOP_ORFS) do-cts)
 	cp $(TOP_RESULTS)/4_cts.odb $(TOP_WORK)/cts.odb
 
@@ -88,7 +88,8 @@ TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MAR
 
 top-eco: top-final
 	$(call keyed,$(TOP_WORK),eco,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc \
-	  flow/ptr_top/eco.tcl flow/common/eco.tcl $(wildcard flow/ptr_top/clock_trim.tcl) flow/ptr_top/flow.sdc \
+	  flow/ptr_top/eco.tcl flow/common/eco.tcl flow/ptr_top/clock_trim.tcl \
+	  flow/ptr_top/clock_arrivals.tcl flow/ptr_top/cts.mk flow/ptr_top/flow.sdc \
 	  constraints/ptr_top_func.sdc,\
 	  mkdir -p $(TOP_ECO_RESULTS) && \
 	  cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/eco_start.odb && \
