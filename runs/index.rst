@@ -158,3 +158,13 @@ estimates.
      - 0
      - 3 router violations, DRC and LVS pass
      - 42,361 cells, 79.6%
+   * - bank_rebuild_1
+     - 8bd3301 / 7a853dc
+     - bank
+     - GDS from an empty build folder, whole sign-off run: SIGNOFF PASS
+     - +10.1 (sign-off, SS func)
+     - 0
+     - +9.6 (sign-off, FF)
+     -
+     - 0 router violations, DRC and LVS pass
+     - 41,103 cells, 53.5%, equal to bank_eco_3
