@@ -54,9 +54,9 @@ fixes. The runs named are those of the top testbench and of the flow.
      - Each bank draws 20 mW of macro power at 1.7 to 1.9 W/mm2, and two macro columns meet at every channel. The IR
        split was not derived, and the top grid started at M6, leaving the top's own cells without supply.
      - medium
-     - The top grid adds M1 and M2 rails and M5 straps in the spine and channels. The 2.5% is shared as 0.5% for the
-       bank and 2.0% for the top. Bumps are placed over the channels too, and static IR is run on one bank and on the
-       top before the bump plan is fixed.
+     - The top grid adds M1 and M2 rails and M5 straps in the spine and channels. The 2.5% is shared as 0.3% for the
+       bank and 2.2% for the top (first 0.5% and 2.0%, moved once the bank's own run read 0.21%). Bumps are placed
+       over the channels too, and static IR is run on one bank and on the top before the bump plan is fixed.
      - sign-off grid and IR checks at both levels with the bump sources, and the unconnected-supply check of the
        placement flow in CI
    * - C1
@@ -105,3 +105,85 @@ fixes. The runs named are those of the top testbench and of the flow.
      - ``SLVERR`` is given only for a core reset alone. An AXI reset drops outstanding transactions without a
        response, and the master is reset with the slave.
      - testbench run reset_axi
+
+Findings on the first routed top
+--------------------------------
+
+The first whole sign-off run of the routed top and the review of its run record found the faults below. Each row
+names the run that shows the fix so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - T1
+     - The first stage of the core reset synchronizer also fed the AXI slave's ready gate for core-side transfers,
+       so a metastable value could reach an AXI register (crossings on the routed top).
+     - high
+     - The core synchronizer has four flops. The gate takes stage 2, still two ``clk`` edges ahead of the core
+       logic, and the logic takes stage 4. The core reset minimum becomes 9 cycles.
+     - testbench runs reset_core and reset_both at the new minimum, and crossings on a placed top
+       (runs/top_route_3.rst)
+   * - T2
+     - The chain stitch rewired the 32 bank ``scan_in`` pins away from their RTL tie-offs, so the layout netlist
+       was not equivalent to the synthesized one.
+     - medium
+     - The RTL joins ``scan_in[k]`` through the four chains of ``u_bank{k}``, and the flow stitches only the top's
+       own flops between the bank's last chain and ``scan_out[k]``.
+     - equiv on a placed top, and the scan shift simulation on its netlist (runs/top_route_3.rst)
+   * - T3
+     - 2,685 of 5,519 registers found no partner in the RTL, and 4 ``entry_done`` registers were reported as
+       different.
+     - medium
+     - The rewired bank scan inputs (T2) broke the check's pairing of registers. With the chains joined in the RTL,
+       every register pairs on a placed top. The ``entry_done`` registers were proved equal on the floorplan
+       netlist and matched in a lockstep simulation, so no RTL change was made. The spreads run now drives both
+       lanes to their last reorder entries and wraps. Mapping the register arrays word by word in synthesis kept
+       every element name, but it moved wide AND-OR write multiplexers into the spine center, where detailed
+       routing stopped converging (1,103 violations after eight iterations), so that change was taken back.
+     - rtl on a placed top, testbench run spreads (runs/top_route_3.rst)
+   * - T4
+     - The buffer at each north and south pin drove the whole 180 um channel wire to the spine. Global route read
+       +1.4 ps and extraction -50.8 ps with 114 slew misses, because extraction puts a straight wire's coupling
+       capacitance at its far end.
+     - high
+     - A BUFx6f every 80 um at most along each channel wire from global placement, held by dont_touch nets. The
+       estimate takes the extracted M4 and M6 capacitance, and the global-route repair keeps 30 ps of setup margin.
+     - global route of the rebuilt top (runs/top_route_3.rst); sign-off on its extraction is still to run
+   * - T5
+     - Three west-edge pins sat one track from M6 straps and broke M6 spacing.
+     - low
+     - The pin placer keeps two tracks (0.128 um on M6) clear of every strap end.
+     - pin placement of the rebuilt top (runs/top_route_3.rst); routing and drc are still to run
+   * - T6
+     - Two shift-mode endpoints (``credit_exe`` QN to SI) missed hold by 0.014 ps after extraction.
+     - low
+     - The top's ECO repairs hold with a 10 ps margin, which covers the 6 ps by which flat timing reads hold worse.
+     - still to run: slack and flat timing after the top's ECO round
+   * - T7
+     - Static IR read 2.48% on VDD and 2.26% on VSS against 2.2%. Zeroing one layer's resistance at a time showed
+       M7 as the main cause, because each bank's current is drawn through the M6 and M7 straps over its middle.
+     - medium
+     - M7 straps every 3.6 um (were 10.8 um), and M8 and M9 at 2.0 um every 6.0 um (were 1.6 um every 8.0 um).
+       The capped V7 and V8 arrays hold under 0.1% of the drop.
+     - ir on the last routed top with the new grid, and ``make top-ir-banks`` with each bank's current on its M5
+       pins (runs/top_route_3.rst)
+   * - T8
+     - The top's registers were 66.5 ps from the bank port registers and ``axi_clk`` 39.7 ps from ``clk`` on the
+       extracted top, because the stock tree reached the east banks early and was balanced afterwards.
+     - medium
+     - The top's tree is laid out from the floorplan (trunks to the spine center and binary trees of equal hops to
+       the bank columns and register taps), and the ECO trims early leaves on the extracted clock.
+     - check-targets at global route (runs/top_route_3.rst); the extracted clock is still to be measured
+   * - T9
+     - The bank's third ECO round was finished by hand, and the top was built on a copy of views from an unkept bank
+       version.
+     - medium
+     - Both levels are built by ``make`` from committed scripts. The bank was rebuilt from an empty build folder and
+       its databases compared with the signed-off ones, and the top reads the views of that build.
+     - runs/bank_rebuild_1.rst
