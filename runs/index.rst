@@ -169,7 +169,7 @@ estimates.
      - 0 router violations, DRC and LVS pass
      - 41,103 cells, 53.5%, equal to bank_eco_3
    * - top_route_3 (stopped in detailed route)
-     - 3963b75^ / b000be6
+     - fc3d695 / b000be6
      - top
      - global route; detailed route stopped at 1,103 violations in iteration 8
      - +30.45 (global-route repair, margin 30)

@@ -1,9 +1,10 @@
 Top route 3 (rebuilt top, detailed route stopped)
 =================================================
 
-Run: ``make top-global-route`` and then ``make top-eco`` at 7 threads, in a fresh checkout of ``b000be6`` with an
-empty build folder for the top and the bank's views of bank_rebuild_1 (equal to bank_eco_3). The detailed route did
-not converge and was stopped in its ninth iteration, after 2 h 40 min, so this run has no extraction.
+Run: ``make top-global-route`` and then ``make top-eco`` at 7 threads, in a fresh checkout of ``b000be6`` (RTL
+``fc3d695``) with an empty build folder for the top and the bank's views of bank_rebuild_1 (equal to bank_eco_3).
+The detailed route did not converge and was stopped in its ninth iteration, after 2 h 40 min, so this run has no
+extraction.
 
 Changes against top_route_2
 ---------------------------
