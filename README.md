@@ -16,8 +16,11 @@ are in `runs/`.
 ## Targets and measured results
 
 The design is **not signed off**. The bank partition is signed off at 870 MHz: its whole sign-off run gives SIGNOFF
-PASS after the third ECO round (runs/bank_eco_3.rst). The top has reached GDS (runs/top_route_2.rst), and its open
-items stand in `signoff/pending`. The figures below come from the runs named, at the commits named. Figures that rest
+PASS after the third ECO round (runs/bank_eco_3.rst), and again on a rebuild by `make` from an empty build folder,
+whose databases and views are byte-equal to the signed-off ones (runs/bank_rebuild_1.rst). The top reached GDS in
+top_route_2 (runs/top_route_2.rst). Its faults are fixed in the RTL and the flow (doc/design_review.rst, T1 to T9),
+and the rebuilt top reached global route, but its detailed route did not converge and was stopped
+(runs/top_route_3.rst). Its open items stand in `signoff/pending`. The figures below come from the runs named, at the commits named. Figures that rest
 on the SRAM macros' typical-only views, or on parasitics estimated before extraction, are estimates.
 
 | Target | Specification | Measured | Run, commit | State |
@@ -25,19 +28,20 @@ on the SRAM macros' typical-only views, or on parasitics estimated before extrac
 | Orders per cycle, legs in different sub-banks | 2.0 | 2.000 | sign-off bench, 6b4d976 | met in RTL simulation |
 | Same-slot legs per cycle | 1.0 | 1.000 | sign-off bench, 6b4d976 | met in RTL simulation |
 | Latency, order in to decision out, uncontended | at most 13 cycles | 10 | sign-off bench, 6b4d976 | met in RTL simulation |
-| Core clock, bank | 870 MHz (1.1494 ns) | setup +10.1 ps in sign-off (SS, both modes) | runs/bank_eco_3.rst, 24560b0 | met (estimate: SRAM views are typical only) |
-| Hold, bank | 0 ps | +9.6 ps in sign-off (FF) | runs/bank_eco_3.rst, 24560b0 | met |
-| Core clock, top | 870 MHz | -54.8 ps in sign-off before the ECO round (report and AXI inputs) | runs/top_route_2.rst, 2b53037 | open: ECO round running |
-| Hold, top | 0 ps | -0.014 ps in sign-off before the ECO round (2 shift endpoints) | runs/top_route_2.rst, 2b53037 | open: ECO round running |
+| Core clock, bank | 870 MHz (1.1494 ns) | setup +10.1 ps in sign-off (SS, both modes) | runs/bank_eco_3.rst, 24560b0; runs/bank_rebuild_1.rst, 7a853dc | met (estimate: SRAM views are typical only) |
+| Hold, bank | 0 ps | +9.6 ps in sign-off (FF) | runs/bank_eco_3.rst, 24560b0; runs/bank_rebuild_1.rst, 7a853dc | met |
+| Core clock, top | 870 MHz | -54.8 ps in sign-off on top_route_2 (report and AXI inputs); +30.45 ps at global route of the rebuilt top (estimate, 30 ps repair margin) | runs/top_route_2.rst, 2b53037; runs/top_route_3.rst, b000be6 | open: the rebuilt top is not yet routed |
+| Hold, top | 0 ps | -0.014 ps in sign-off on top_route_2 (2 shift endpoints); +10.0 ps at global route of the rebuilt top (estimate) | runs/top_route_2.rst, 2b53037; runs/top_route_3.rst, b000be6 | open |
 | Cells per partition | 26,000 planned | 36,198 synthesized, 41,103 routed | runs/bank_eco_3.rst | corrected plan: about 36,000 |
 | Cells at the top | 18,000 planned | about 36,000 own logic cells synthesized, 42,361 routed | runs/top_route_2.rst | corrected plan: about 36,000 |
-| Partition utilization | 52% | 53.5% (cells and macros in the core) | check-targets on bank_eco_3 | met (52% +/- 3 points) |
+| Partition utilization | 52% | 53.5% (cells and macros in the core, without taps and fill) | check-targets on bank_eco_3 | met (52% +/- 3 points) |
+| Spine utilization at the top | no target | 24.0% (cells over the spine's rows, without taps and fill) | check-targets on top_route_2 | room for the 900 MHz ECO |
 | SLVT share per level | at most 28% | bank 9.7% of cells, top 5.1% (routed) | check-targets on bank_eco_3 and top_route_2 | met |
 | Channels between partitions | at most 12 um | 9.984 um, repeaters and tie cells only | check-targets and placement on top_route_2 | met |
 | Bank insertion at port registers | about 200 ps, slow | 174.1 to 189.7 ps, mean 182.3 ps | check-targets on bank_eco_3 | met |
-| Top registers against bank port registers | within 30 ps | 66.5 ps on the extracted top (38.8 ps on the tree's estimate) | runs/top_route_2.rst | open |
-| `axi_clk` against `clk` at the crossing registers | balanced | 39.7 ps at the crossing registers | runs/top_route_2.rst | open |
-| Static IR drop | 2.0% top, 0.5% bank (2.5% per rail) | bank 0.21% in sign-off; top 2.48% VDD, 2.26% VSS in sign-off, each bank's current on one node | runs/bank_eco_3.rst, runs/top_route_2.rst | open at the top |
+| Top registers against bank port registers | within 30 ps | 66.5 ps on the extracted top_route_2; 27.9 ps at global route of the rebuilt top (estimate) | runs/top_route_2.rst, runs/top_route_3.rst | open: the extracted clock and its trim are still to run |
+| `axi_clk` against `clk` at the crossing registers | balanced | 39.7 ps on the extracted top_route_2; 23.9 ps at global route of the rebuilt top (estimate) | runs/top_route_2.rst, runs/top_route_3.rst | open |
+| Static IR drop | 2.2% top, 0.3% bank (2.5% per rail) | bank 0.21% in sign-off; top 2.48% VDD, 2.26% VSS in sign-off on top_route_2, 1.69% and 1.46% on that database with the new grid (estimate) | runs/bank_rebuild_1.rst, runs/top_route_2.rst, runs/top_route_3.rst | met at the bank; open at the top until the rebuilt top is routed |
 | Coverage | 90% lines and branches | passes in sign-off on both levels | sign-off coverage, 6b4d976 | met |
 | Mutants | 26 of 30, 14 of 20 in control | bank 27 and 19, top 27 and 20 | sign-off mutants, 6b4d976 | met |
 | 900 MHz by ECO | 3% of instances per round | not started | | open |
@@ -46,12 +50,16 @@ on the SRAM macros' typical-only views, or on parasitics estimated before extrac
 
 ## RTL freeze
 
-The RTL is frozen at commit `8bd3301`, the last change to `rtl/` and `macros/`. The bank's timing misses were closed
-in the flow (SRAM clock attachment, resistance-aware layer assignment, ECO rounds). The top's first sign-off run on
-its layout found one fault in the RTL: the AXI slave's core-side ready gate takes the first stage of the core reset
-synchronizer, which must feed only the second stage (runs/top_route_2.rst). That crossings report is the reason for
-the next RTL change, which needs a new top netlist. Any other RTL change needs a reason from a report, a review
-finding or a failing test, named in its commit.
+The RTL was frozen at commit `8bd3301`. The bank's timing misses were closed in the flow (SRAM clock attachment,
+resistance-aware layer assignment, ECO rounds). The top's first sign-off run on its layout gave the reasons for the
+two RTL changes since, each named in its commit:
+
+| Commit | Change | Reason |
+|---|---|---|
+| `66e6b35` | core reset synchronizer of four stages, the AXI ready gate on stage 2; core reset minimum 9 cycles | crossings report of top_route_2 |
+| `fc3d695` | `scan_in[k]` joined through the four chains of `u_bank{k}` in the top RTL | equivalence report of top_route_2 |
+
+Any other RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
 
 Outline at the freeze:
 
@@ -66,15 +74,18 @@ Outline at the freeze:
   self-checking testbench (twelve runs, coverage and mutants passing in sign-off on both levels), constraints of both
   levels and modes, and the bank partition: GDS, a whole sign-off run with SIGNOFF PASS in both modes at every
   corner, and its own target checks.
-- Top, done: placement with logic kept out of the channels, clock tree, detailed route, extraction and GDS
-  (runs/top_route_2.rst), a sign-off run of every group on that database, the scan shift through the top's eight
-  chains of its final netlist, and flat timing across the hierarchy (it fails only on the same top input paths and
-  two top hold endpoints below 0.1 ps).
-- Open, top: the ECO round for the report and AXI input paths (setup, slew), the three pins beside M6 straps and the
-  two hold endpoints, then a whole sign-off run; the reset-synchronizer fault in the RTL (crossings); the 30 ps clock
-  balance (66.5 ps on the extracted top) and `axi_clk` against `clk` (39.7 ps); static IR (2.48% against 2.0%,
-  with each bank's current on one node); the register matching of the top against its RTL (rtl); the 32 bank scan
-  inputs that the chain stitch rewires (equiv).
+- Closed, bank: a rebuild by `make` from an empty build folder equals the signed-off bank and passes sign-off
+  (runs/bank_rebuild_1.rst).
+- Top, done: GDS and a whole sign-off run of top_route_2. Its faults are fixed and each fix shown short of a routed
+  top (doc/design_review.rst, T1 to T9): the reset synchronizer (crossings passes on a placed top), the bank chains
+  joined in the RTL (equiv and rtl pass on a placed top, the scan shift on its netlist), repeaters on the channel
+  wires and an estimate set to extraction (global route +30.45 ps), pins two tracks from straps, a grid for the 2.2%
+  IR limit (1.69% on the old routed top), a clock tree laid out from the floorplan with a trim on the extracted
+  clock (27.9 ps and 23.9 ps at global route), and a 10 ps hold margin in the ECO.
+- Open, top: the detailed route of the rebuilt top, which stopped converging in the spine center with the register
+  arrays mapped word by word in synthesis (runs/top_route_3.rst); that mapping was taken back and the top is being
+  rebuilt from synthesis. Then its ECO round with the clock trim, the whole sign-off run with its record, flat
+  timing, check-targets on the extracted clock, and the scan shift on the final netlists.
 - Open: the 900 MHz ECO rounds.
 - Every item that sign-off judges and that fails stands in `signoff/pending` with its figure.
 
@@ -92,6 +103,7 @@ The project's own checks stand beside sign-off and measure only what sign-off do
 | Flat timing | `flat-timing` | both final netlists linked, every level's SPEF read (the bank's once per instance), slow and fast corners, both modes |
 | Scan shift | `scan-shift` | a pattern shifted through every chain of the final netlists of both levels |
 | Four-state reset run | `xcheck` | no control output of the top is unknown after reset, in Icarus with a little traffic |
+| Bank current in the top's IR | `top-ir-banks` | the top's static IR with each bank's current spread over its M5 pins and 2 mW for each SRAM, beside sign-off's, which puts a bank's whole current on one node |
 
 Each was seen to fail on a bad input (`scan-shift-broken`, `xcheck-broken`, and the inputs named in the scripts).
 
@@ -99,9 +111,9 @@ Each was seen to fail on a bad input (`scan-shift-broken`, `xcheck-broken`, and 
 
     bash .ci/run
 
-It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mutants` on the top and on the bank, the
-bank flow through placement with its constraint gate, `signoff run --early` on both levels, and the floorplan check
-of the bank.
+It runs the model's self-test, then two lanes side by side: on the top, `signoff run --only
+lock,design,bench,coverage,mutants`, synthesis and `signoff run --early`; on the bank, the flow through placement with
+its constraint gate, `signoff run --early`, the floorplan check and the same sign-off groups.
 
 ## Build
 
@@ -110,6 +122,7 @@ of the bank.
     make top-eco        # top: synthesis to routing, final report, the ECO round and GDS on the bank views
     make top-picture    # top: layout picture of the final database
     make top-ir         # top: static IR on the placed top from the bump sources
+    make top-ir-banks   # top: the same with each bank's current spread over its supply pins
     make model          # Murphi models (outside CI)
 
 The bank runs at 8 threads and the top at 7 (`NUM_CORES`), and each stage is redone only when the content of its
