@@ -77,32 +77,26 @@ clock_align $points
 # CLK LEAVES
 # A leaf whose registers lie more than the tolerance before the middle of the bank port registers is delayed to
 # it.
-set target [expr {[clock_mean $banks] + $::env(BANK_PORT_INSERTION)}]
-set tolerance $::env(CLOCK_TRIM_TOLERANCE)
-set points {}
-dict for {name point} $clk_leaves {
-  if {[clock_mean [lindex $point 1]] < $target - $tolerance} {
-    dict set points $name [concat $point $target]
+proc clock_delay_early {clock leaves target message} {
+  set tolerance $::env(CLOCK_TRIM_TOLERANCE)
+  set points {}
+  dict for {name point} $leaves {
+    if {[clock_mean [lindex $point 1]] < $target - $tolerance} {
+      dict set points $name [concat $point $target]
+    }
+  }
+  utl::info FLW $message [format "Clock trim: %d %s leaves lie over %s ps before %.1f ps." [dict size $points] $clock \
+    $tolerance $target]
+  if {[dict size $points] > 0} {
+    clock_align $points
   }
 }
-utl::info FLW 946 "Clock trim: [dict size $points] clk leaves lie over $tolerance ps before [format %.1f $target] ps."
-if {[dict size $points] > 0} {
-  clock_align $points
-}
+
+clock_delay_early clk $clk_leaves [expr {[clock_mean $banks] + $::env(BANK_PORT_INSERTION)}] 946
 
 # AXI_CLK LEAVES
 lassign [clock_crossing] core axi
-set target [clock_mean $core]
-set points {}
-dict for {name point} $axi_leaves {
-  if {[clock_mean [lindex $point 1]] < $target - $tolerance} {
-    dict set points $name [concat $point $target]
-  }
-}
-utl::info FLW 947 "Clock trim: [dict size $points] axi_clk leaves lie over $tolerance ps before [format %.1f $target] ps."
-if {[dict size $points] > 0} {
-  clock_align $points
-}
+clock_delay_early axi_clk $axi_leaves [clock_mean $core] 947
 
 set skew [clock_report "trimmed" $registers]
 if {$skew > 30} {
