@@ -37,7 +37,7 @@ Views
 
 The partition port budgets are derived in the plan (:doc:`plan`, section "Port budgets").
 
-The bank's LEF is a rectangle of about 77 x 182 um that blocks M1 to M5. Its signal pins are on M5 near the middle of
+The bank's LEF is a rectangle of 93.312 x 181.44 um that blocks M1 to M5. Its signal pins are on M5 near the middle of
 its south edge, and its supply pins are the M5 straps, which the top joins from M6 by V5. Banks 0 to 3 are placed as
 drawn and banks 4 to 7 mirrored about the X axis, so the pins of both rows face the spine. The top routes over the
 banks on M6 and M7.

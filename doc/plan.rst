@@ -288,12 +288,12 @@ Clock latency budget
 ~~~~~~~~~~~~~~~~~~~~
 
 Sign-off counts port budgets from the mean clock arrival at the registers, so insertion delay does not consume them.
-What needs a budget is the skew between the top's registers and the bank's port registers on the 8 x 296 = 2,368
-top-to-bank inputs. Left alone, a bank tree of about 200 ps against unbalanced top registers would put hold repair on
+What needs a budget is the skew between the top's registers and the bank's port registers on the 8 x 282 = 2,256
+top-to-bank inputs (scan inputs aside). Left alone, a bank tree of about 200 ps against unbalanced top registers would put hold repair on
 nearly all of them.
 
-* The bank's insertion delay at its port registers is held to about 200 ps at the slow corner (an estimate for a tree
-  across 77 x 182 um). The bank's Liberty view carries it.
+* The bank's insertion delay at its port registers is held to about 200 ps at the slow corner. The routed bank
+  (93.312 x 181.44 um) measures 174.1 to 189.7 ps (runs/bank_eco_3.rst). The bank's Liberty view carries it.
 * The top's tree balances every top register, the west-edge port registers included, to the bank port registers within
   30 ps. The top's own registers are therefore clocked about 200 ps after the bank clock pins.
 * With 30 ps of skew and 8 ps of hold uncertainty, a hold path needs at least about 38 ps plus the capture flop's hold
