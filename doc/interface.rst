@@ -919,8 +919,8 @@ Bank request formats
      - pending entry of a spread leg, not defined for a single order
 
 Bit positions of ``result_t`` are given for ``PENDING_SPREADS`` = 12. The entry field is 4 bits wide for any count
-from 9 to 16. The legs of one cycle arrive in leg slot order, which
-gives lane 0 before lane 1 and leg A before leg B. Only legs return results.
+from 9 to 16. The legs of one cycle arrive in leg slot order, which gives lane 0 before lane 1 and leg A before leg B.
+Only legs return results.
 
 Spread legs and verdicts
 ~~~~~~~~~~~~~~~~~~~~~~~~
