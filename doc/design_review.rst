@@ -127,15 +127,16 @@ names the run that shows the fix so far.
      - high
      - The core synchronizer has four flops. The gate takes stage 2, still two ``clk`` edges ahead of the core
        logic, and the logic takes stage 4. The core reset minimum becomes 9 cycles.
-     - testbench runs reset_core and reset_both at the new minimum, and crossings on a placed top
-       (runs/top_route_3.rst)
+     - testbench runs reset_core and reset_both at the new minimum, and crossings on the routed top
+       (runs/top_route_4.rst)
    * - T2
      - The chain stitch rewired the 32 bank ``scan_in`` pins away from their RTL tie-offs, so the layout netlist
        was not equivalent to the synthesized one.
      - medium
      - The RTL joins ``scan_in[k]`` through the four chains of ``u_bank{k}``, and the flow stitches only the top's
        own flops between the bank's last chain and ``scan_out[k]``.
-     - equiv on a placed top, and the scan shift simulation on its netlist (runs/top_route_3.rst)
+     - equiv on the routed top (runs/top_route_4.rst), and the scan shift simulation on a placed netlist
+       (runs/top_route_3.rst)
    * - T3
      - 2,685 of 5,519 registers found no partner in the RTL, and 4 ``entry_done`` registers were reported as
        different.
@@ -146,7 +147,7 @@ names the run that shows the fix so far.
        lanes to their last reorder entries and wraps. Mapping the register arrays word by word in synthesis kept
        every element name, but it moved wide AND-OR write multiplexers into the spine center, where detailed
        routing stopped converging (1,103 violations after eight iterations), so that change was taken back.
-     - rtl on a placed top, testbench run spreads (runs/top_route_3.rst)
+     - rtl on the routed top (runs/top_route_4.rst), testbench run spreads
    * - T4
      - The buffer at each north and south pin drove the whole 180 um channel wire to the spine. Global route read
        +1.4 ps and extraction -50.8 ps with 114 slew misses, because extraction puts a straight wire's coupling
@@ -154,17 +155,18 @@ names the run that shows the fix so far.
      - high
      - A BUFx6f every 80 um at most along each channel wire from global placement, held by dont_touch nets. The
        estimate takes the extracted M4 and M6 capacitance, and the global-route repair keeps 30 ps of setup margin.
-     - global route of the rebuilt top (runs/top_route_3.rst); sign-off on its extraction is still to run
+     - slack and electrical on the routed top before its ECO round: setup +17.0 ps, 38 slew misses up to 0.394 ns
+       (runs/top_route_4.rst)
    * - T5
      - Three west-edge pins sat one track from M6 straps and broke M6 spacing.
      - low
      - The pin placer keeps two tracks (0.128 um on M6) clear of every strap end.
-     - pin placement of the rebuilt top (runs/top_route_3.rst); routing and drc are still to run
+     - routing on the routed top, 0 router violations (runs/top_route_4.rst); drc is still to run
    * - T6
      - Two shift-mode endpoints (``credit_exe`` QN to SI) missed hold by 0.014 ps after extraction.
      - low
      - The top's ECO repairs hold with a 10 ps margin, which covers the 6 ps by which flat timing reads hold worse.
-     - still to run: slack and flat timing after the top's ECO round
+     - still to run: slack and flat timing after the top's ECO round (hold -5.4 ps before it, runs/top_route_4.rst)
    * - T7
      - Static IR read 2.48% on VDD and 2.26% on VSS against 2.2%. Zeroing one layer's resistance at a time showed
        M7 as the main cause, because each bank's current is drawn through the M6 and M7 straps over its middle.

@@ -178,3 +178,13 @@ estimates.
      - 0
      - 1,103 router violations, spine center
      - 42,635 cells, 79.6%
+   * - top_route_4 (before the ECO round)
+     - fc3d695 / 3963b75
+     - top
+     - GDS; sign-off slack, electrical, equiv, crossings, rtl and routing
+     - +17.0 (sign-off, SS)
+     -
+     - -5.4 (sign-off, FF, 86 endpoints)
+     - 0
+     - 0 router violations
+     - slew misses 38

@@ -19,8 +19,9 @@ The design is **not signed off**. The bank partition is signed off at 870 MHz: i
 PASS after the third ECO round (runs/bank_eco_3.rst), and again on a rebuild by `make` from an empty build folder,
 whose databases and views are byte-equal to the signed-off ones (runs/bank_rebuild_1.rst). The top reached GDS in
 top_route_2 (runs/top_route_2.rst). Its faults are fixed in the RTL and the flow (doc/design_review.rst, T1 to T9),
-and the rebuilt top reached global route, but its detailed route did not converge and was stopped
-(runs/top_route_3.rst). Its open items stand in `signoff/pending`. The figures below come from the runs named, at the commits named. Figures that rest
+and a first rebuild stopped in a detailed route that did not converge (runs/top_route_3.rst). The second rebuild
+reached GDS with no router violation, and on its database before the ECO round equiv, crossings, rtl and routing pass,
+setup reads +17.0 ps and hold -5.4 ps (runs/top_route_4.rst). Its open items stand in `signoff/pending`. The figures below come from the runs named, at the commits named. Figures that rest
 on the SRAM macros' typical-only views, or on parasitics estimated before extraction, are estimates.
 
 | Target | Specification | Measured | Run, commit | State |
@@ -30,8 +31,8 @@ on the SRAM macros' typical-only views, or on parasitics estimated before extrac
 | Latency, order in to decision out, uncontended | at most 13 cycles | 10 | sign-off bench, 6b4d976 | met in RTL simulation |
 | Core clock, bank | 870 MHz (1.1494 ns) | setup +10.1 ps in sign-off (SS, both modes) | runs/bank_eco_3.rst, 24560b0; runs/bank_rebuild_1.rst, 7a853dc | met (estimate: SRAM views are typical only) |
 | Hold, bank | 0 ps | +9.6 ps in sign-off (FF) | runs/bank_eco_3.rst, 24560b0; runs/bank_rebuild_1.rst, 7a853dc | met |
-| Core clock, top | 870 MHz | -54.8 ps in sign-off on top_route_2 (report and AXI inputs); +30.45 ps at global route of the rebuilt top (estimate, 30 ps repair margin) | runs/top_route_2.rst, 2b53037; runs/top_route_3.rst, b000be6 | open: the rebuilt top is not yet routed |
-| Hold, top | 0 ps | -0.014 ps in sign-off on top_route_2 (2 shift endpoints); +10.0 ps at global route of the rebuilt top (estimate) | runs/top_route_2.rst, 2b53037; runs/top_route_3.rst, b000be6 | open |
+| Core clock, top | 870 MHz | -54.8 ps in sign-off on top_route_2 (report and AXI inputs); +17.0 ps in sign-off on the rebuilt top before its ECO round | runs/top_route_2.rst, 2b53037; runs/top_route_4.rst, 3963b75 | met before the ECO round; the whole run is still to come |
+| Hold, top | 0 ps | -0.014 ps in sign-off on top_route_2 (2 shift endpoints); -5.4 ps in sign-off on the rebuilt top before its ECO round (86 endpoints) | runs/top_route_2.rst, 2b53037; runs/top_route_4.rst, 3963b75 | open: the ECO round repairs hold |
 | Cells per partition | 26,000 planned | 36,198 synthesized, 41,103 routed | runs/bank_eco_3.rst | corrected plan: about 36,000 |
 | Cells at the top | 18,000 planned | about 36,000 own logic cells synthesized, 42,361 routed | runs/top_route_2.rst | corrected plan: about 36,000 |
 | Partition utilization | 52% | 53.5% (cells and macros in the core, without taps and fill) | check-targets on bank_eco_3 | met (52% +/- 3 points) |
@@ -82,10 +83,11 @@ Outline at the freeze:
   wires and an estimate set to extraction (global route +30.45 ps), pins two tracks from straps, a grid for the 2.2%
   IR limit (1.69% on the old routed top), a clock tree laid out from the floorplan with a trim on the extracted
   clock (27.9 ps and 23.9 ps at global route), and a 10 ps hold margin in the ECO.
-- Open, top: the detailed route of the rebuilt top, which stopped converging in the spine center with the register
-  arrays mapped word by word in synthesis (runs/top_route_3.rst); that mapping was taken back and the top is being
-  rebuilt from synthesis. Then its ECO round with the clock trim, the whole sign-off run with its record, flat
-  timing, check-targets on the extracted clock, and the scan shift on the final netlists.
+- Top, rebuilt: with the register-array mapping taken back (runs/top_route_3.rst) the top routed to 0 violations,
+  and before its ECO round equiv, crossings, rtl and routing pass in sign-off (runs/top_route_4.rst).
+- Open, top: the end of its ECO round with the clock trim (hold -5.4 ps and 38 slew misses before it), the whole
+  sign-off run with its record, flat timing, check-targets on the extracted clock, and the scan shift on the final
+  netlists.
 - Open: the 900 MHz ECO rounds.
 - Every item that sign-off judges and that fails stands in `signoff/pending` with its figure.
 
