@@ -173,8 +173,8 @@ names the run that shows the fix so far.
      - medium
      - M7 straps every 3.6 um (were 10.8 um), and M8 and M9 at 2.0 um every 6.0 um (were 1.6 um every 8.0 um).
        The capped V7 and V8 arrays hold under 0.1% of the drop.
-     - ir on the last routed top with the new grid, and ``make top-ir-banks`` with each bank's current on its M5
-       pins (runs/top_route_3.rst)
+     - ir on the routed top, 1.69% and 1.46% (runs/top_route_4.rst), and ``make top-ir-banks`` with each bank's
+       current on its M5 pins (runs/top_route_3.rst)
    * - T8
      - The top's registers were 66.5 ps from the bank port registers and ``axi_clk`` 39.7 ps from ``clk`` on the
        extracted top, because the stock tree reached the east banks early and was balanced afterwards.

@@ -181,7 +181,7 @@ estimates.
    * - top_route_4 (before the ECO round)
      - fc3d695 / 3963b75
      - top
-     - GDS; sign-off slack, electrical, equiv, crossings, rtl and routing
+     - GDS; sign-off slack, electrical, equiv, crossings, rtl, routing, grid and ir
      - +17.0 (sign-off, SS)
      -
      - -5.4 (sign-off, FF, 86 endpoints)

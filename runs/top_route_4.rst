@@ -48,6 +48,10 @@ Sign-off groups before the ECO round
     FAIL  crossings    3 of 4 items passed      (only the pending row)
     FAIL  rtl          6 of 7 items passed      (only the pending row)
     FAIL  routing      5 of 6 items passed      (only the pending row)
+    PASS  grid         7 of 7 items passed
+    FAIL  ir           2 of 3 items passed      (only the pending row)
+        pass drop/VDD: 1.6939 % (at most 2.2), 11.9 mV at u_bank0 (51.36, 336.15)
+        pass drop/VSS: 1.4597 % (at most 2.2), 10.2 mV at u_bank0 (51.168, 336.15)
     OPEN  slack        28 of 30 items passed
         fail hold/func/FF: -0.005391 ns, u_maint.read_limit_word[34]$_DFFE_PP_/QN to u_axi.g_data[5].value[14]$_SDFF_PN0_/D; 86 of 13580 endpoints miss
     OPEN  electrical   7 of 13 items passed
@@ -72,6 +76,9 @@ Sign-off groups before the ECO round
    * - Router violations
      - 3
      - 0
+   * - Static IR, VDD / VSS (%)
+     - 2.48 / 2.26
+     - 1.69 / 1.46
    * - equiv, crossings, rtl
      - fail
      - pass
@@ -98,5 +105,5 @@ These are the repair's figures on the extraction with estimated parasitics for t
 Not run
 -------
 
-The end of the ECO round, sign-off on its database (drc, lvs, ir, clocks and the rest), flat timing,
+The end of the ECO round, sign-off on its database (drc, lvs, clocks and the rest), flat timing,
 check-targets on the extracted clock, the scan shift on the final netlist and the four-state reset run.
