@@ -8,7 +8,7 @@ released, and a 32-bit decision returns in order per lane. Execution reports mov
 an AXI4-Lite slave loads limits, reads slots, holds the kill switch and reads the counters. The 870 MHz revision is
 signed off first, and the 900 MHz revision is to be reached by timing ECO rounds on the routed databases.
 
-![Routed top before its ECO round, eight banks around the spine, fill left out](runs/ptr_top_route.png)
+![Rebuilt top routed, before its ECO round: eight banks around the spine, channel repeaters, fill left out](runs/ptr_top_route_4.png)
 
 The specification is in `doc/` (plan, interface, integration notes, design review, models). Runs and their records
 are in `runs/`.
@@ -36,12 +36,12 @@ on the SRAM macros' typical-only views, or on parasitics estimated before extrac
 | Cells per partition | 26,000 planned | 36,198 synthesized, 41,103 routed | runs/bank_eco_3.rst | corrected plan: about 36,000 |
 | Cells at the top | 18,000 planned | about 36,000 own logic cells synthesized, 42,361 routed | runs/top_route_2.rst | corrected plan: about 36,000 |
 | Partition utilization | 52% | 53.5% (cells and macros in the core, without taps and fill) | check-targets on bank_eco_3 | met (52% +/- 3 points) |
-| Spine utilization at the top | no target | 24.0% (cells over the spine's rows, without taps and fill) | check-targets on top_route_2 | room for the 900 MHz ECO |
+| Spine utilization at the top | no target | 24.0% (cells over the spine's rows, without taps and fill) | check-targets on top_route_2, 2b53037; 23.9% at global route of top_route_3 | room for the 900 MHz ECO |
 | SLVT share per level | at most 28% | bank 9.7% of cells, top 5.1% (routed) | check-targets on bank_eco_3 and top_route_2 | met |
 | Channels between partitions | at most 12 um | 9.984 um, repeaters and tie cells only | check-targets and placement on top_route_2 | met |
 | Bank insertion at port registers | about 200 ps, slow | 174.1 to 189.7 ps, mean 182.3 ps | check-targets on bank_eco_3 | met |
-| Top registers against bank port registers | within 30 ps | 66.5 ps on the extracted top_route_2; 27.9 ps at global route of the rebuilt top (estimate) | runs/top_route_2.rst, runs/top_route_3.rst | open: the extracted clock and its trim are still to run |
-| `axi_clk` against `clk` at the crossing registers | balanced | 39.7 ps on the extracted top_route_2; 23.9 ps at global route of the rebuilt top (estimate) | runs/top_route_2.rst, runs/top_route_3.rst | open |
+| Top registers against bank port registers | within 30 ps | 66.5 ps on the extracted top_route_2; 27.9 ps at global route of top_route_3 (estimate) | runs/top_route_2.rst, 2b53037; runs/top_route_3.rst, b000be6 | open: the extracted clock and its trim are still to run |
+| `axi_clk` against `clk` at the crossing registers | balanced | 39.7 ps on the extracted top_route_2; 23.9 ps at global route of top_route_3 (estimate) | runs/top_route_2.rst, 2b53037; runs/top_route_3.rst, b000be6 | open |
 | Static IR drop | 2.2% top, 0.3% bank (2.5% per rail) | bank 0.21% in sign-off; top 1.69% VDD, 1.46% VSS in sign-off on the rebuilt top before its ECO round (2.48% and 2.26% on top_route_2) | runs/bank_rebuild_1.rst, runs/top_route_4.rst | met at both levels (top before its ECO round) |
 | Coverage | 90% lines and branches | passes in sign-off on both levels | sign-off coverage, 6b4d976 | met |
 | Mutants | 26 of 30, 14 of 20 in control | bank 27 and 19, top 27 and 20 | sign-off mutants, 6b4d976 | met |
