@@ -116,12 +116,15 @@ global_route -start_incremental
 
 # CLOCK TRIM
 # Leaves that the routed clock reaches early are delayed on the extraction, ahead of the repair, so that hold is
-# repaired after the trim.
-estimate_parasitics -placement
-eco_read_extraction $::env(RESULTS_DIR)/eco_start.spef
-set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/flow/ptr_top/flow.sdc
-source $::env(PROJECT_ROOT)/flow/ptr_top/clock_trim.tcl
+# repaired after the trim. The trim is off (ECO_CLOCK_TRIM = 0) because its delay buffers at the leaf inputs in the
+# spine center left 1,026 routing violations that the router could not mend.
+if {$::env(ECO_CLOCK_TRIM)} {
+  estimate_parasitics -placement
+  eco_read_extraction $::env(RESULTS_DIR)/eco_start.spef
+  set ::clock_tree_built 1
+  read_sdc $::env(PROJECT_ROOT)/flow/ptr_top/flow.sdc
+  source $::env(PROJECT_ROOT)/flow/ptr_top/clock_trim.tcl
+}
 
 # REPAIR
 # The report and AXI inputs cross the center channels from the die edge to the spine. The slew repair mends what
