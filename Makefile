@@ -155,3 +155,4 @@ model:
 
 -include flow/ptr_top/top.mk
 -include flow/signoff.mk flow/sim.mk
+-include flow/handoff.mk

@@ -2,50 +2,67 @@ santolina-ptr integration
 =========================
 
 The block is handed over as one hard macro, ``ptr_top``, which contains eight placed copies of the hardened partition
-``ptr_bank``. It is about 348 x 432 um (an estimate until the first synthesis), uses M1 to M9 with its signal routing
-up to M7, and takes its supply from bumps on M9. Each of the two revisions, 870 MHz and 900 MHz, is delivered with its
-own set of views.
+``ptr_bank``. The die is 413.248 x 430.880 um. The block uses M1 to M9, routes its signals up to M7 and takes its supply
+from bumps on M9. Each of the two revisions, 870 MHz and 900 MHz, is delivered with its own set of views.
 
 Views
 -----
 
+``make handoff`` writes the views of both levels and both revisions from the routed databases that the flow has left
+in the build, which are not committed. ``make handoff-bank-870``, ``handoff-top-870``, ``handoff-bank-900`` and
+``handoff-top-900`` write one set each, and a set whose database or constraints are missing fails with their names.
+The files of one set are in ``build/handoff/REVISION/LEVEL``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 22 56
+   :widths: 18 30 52
 
    * - View
-     - Levels
+     - Files
      - Notes
    * - GDS
-     - top, bank
+     - ``LEVEL.gds``
      - the top's GDS contains the banks
    * - LEF
-     - top, bank
-     - outline, pins and routing obstructions
+     - ``LEVEL.lef``
+     - abstract with outline, pins and routing obstructions
    * - Liberty
-     - top, bank
-     - slow, typical and fast, one corner written per session
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing model, one corner written per session
    * - Verilog netlist
-     - top, bank
-     - after scan insertion
+     - ``LEVEL.v``
+     - final netlist after scan insertion and the ECO round; the top's instantiates ``ptr_bank``
    * - SPEF
-     - top, bank
-     - one file per corner, a bank's read with ``-path`` of its instance
+     - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - a bank's SPEF is read with ``-path`` of each instance
    * - SDC
-     - top, bank
-     - one file per mode, ``func`` and ``shift``
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - one file per mode
 
-The partition port budgets are derived in the plan (:doc:`plan`, section "Port budgets").
+Each Liberty view is written in a session with one corner loaded and from an SDC that creates the clocks and nothing
+else. With several corners loaded the fast view would get the slow clock-to-output and hide hold misses, and a driving
+cell on the clock port adds its delay to every arc. The top's view is a timing model of the whole top with the bank's
+hand-off view of the same corner and revision loaded. The views carry no derates, which the chip applies. Every port of
+both levels meets a register next to it, so no arc passes an SRAM, whose typical-only view is timed with a 10% derate
+inside each level.
+
+The SPEF files of the three corners are the same extraction. The ASAP7 platform has one set of extraction rules with a
+single process corner, and sign-off extracts each layout once and times the slow, typical and fast corners on that
+one file. The flow's final extraction uses the same rules and via resistances, and at both levels it equals
+sign-off's line for line apart from its date. What differs between the corners is only the cell and macro views that
+the SPEF is read with.
+
+The SDC of each mode is written by the timer from the committed constraints on the routed database at the slow
+corner. The committed files count port delays from the clock register whose arrival lies nearest the mean of all
+registers, which only the routed database can name, and the written files name that register's clock pin as the
+reference pin. They therefore need no project script. Sign-off reads the committed files at each corner, and at the
+fast corner it may name another register near the mean. The written files keep no comments, so the reason for each
+exception is found in the committed constraints.
 
 The bank's LEF is a rectangle of 93.312 x 181.44 um that blocks M1 to M5. Its signal pins are on M5 near the middle of
 its south edge, and its supply pins are the M5 straps, which the top joins from M6 by V5. Banks 0 to 3 are placed as
 drawn and banks 4 to 7 mirrored about the X axis, so the pins of both rows face the spine. The top routes over the
 banks on M6 and M7.
-
-Each Liberty view is written in a session with one corner loaded and from an SDC without ``set_driving_cell``. With
-several corners loaded the fast view would get the slow clock-to-output and hide hold misses, and a driving cell on the
-clock port adds its delay to every arc. The macros inside the banks have typical-only views, so they are timed with a
-10% derate at every level.
 
 Clocks
 ------
@@ -79,12 +96,44 @@ Clocks
 deliver them from one source with their phase kept. Inside the block, ``axi_clk`` is balanced to ``clk`` at the
 registers that cross between them.
 
-The bank's insertion delay at its port registers is about 200 ps at the slow corner and is carried by its Liberty view.
-The top balances its own registers to the bank port registers within 30 ps. Port budgets count from the mean clock
-arrival at the port registers, so the chip sees the block's insertion delay as clock latency only.
+The bank's insertion delay at its port registers is about 200 ps at the slow corner and is carried by its Liberty view
+(min and max clock tree path, listed under `Bank port budgets`_). The top balances its own registers to the bank port
+registers within 30 ps. Port budgets count from the mean clock arrival at the port registers, so the chip sees the
+block's insertion delay as clock latency only. The top's Liberty view carries its own insertion delay inside its setup,
+hold and clock-to-output arcs. Its clock tree path figures for ``clk`` read a minimum above the maximum for a rising
+edge at the slow corner (379.8 and 266.9 ps in the view of the top_route_2 database, 471.0 and 336.1 ps in that of the
+rebuilt top after its ECO round), so they must not be used to balance the chip's clock.
 
-Port budgets
-------------
+Pins
+----
+
+The pins of the top are on three edges, on the layers of those edges. Supply comes only from the M9 bump pads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 14 16
+
+   * - Edge
+     - Pins
+     - Count
+     - Layers
+   * - west
+     - ``ord0_*`` and ``dec0_*`` in the upper part of the spine end, ``ord1_*`` and ``dec1_*`` in the lower part, and
+       ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``scan_en``, ``scan_in`` and ``scan_out`` between them, within
+       4 um of the spine center line
+     - 347
+     - M4, M6
+   * - north
+     - ``exe_*``, over the center channel between banks 1 and 2
+     - 98
+     - M5, M7
+   * - south
+     - ``s_axi_*`` and ``sts_*``, under the center channel between banks 5 and 6
+     - 116
+     - M5, M7
+
+Top port budgets
+----------------
 
 The outside delay is the part of the period that the chip uses, for inputs and for outputs alike. Minimum delays are
 0. Every port is driven by a ``BUFx2_ASAP7_75t_L`` and loaded with 5 fF.
@@ -109,7 +158,11 @@ The outside delay is the part of the period that the chip uses, for inputs and f
      - 50% of ``axi_clk``
      - 1149.4 ps
      - 1111.1 ps
-   * - ``scan_in``, ``scan_out``, ``scan_en``
+   * - ``scan_in``, ``scan_out``, ``scan_en`` in ``func``
+     - 50% of ``clk``
+     - 574.7 ps
+     - 555.6 ps
+   * - every port except clocks and resets in ``shift``
      - 50% of ``scan_clk``
      - 5 ns
      - 5 ns
@@ -120,6 +173,227 @@ ports. Each of these ports meets a register next to its pins.
 
 ``rst_n`` and ``axi_rst_n`` are asynchronous. Their paths to the synchronizers are bounded at 1.0 ns and have no hold
 check. ``scan_en`` is held at 0 in ``func``.
+
+Bank port budgets
+-----------------
+
+Every bank input is registered at the bank's pins and every output comes straight from a flop, so each path across the
+bank's edge runs from a top register to a bank register or back. The bank's SDC gives the top 60% of the ``clk`` period
+on each side, as derived in :doc:`plan` (section "Port budgets"). The slack is measured by flat timing, with both final
+netlists linked and every SPEF read, through each bank pin over the eight copies. It is taken without clock
+reconvergence credit, so where the bank and top trees share a trunk it reads lower than a path report by the trunk's
+spread between late and early delay. On the rebuilt top after its ECO round that is 24.3 ps at the slow corner, for
+setup and hold alike. The 870 MHz slacks below come from the top_route_2 database, whose trees part at the ``clk`` port,
+and they are set again from the rebuilt top's flat timing. After ``make flat-timing``, ``make handoff-port-budgets``
+prints the tables again into ``build/handoff/port_budgets.rst``.
+
+The tables below are generated by ``scripts/port_budgets.py`` from the bank's functional constraints
+(``constraints/ptr_bank_func.sdc``, ``constraints/ptr_bank_func_900.sdc``), its Liberty views and the boundary reports
+of flat timing (870 MHz: slow func, fast func). A delay is the part of the ``clk`` period that the top uses outside the
+bank. A slack is the worst over the eight bank copies and every bit of the group, in ps, and "no path" marks a port that
+no timed path crosses in this mode.
+
+.. list-table:: Bank inputs
+   :header-rows: 1
+
+   * - Ports
+     - Delay, 870 MHz
+     - Delay, 900 MHz
+     - Setup slack, 870 MHz
+     - Hold slack, 870 MHz
+     - Setup slack, 900 MHz
+     - Hold slack, 900 MHz
+   * - ``exe_data[30:0]``
+     - 689.6 ps (60%)
+     - 666.7 ps (60%)
+     - 551.2
+     - 62.0
+     - -
+     - -
+   * - ``exe_valid``
+     - 689.6 ps (60%)
+     - 666.7 ps (60%)
+     - 723.9
+     - 52.5
+     - -
+     - -
+   * - ``leg_data[143:0]``
+     - 689.6 ps (60%)
+     - 666.7 ps (60%)
+     - 418.6
+     - 64.6
+     - -
+     - -
+   * - ``leg_valid[3:0]``
+     - 689.6 ps (60%)
+     - 666.7 ps (60%)
+     - 587.3
+     - 34.4
+     - -
+     - -
+   * - ``maint_data[63:0]``
+     - 689.6 ps (60%)
+     - 666.7 ps (60%)
+     - 505.9
+     - 5.7
+     - -
+     - -
+   * - ``maint_op[2:0]``
+     - 689.6 ps (60%)
+     - 666.7 ps (60%)
+     - 579.9
+     - 31.6
+     - -
+     - -
+   * - ``maint_row[7:0]``
+     - 689.6 ps (60%)
+     - 666.7 ps (60%)
+     - 397.9
+     - 59.4
+     - -
+     - -
+   * - ``maint_sub_bank``
+     - 689.6 ps (60%)
+     - 666.7 ps (60%)
+     - 661.8
+     - 88.9
+     - -
+     - -
+   * - ``maint_valid``
+     - 689.6 ps (60%)
+     - 666.7 ps (60%)
+     - 603.6
+     - 64.1
+     - -
+     - -
+   * - ``rst_n``
+     - 689.6 ps (60%)
+     - 666.7 ps (60%)
+     - 536.6
+     - 116.7
+     - -
+     - -
+   * - ``scan_en``
+     - 689.6 ps (60%)
+     - 666.7 ps (60%)
+     - no path
+     - no path
+     - -
+     - -
+   * - ``scan_in[3:0]``
+     - 689.6 ps (60%)
+     - 666.7 ps (60%)
+     - 643.2
+     - 19.0
+     - -
+     - -
+   * - ``verdict_commit[11:0]``
+     - 689.6 ps (60%)
+     - 666.7 ps (60%)
+     - 649.1
+     - 28.6
+     - -
+     - -
+   * - ``verdict_release[11:0]``
+     - 689.6 ps (60%)
+     - 666.7 ps (60%)
+     - 664.7
+     - 24.1
+     - -
+     - -
+
+.. list-table:: Bank outputs
+   :header-rows: 1
+
+   * - Ports
+     - Delay, 870 MHz
+     - Delay, 900 MHz
+     - Setup slack, 870 MHz
+     - Hold slack, 870 MHz
+     - Setup slack, 900 MHz
+     - Hold slack, 900 MHz
+   * - ``credit_exe[1:0]``
+     - 689.6 ps (60%)
+     - 666.7 ps (60%)
+     - 574.8
+     - 17.7
+     - -
+     - -
+   * - ``credit_lane0[1:0]``
+     - 689.6 ps (60%)
+     - 666.7 ps (60%)
+     - 597.9
+     - 12.3
+     - -
+     - -
+   * - ``credit_lane1[1:0]``
+     - 689.6 ps (60%)
+     - 666.7 ps (60%)
+     - 593.4
+     - 16.7
+     - -
+     - -
+   * - ``maint_resp_data[63:0]``
+     - 689.6 ps (60%)
+     - 666.7 ps (60%)
+     - 608.1
+     - 11.5
+     - -
+     - -
+   * - ``maint_resp_last``
+     - 689.6 ps (60%)
+     - 666.7 ps (60%)
+     - 423.6
+     - 103.1
+     - -
+     - -
+   * - ``maint_resp_valid``
+     - 689.6 ps (60%)
+     - 666.7 ps (60%)
+     - 361.1
+     - 83.1
+     - -
+     - -
+   * - ``result_data[27:0]``
+     - 689.6 ps (60%)
+     - 666.7 ps (60%)
+     - 15.8
+     - 14.0
+     - -
+     - -
+   * - ``result_valid[1:0]``
+     - 689.6 ps (60%)
+     - 666.7 ps (60%)
+     - 212.9
+     - 82.6
+     - -
+     - -
+   * - ``scan_out[3:0]``
+     - 689.6 ps (60%)
+     - 666.7 ps (60%)
+     - 195.7
+     - 19.0
+     - -
+     - -
+   * - ``status_event[3:0]``
+     - 689.6 ps (60%)
+     - 666.7 ps (60%)
+     - 584.0
+     - 59.1
+     - -
+     - -
+
+.. list-table:: Clock latency at clk in the bank views (ps)
+   :header-rows: 1
+
+   * - Revision
+     - slow
+     - typical
+     - fast
+   * - 870 MHz
+     - 154.6 to 212.2
+     - 121.5 to 164.3
+     - 102.8 to 138.4
 
 Reset and bring-up
 ------------------
@@ -174,33 +448,53 @@ stage.
 Power and bumps
 ---------------
 
-The block has one supply pair, VDD and VSS, at 0.63 V at the slow corner. VDD and VSS bumps alternate on M9 at about
-35 um, over the banks and over the channels. The top's ``power.sources`` list gives the strap points under each bump
-pad.
+The block has one supply pair, VDD and VSS, at 0.63 V at the slow corner. The IR figures below assume the bump plan of
+the top's ``power.sources`` list, and the chip must place its bumps there.
+
+* Pads of 16 x 16 um on M9, in columns at a third of the bank pitch (34.4 um) with one column over every channel, and
+  in rows 35 um apart about the spine center.
+* VDD and VSS alternate along both columns and rows, so each rail's nearest bumps lie on the diagonal, about 49 um
+  apart. There are 50 VDD and 53 VSS pads.
+* Each pad feeds the M9 straps at nine points under it, 6 um apart.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 25 35
 
    * - Figure
      - Value
      - Basis
    * - bank power
-     - about 25 mW
-     - 20 mW of macros, logic estimated
+     - 25.7 mW
+     - ten SRAMs at 2 mW each, as the specification takes for IR, and 5.7 mW of logic from the bank's workload run
    * - block supply current
-     - about 335 mA
-     - estimate
-   * - bump sites
-     - about 120, 60 per rail
-     - 35 um pitch over 348 x 432 um
+     - about 342 mA
+     - eight banks at 40.8 mA and about 15 mA for the top's own cells
    * - static IR drop, bank
-     - at most 0.5%
-     - specification's share
+     - 0.21% (limit 0.3%)
+     - bank sign-off
    * - static IR drop, top
-     - at most 2.0%
-     - specification's share
+     - 1.69% VDD, 1.46% VSS (limit 2.2%)
+     - top sign-off on the rebuilt top before its ECO round
 
-The 2.5% per rail is used up inside the block and counts from the bump pads. Any drop in the package and the chip's
-bump connections comes on top of it. The power figures are replaced by the sign-off power run on the workload's
-activity.
+The specification's 2.5% per rail is shared between the levels, because their drops add, and it counts from the bump
+pads. Any drop in the package and the chip's bump connections comes on top of it.
+
+Revisions
+---------
+
+The 900 MHz revision is reached from the routed 870 MHz databases by timing ECO rounds, and it is used only once the
+session engine is approved for its own speed-up. The following stay as they are in the 870 MHz revision:
+
+* the outline, the pins and their positions, so the LEF of each level keeps its outline and pins
+* the logic function, which each round proves equivalent to the frozen RTL, the scan chains and their lengths, and the
+  reset lengths in cycles
+* the SRAM placement, the power grid and bump plan, and the clock tree, so the clock latency budget still holds
+
+What changes:
+
+* ``clk`` goes from 1149.4 to 1111.1 ps and ``axi_clk`` from 2298.9 to 2222.2 ps. Every port delay keeps its share of
+  the period, and the setup uncertainty stays 3% of the period.
+* Cells are resized, swapped to another threshold voltage, buffered or moved, on at most 3% of the instances of each
+  master in a round. The netlist, GDS, Liberty and SPEF of each level therefore differ between the revisions, and the
+  two sets of views must never be mixed.

@@ -39,15 +39,7 @@ like top_route_2's:
 
 The route took 1 h 30 min.
 
-Sign-off groups before the Pictures
---------
-
-runs/ptr_top_route_4.png shows the routed database before the ECO round, and runs/ptr_top_route_4_channel.png the
-north mouth of the center channel with its repeater stations. Both were drawn with the settings of ``make
-top-picture`` (fill, decaps and taps left out) from a DEF of ``route.odb``, since that target draws the database
-after the ECO round.
-
-ECO round
+Sign-off groups before the ECO round
 ------------------------------------
 
 ::

@@ -8,6 +8,11 @@ set mode $::env(FLAT_MODE)
 set label "flat $corner $mode"
 set sdc constraints/ptr_top_$mode.sdc
 
+# A stale boundary report must not outlive a run that stops early.
+set boundary_dir [expr {[info exists ::env(FLAT_REPORTS)] ? $::env(FLAT_REPORTS) : "build/checks/flat"}]
+set boundary_report $boundary_dir/boundary_${corner}_$mode.txt
+file delete $boundary_report
+
 foreach name {FLAT_TOP_NETLIST FLAT_BANK_NETLIST FLAT_TOP_SPEF FLAT_BANK_SPEF} {
   if {![info exists ::env($name)] || ![file readable $::env($name)]} {
     fail "$label: $name ([expr {[info exists ::env($name)] ? $::env($name) : "unset"}]) cannot be read"
@@ -113,6 +118,87 @@ foreach {check side} {setup max hold min} {
     puts [format "FAIL %s: %s WNS %.1f ps" $label $check $worst]
     incr failures
   }
+}
+
+# BANK BOUNDARY
+# The worst slack through each bank port, over the eight copies. The paths through an input port are those through
+# the loads on its net inside the bank, and those through an output port the paths through every other load that its
+# net reaches, which can be in the same bank again (a scan chain). Clock pins carry no data path, so they are left out.
+proc boundary_slacks {pin} {
+  set inside {}
+  set inside_pins [[[$pin term] net] pin_iterator]
+  while {[$inside_pins has_next]} {
+    dict set inside [$inside_pins next] 1
+  }
+  $inside_pins finish
+
+  set input [expr {[get_property $pin direction] eq "input"}]
+  set setup INF
+  set hold INF
+  set connected [$pin connected_pin_iterator]
+  while {[$connected has_next]} {
+    set load [$connected next]
+    if {![$load is_load] || !([$load is_leaf] || [$load is_top_level_port]) || [sta::is_clock $load]} {
+      continue
+    }
+    if {[dict exists $inside $load] != $input} {
+      continue
+    }
+    foreach {side slack} [list setup [get_property $load slack_max] hold [get_property $load slack_min]] {
+      if {$slack ne "INF" && ([set $side] eq "INF" || $slack < [set $side])} {
+        set $side $slack
+      }
+    }
+  }
+  $connected finish
+  return [list $setup $hold]
+}
+
+# A required time inside the graph takes the reconvergence credit of its endpoint's worst path, which overstated
+# the slack of other paths into that endpoint by up to 39 ps. The report is therefore taken with the credit switched
+# off. That is exact where the bank and top trees part at the clk port, and otherwise reads low by the late and early
+# spread of the trunk they share.
+if {[catch {
+  sta::set_crpr_enabled 0
+  set worst [dict create]
+  foreach bank $banks {
+    set bank_name [get_full_name $bank]
+    foreach pin [get_pins $bank_name/*] {
+      set port [string range [get_full_name $pin] [string length $bank_name/] end]
+      lassign [boundary_slacks $pin] setup hold
+      if {![dict exists $worst $port]} {
+        dict set worst $port [list [get_property $pin direction] INF - INF -]
+      }
+      lassign [dict get $worst $port] direction worst_setup setup_bank worst_hold hold_bank
+      if {$setup ne "INF" && ($worst_setup eq "INF" || $setup < $worst_setup)} {
+        set worst_setup $setup
+        set setup_bank $bank_name
+      }
+      if {$hold ne "INF" && ($worst_hold eq "INF" || $hold < $worst_hold)} {
+        set worst_hold $hold
+        set hold_bank $bank_name
+      }
+      dict set worst $port [list $direction $worst_setup $setup_bank $worst_hold $hold_bank]
+    }
+  }
+
+  file mkdir $boundary_dir
+  set stream [open $boundary_report.tmp w]
+  puts $stream "# $label: worst slack in ps through each ptr_bank port over [llength $banks] copies, INF where no path"
+  puts $stream [format "%-24s %-9s %10s %-9s %10s %-9s" port direction setup bank hold bank]
+  foreach port [lsort -dictionary [dict keys $worst]] {
+    lassign [dict get $worst $port] direction setup setup_bank hold hold_bank
+    set figures {}
+    foreach slack [list $setup $hold] {
+      lappend figures [if {$slack eq "INF"} { string cat INF } else { format %.1f $slack }]
+    }
+    puts $stream [format "%-24s %-9s %10s %-9s %10s %-9s" $port $direction [lindex $figures 0] $setup_bank \
+                    [lindex $figures 1] $hold_bank]
+  }
+  close $stream
+  file rename -force $boundary_report.tmp $boundary_report
+} message]} {
+  puts "$label: the boundary report was not written: $message"
 }
 
 if {$failures > 0} {
