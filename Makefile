@@ -145,7 +145,7 @@ signoff:
 signoff-bank: bank-views
 	signoff run signoff/ptr_bank.toml
 
-signoff-top: top-eco
+signoff-top: top-touchup
 	signoff run signoff/ptr_top.toml
 
 # MODELS

@@ -1,10 +1,10 @@
 .PHONY: top top-synth top-floorplan top-global-place top-place top-cts top-global-route top-route top-final top-eco \
-  top-ir top-ir-banks top-bank-insertion top-power-sources top-check top-picture
-top: top-eco
+  top-touchup top-ir top-ir-banks top-bank-insertion top-power-sources top-check top-picture
+top: top-touchup
 
 # The top runs at 7 threads, beside the bank's 8 on the 15 cores.
 top top-synth top-floorplan top-global-place top-place top-cts top-global-route top-route top-final top-eco \
-  top-ir top-ir-banks top-bank-insertion top-power-sources top-check top-picture: NUM_CORES = 7
+  top-touchup top-ir top-ir-banks top-bank-insertion top-power-sources top-check top-picture: NUM_CORES = 7
 
 # TOP LEVEL
 TOP_WORK = build/ptr_top
@@ -100,7 +100,31 @@ top-eco: top-final
 	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc && \
 	  $(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ptr_top/eco.tcl && \
 	  $(TOP_ECO_ORFS) do-6_report do-gds)
-	for kind in odb gds spef v; do cp $(TOP_ECO_RESULTS)/6_final.$$kind $(TOP_WORK)/final.$$kind || exit 1; done
+	for kind in odb gds spef v; do cmp -s $(TOP_ECO_RESULTS)/6_final.$$kind $(TOP_WORK)/final.$$kind || \
+	  cp $(TOP_ECO_RESULTS)/6_final.$$kind $(TOP_WORK)/final.$$kind || exit 1; done
+
+# A second pass on the round's own extraction mends the few slew and hold misses that the round's estimates left,
+# and its result becomes the final database.
+TOP_TOUCHUP_RESULTS = $(TOP_WORK)/results/asap7/ptr_top/touchup
+TOP_TOUCHUP_HOLD_MARGIN = 3
+TOP_TOUCHUP_DELAY_CELL = BUFx2_ASAP7_75t_L
+TOP_TOUCHUP_DELAY_SETUP = 30
+TOP_TOUCHUP_ORFS = $(TOP_ORFS) FLOW_VARIANT=touchup ECO_HOLD_MARGIN=$(TOP_TOUCHUP_HOLD_MARGIN) \
+  TOUCHUP_DELAY_CELL=$(TOP_TOUCHUP_DELAY_CELL) TOUCHUP_DELAY_SETUP=$(TOP_TOUCHUP_DELAY_SETUP)
+
+top-touchup: top-eco
+	$(call keyed,$(TOP_WORK),touchup,$(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.spef \
+	  $(TOP_ECO_RESULTS)/eco_start.sdc flow/ptr_top/eco_touchup.tcl flow/common/eco.tcl flow/common/eco_route.tcl \
+	  flow/ptr_top/flow.sdc constraints/ptr_top_func.sdc,\
+	  mkdir -p $(TOP_TOUCHUP_RESULTS) && \
+	  cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_TOUCHUP_RESULTS)/touchup_start.odb && \
+	  cp $(TOP_ECO_RESULTS)/6_final.spef $(TOP_TOUCHUP_RESULTS)/touchup_start.spef && \
+	  cp $(TOP_ECO_RESULTS)/eco_start.sdc $(TOP_TOUCHUP_RESULTS)/touchup_start.sdc && \
+	  cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_TOUCHUP_RESULTS)/6_1_fill.sdc && \
+	  $(TOP_TOUCHUP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ptr_top/eco_touchup.tcl RUN_LOG_NAME_STEM=touchup && \
+	  $(TOP_TOUCHUP_ORFS) do-6_report do-gds)
+	for kind in odb gds spef v; do cmp -s $(TOP_TOUCHUP_RESULTS)/6_final.$$kind $(TOP_WORK)/final.$$kind || \
+	  cp $(TOP_TOUCHUP_RESULTS)/6_final.$$kind $(TOP_WORK)/final.$$kind || exit 1; done
 
 # Static IR on the placed top, fed from the committed bump sources and judged against the top's limit. Each bank
 # draws the power that sign-off gives it, because its view carries none. top-ir puts that current on one node at
@@ -132,7 +156,7 @@ TOP_LEFS = $(ASAP7_LEFS) $(BANK_VIEWS)/ptr_bank.lef
 
 # The whole die at a small size, then two close views at the frozen outline: the west end of the spine with the order
 # pins, and the north mouth of the center channel with its repeaters.
-top-picture: top-eco
+top-picture: top-touchup
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ptr_top/write_def.tcl \
 	  DEF_ODB=$(CURDIR)/$(TOP_WORK)/final.odb DEF_OUT=$(CURDIR)/$(TOP_WORK)/final.def
 	$(PICTURE) -rd layout=$(TOP_WORK)/final.def -rd lefs='$(TOP_LEFS)' -rd image=$(TOP_WORK)/final.png -rd size=600x626

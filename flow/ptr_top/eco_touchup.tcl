@@ -1,0 +1,74 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PROJECT_ROOT)/flow/common/eco.tcl
+source $::env(PROJECT_ROOT)/flow/common/eco_route.tcl
+load_design touchup_start.odb touchup_start.sdc
+
+set block [ord::get_db_block]
+set before [eco_cells $block]
+
+# GLOBAL ROUTES
+remove_fillers
+eco_global_route
+global_route -start_incremental
+
+# REPAIR ON THE ROUND'S EXTRACTION
+# The ECO round repaired the nets it changed on placement estimates, and its extraction left a few slew and hold
+# misses. Here every net is extracted, so the hold margin is small.
+estimate_parasitics -placement
+eco_read_extraction $::env(RESULTS_DIR)/touchup_start.spef
+report_worst_slack -max
+report_worst_slack -min
+repair_design -slew_margin 20
+
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/flow/ptr_top/flow.sdc
+report_worst_slack -min
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+report_worst_slack -min
+
+# HOLD AT THE PIN
+# The repair can leave an endpoint (RSZ-0064), as it left an ingress register that an order port reaches through
+# the valid fanout with 47 ps of setup to spare. Such a pin gets a delay buffer of its own, ahead of it only, where
+# its setup slack allows. The buffer is made in the database for the legalization below, since the resizer's
+# insert_buffer stopped on a database with global routes.
+set delay_master [[ord::get_db] findMaster $::env(TOUCHUP_DELAY_CELL)]
+set delayed 0
+foreach pin [all_registers -data_pins] {
+  set hold [get_property $pin slack_min]
+  if {$hold eq "INF" || $hold >= 0 || [get_property $pin slack_max] < $::env(TOUCHUP_DELAY_SETUP)} {
+    continue
+  }
+  set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+  set buffer [odb::dbInst_create $block $delay_master touchup_delay_$delayed]
+  set output [odb::dbNet_create $block touchup_delay_net_$delayed]
+  [$buffer findITerm A] connect [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $output
+  [$buffer findITerm Y] connect $output
+  lassign [$iterm getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 958 [format "Delay buffer ahead of %s, hold %.2f ps." [get_full_name $pin] $hold]
+  incr delayed
+}
+estimate_parasitics -placement
+eco_read_extraction $::env(RESULTS_DIR)/touchup_start.spef
+report_worst_slack -min
+report_worst_slack -max
+
+# LEGALIZATION
+set changed [eco_legalize $block $before]
+utl::info FLW 956 "Touch-up changed or added [llength $changed] cells."
+
+# WIRES OF TOUCHED NETS
+set touched [eco_touched_nets $changed]
+eco_destroy_wires [dict values $touched]
+utl::info FLW 957 "Rerouting [dict size $touched] nets."
+global_route -end_incremental -resistance_aware
+
+# DETAILED ROUTE AND FILL
+eco_detailed_route $block $::env(REPORTS_DIR)/touchup_drc.rpt
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
