@@ -154,5 +154,6 @@ model:
 	$(MAKE) -C model all
 
 -include flow/ptr_top/top.mk
+-include flow/ptr_bank_900/eco.mk
 -include flow/signoff.mk flow/sim.mk
 -include flow/handoff.mk

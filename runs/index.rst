@@ -188,3 +188,33 @@ estimates.
      - 0
      - 0 router violations
      - slew misses 38
+   * - bank_900_round_1
+     - 59c0459 (working tree)
+     - bank, 900 MHz
+     - ECO round 1 on the 870 MHz database, GDS; sign-off timing, logic and record groups
+     - -9.5 (sign-off, SS func)
+     - -15.3 (sign-off)
+     - +9.7 (sign-off, FF)
+     -
+     - 0 router violations
+     - 986 cells touched (2.72%), SLVT 11.81%
+   * - bank_900_round_2
+     - 59c0459 (working tree)
+     - bank, 900 MHz
+     - ECO round 2 on round 1, GDS, views; whole sign-off run: FAIL on slack and record
+     - -4.5 (sign-off, SS func)
+     - -6.8 (sign-off)
+     - +9.4 (sign-off, FF)
+     -
+     - 0 router violations
+     - 175 cells touched (0.48%), SLVT 12.20%
+   * - bank_900_round_3 (not kept)
+     - 59c0459 (working tree)
+     - bank, 900 MHz
+     - ECO round 3 on round 2, GDS; own timing session only
+     - -25.5 (own session, SS func)
+     - -475
+     -
+     -
+     - 0 router violations
+     - 121 cells touched (0.33%), SLVT 12.49%

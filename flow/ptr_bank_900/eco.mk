@@ -1,0 +1,130 @@
+.PHONY: bank900 bank900-round1 bank900-round2 bank900-views bank900-check-broken
+
+# 900 MHZ REVISION OF THE BANK
+# Timing rounds on the routed 870 MHz database, each in a flow variant of its own. A round chooses its changes on
+# the start extraction, applies them and routes what moved, then takes back on the new extraction what the reroute
+# lost, by threshold swaps that keep every wire.
+BANK900_WORK = build/ptr_bank_900
+BANK900_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/ptr_bank/config.mk WORK_HOME=$(CURDIR)/$(BANK900_WORK)
+BANK900_SCRIPTS = flow/ptr_bank_900/flow.sdc constraints/ptr_bank_func_900.sdc constraints/ptr_bank_func.sdc \
+  flow/common/eco.tcl
+BANK900_SETUP_MARGIN = 15
+# The touch-up only takes back what the reroute lost, and each of its swaps counts against the round's 3%.
+BANK900_TOUCH_UP_MARGIN = 5
+
+bank900 bank900-round1 bank900-round2 bank900-views: NUM_CORES = 8
+
+# The 870 MHz databases are only made when missing, so that a round never rebuilds the signed-off bank.
+$(BANK_WORK)/final.odb $(BANK_WORK)/final.spef:
+	$(MAKE) bank-eco
+
+# ROUND 1
+BANK900_ROUND1 = $(BANK900_WORK)/results/asap7/ptr_bank/round_1
+BANK900_ROUND1_ORFS = $(BANK900_ORFS) FLOW_VARIANT=round_1
+
+bank900-round1: $(BANK_WORK)/final.odb $(BANK_WORK)/final.spef
+	$(call keyed,$(BANK900_WORK),round1_choose,$(BANK_WORK)/final.odb $(BANK_WORK)/final.spef \
+	  flow/ptr_bank_900/round_1.tcl $(BANK900_SCRIPTS),\
+	  mkdir -p $(BANK900_ROUND1) && \
+	  cp $(BANK_WORK)/final.odb $(BANK900_ROUND1)/eco_start.odb && \
+	  cp $(BANK_WORK)/final.spef $(BANK900_ROUND1)/eco_start.spef && \
+	  cp flow/ptr_bank_900/flow.sdc $(BANK900_ROUND1)/eco_start.sdc && \
+	  cp flow/ptr_bank_900/flow.sdc $(BANK900_ROUND1)/6_1_fill.sdc && \
+	  $(BANK900_ROUND1_ORFS) ROUND_SETUP_MARGIN=$(BANK900_SETUP_MARGIN) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/ptr_bank_900/round_1.tcl RUN_LOG_NAME_STEM=round_1)
+	$(call keyed,$(BANK900_WORK),round1_route,$(BANK900_ROUND1)/eco_start.odb $(BANK900_ROUND1)/round_changes.txt \
+	  flow/ptr_bank_900/apply.tcl flow/ptr_bank_900/read_select_split.tcl flow/common/eco_route.tcl \
+	  $(BANK900_SCRIPTS),\
+	  $(BANK900_ROUND1_ORFS) ROUND_EDITS=$(CURDIR)/flow/ptr_bank_900/read_select_split.tcl \
+	    run RUN_SCRIPT=$(CURDIR)/flow/ptr_bank_900/apply.tcl RUN_LOG_NAME_STEM=apply)
+	$(call keyed,$(BANK900_WORK),round1_touch_up,$(BANK900_ROUND1)/eco_routed.odb flow/ptr_bank_900/touch_up.tcl \
+	  flow/ptr_bank/eco_vt_apply.tcl $(BANK900_SCRIPTS),\
+	  $(BANK900_ROUND1_ORFS) ROUND_TOUCH_UP_MARGIN=$(BANK900_TOUCH_UP_MARGIN) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/ptr_bank_900/touch_up.tcl RUN_LOG_NAME_STEM=touch_up && \
+	  $(BANK900_ROUND1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ptr_bank/eco_vt_apply.tcl RUN_LOG_NAME_STEM=vt_apply && \
+	  $(BANK900_ROUND1_ORFS) do-6_report do-gds)
+	for kind in odb gds spef v; do cp $(BANK900_ROUND1)/6_final.$$kind $(BANK900_WORK)/round_1.$$kind || exit 1; done
+	ECO_START=$(BANK900_ROUND1)/eco_start.odb ECO_FINAL=$(BANK900_WORK)/round_1.odb ECO_SYNTH=$(BANK_WORK)/synth.v \
+	  ECO_TOUCHED_LIST=$(BANK900_WORK)/round_1_touched.txt \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/eco_round_check.tcl
+
+# ROUND 2
+# It starts from round 1, first swaps capture flops that are short of the margin to SLVT, and puts repeaters on
+# long register-file read nets.
+BANK900_ROUND2 = $(BANK900_WORK)/results/asap7/ptr_bank/round_2
+BANK900_ROUND2_ORFS = $(BANK900_ORFS) FLOW_VARIANT=round_2
+# A swapped capture flop keeps more hold slack at FF than the worst of the round's start (9.7 ps).
+BANK900_FLOP_HOLD = 10
+BANK900_REPEATER_SPAN = 80
+
+bank900-round2: bank900-round1
+	$(call keyed,$(BANK900_WORK),round2_choose,$(BANK900_WORK)/round_1.odb $(BANK900_WORK)/round_1.spef \
+	  flow/ptr_bank_900/capture_flops.tcl flow/ptr_bank_900/round_2.tcl $(BANK900_SCRIPTS),\
+	  mkdir -p $(BANK900_ROUND2) && \
+	  cp $(BANK900_WORK)/round_1.odb $(BANK900_ROUND2)/eco_start.odb && \
+	  cp $(BANK900_WORK)/round_1.spef $(BANK900_ROUND2)/eco_start.spef && \
+	  cp flow/ptr_bank_900/flow.sdc $(BANK900_ROUND2)/eco_start.sdc && \
+	  cp flow/ptr_bank_900/flow.sdc $(BANK900_ROUND2)/6_1_fill.sdc && \
+	  $(BANK900_ROUND2_ORFS) vars && \
+	  for corner in slow fast; do \
+	    CAPTURE_CORNER=$$corner CAPTURE_ODB=$(BANK900_ROUND2)/eco_start.odb \
+	    CAPTURE_SPEF=$(BANK900_ROUND2)/eco_start.spef CAPTURE_LIST=$(BANK900_ROUND2)/capture_candidates.txt \
+	    CAPTURE_KEPT=$(BANK900_ROUND2)/capture_flops.txt ROUND_SETUP_MARGIN=$(BANK900_SETUP_MARGIN) \
+	    ROUND_FLOP_HOLD=$(BANK900_FLOP_HOLD) bash -c 'source $(BANK900_WORK)/objects/asap7/ptr_bank/round_2/vars.sh && \
+	      openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/ptr_bank_900/capture_flops.tcl' || exit 1; \
+	  done && \
+	  $(BANK900_ROUND2_ORFS) ROUND_SETUP_MARGIN=$(BANK900_SETUP_MARGIN) ROUND_REPEATER_SPAN=$(BANK900_REPEATER_SPAN) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/ptr_bank_900/round_2.tcl RUN_LOG_NAME_STEM=round_2)
+	$(call keyed,$(BANK900_WORK),round2_route,$(BANK900_ROUND2)/eco_start.odb $(BANK900_ROUND2)/round_changes.txt \
+	  $(BANK900_ROUND2)/read_data_nets.txt flow/ptr_bank_900/apply.tcl flow/ptr_bank_900/read_data_repeaters.tcl \
+	  flow/common/eco_route.tcl $(BANK900_SCRIPTS),\
+	  $(BANK900_ROUND2_ORFS) ROUND_EDITS=$(CURDIR)/flow/ptr_bank_900/read_data_repeaters.tcl \
+	    run RUN_SCRIPT=$(CURDIR)/flow/ptr_bank_900/apply.tcl RUN_LOG_NAME_STEM=apply)
+	$(call keyed,$(BANK900_WORK),round2_touch_up,$(BANK900_ROUND2)/eco_routed.odb flow/ptr_bank_900/touch_up.tcl \
+	  flow/ptr_bank/eco_vt_apply.tcl $(BANK900_SCRIPTS),\
+	  $(BANK900_ROUND2_ORFS) ROUND_TOUCH_UP_MARGIN=$(BANK900_TOUCH_UP_MARGIN) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/ptr_bank_900/touch_up.tcl RUN_LOG_NAME_STEM=touch_up && \
+	  $(BANK900_ROUND2_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ptr_bank/eco_vt_apply.tcl RUN_LOG_NAME_STEM=vt_apply && \
+	  $(BANK900_ROUND2_ORFS) do-6_report do-gds)
+	for kind in odb gds spef v; do cp $(BANK900_ROUND2)/6_final.$$kind $(BANK900_WORK)/round_2.$$kind || exit 1; done
+	ECO_START=$(BANK900_ROUND2)/eco_start.odb ECO_FINAL=$(BANK900_WORK)/round_2.odb ECO_SYNTH=$(BANK_WORK)/synth.v \
+	  ECO_TOUCHED_LIST=$(BANK900_WORK)/round_2_touched.txt \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/eco_round_check.tcl
+
+# LAST ROUND
+# Sign-off reads final.* and holds it to final_start.odb, the last round's input.
+BANK900_LAST = 2
+
+bank900: bank900-round$(BANK900_LAST)
+	for kind in odb gds spef v; do \
+	  cp $(BANK900_WORK)/round_$(BANK900_LAST).$$kind $(BANK900_WORK)/final.$$kind || exit 1; \
+	done
+	cp $(BANK900_WORK)/results/asap7/ptr_bank/round_$(BANK900_LAST)/eco_start.odb $(BANK900_WORK)/final_start.odb
+
+# Expected to fail. The copy swaps enough cells to SLVT to break both the 3% and the 28% limits, moves one SRAM
+# and removes one supply wire, and every one of the four must be reported.
+bank900-check-broken:
+	mkdir -p $(BANK900_WORK)/check_broken
+	BROKEN_IN=$(BANK900_WORK)/final.odb BROKEN_OUT=$(BANK900_WORK)/check_broken/final.odb \
+	  openroad -no_init -no_splash -threads 1 -exit tests/cases/eco_round_overreach.tcl
+	! ECO_START=$(BANK900_WORK)/final.odb ECO_FINAL=$(BANK900_WORK)/check_broken/final.odb \
+	  ECO_SYNTH=$(BANK_WORK)/synth.v openroad -no_init -no_splash -threads 1 -exit scripts/eco_round_check.tcl \
+	  > $(BANK900_WORK)/check_broken/check.log
+	cat $(BANK900_WORK)/check_broken/check.log
+	for reason in "the round touched" "SLVT is" "macro " "the power grid changed"; do \
+	  grep -q "FAIL eco round: $$reason" $(BANK900_WORK)/check_broken/check.log || exit 1; \
+	done
+
+# VIEWS FOR THE TOP
+# One session a corner, from a constraint file without port drivers, through the 870 MHz view script, which reads
+# views.sdc from BANK_FLOW.
+bank900-views: bank900
+	$(call keyed,$(BANK900_WORK),views,$(BANK900_WORK)/final.odb $(BANK900_WORK)/final.spef flow/ptr_bank/views.tcl \
+	  flow/ptr_bank_900/views.sdc,\
+	  $(BANK900_ORFS) FLOW_VARIANT=views vars && \
+	  for corner in slow fast typical; do \
+	    VIEW_CORNER=$$corner VIEW_ODB=$(BANK900_WORK)/final.odb VIEW_SPEF=$(BANK900_WORK)/final.spef \
+	    VIEW_DIR=$(BANK900_WORK) bash -c 'source $(BANK900_WORK)/objects/asap7/ptr_bank/views/vars.sh && \
+	      BANK_FLOW=$(CURDIR)/flow/ptr_bank_900 openroad -no_init -no_splash -threads $(NUM_CORES) -exit \
+	      flow/ptr_bank/views.tcl' || exit 1; \
+	  done)

@@ -1,0 +1,5 @@
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.1111
+uncertainty_ns = [0.008, 0.0333]
