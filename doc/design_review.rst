@@ -156,17 +156,19 @@ names the run that shows the fix so far.
      - A BUFx6f every 80 um at most along each channel wire from global placement, held by dont_touch nets. The
        estimate takes the extracted M4 and M6 capacitance, and the global-route repair keeps 30 ps of setup margin.
      - slack and electrical on the routed top before its ECO round: setup +17.0 ps, 38 slew misses up to 0.394 ns
-       (runs/top_route_4.rst)
+       (runs/top_route_4.rst); after it +6.8 ps and 16 slew misses up to 0.349 ns (runs/top_eco_1.rst)
    * - T5
      - Three west-edge pins sat one track from M6 straps and broke M6 spacing.
      - low
      - The pin placer keeps two tracks (0.128 um on M6) clear of every strap end.
-     - routing on the routed top, 0 router violations (runs/top_route_4.rst); drc is still to run
+     - routing on the routed top, 0 router violations (runs/top_route_4.rst); drc, lvs and routing pass after the
+       ECO round (runs/top_eco_1.rst)
    * - T6
      - Two shift-mode endpoints (``credit_exe`` QN to SI) missed hold by 0.014 ps after extraction.
      - low
      - The top's ECO repairs hold with a 10 ps margin, which covers the 6 ps by which flat timing reads hold worse.
-     - still to run: slack and flat timing after the top's ECO round (hold -5.4 ps before it, runs/top_route_4.rst)
+     - slack after the ECO round: -0.84 ps at three order-port endpoints, where the repair stopped on its estimates
+       (RSZ-0064); the touch-up stage repairs on the round's extraction (runs/top_eco_1.rst)
    * - T7
      - Static IR read 2.48% on VDD and 2.26% on VSS against 2.2%. Zeroing one layer's resistance at a time showed
        M7 as the main cause, because each bank's current is drawn through the M6 and M7 straps over its middle.
@@ -181,7 +183,8 @@ names the run that shows the fix so far.
      - medium
      - The top's tree is laid out from the floorplan (trunks to the spine center and binary trees of equal hops to
        the bank columns and register taps), and the ECO trims early leaves on the extracted clock.
-     - check-targets at global route (runs/top_route_3.rst); the extracted clock is still to be measured
+     - check-targets at global route (runs/top_route_3.rst); on the extracted top after the ECO round 47.8 ps and
+       35.8 ps, still open, because the trim did not route (T10, runs/top_eco_1.rst)
    * - T9
      - The bank's third ECO round was finished by hand, and the top was built on a copy of views from an unkept bank
        version.
@@ -189,3 +192,28 @@ names the run that shows the fix so far.
      - Both levels are built by ``make`` from committed scripts. The bank was rebuilt from an empty build folder and
        its databases compared with the signed-off ones, and the top reads the views of that build.
      - runs/bank_rebuild_1.rst
+   * - T10
+     - The ECO's trim of the extracted clock put 492 delay buffers at the leaves' clock inputs, among the densest
+       cells of the spine center and the west end. The reroute stalled at 1,026 violations (918 within 3 um of a
+       delay buffer, 828 net references on nets with the tree's double-spacing rule).
+     - high
+     - The trim is off (``TOP_ECO_CLOCK_TRIM = 0``), and the ECO round repairs on the untrimmed clock. The balance
+       between the levels stays open (T8) until the tree itself is balanced or the trim adds few buffers away from
+       the clock gates.
+     - runs/top_eco_1.rst
+   * - T11
+     - Flat timing read the order ports' hold at -15.2 ps where sign-off read -0.8 ps, because in the flat netlist
+       the mean clock arrival that the port delays count from also took in every bank register.
+     - medium
+     - Flat timing reads the top's constraints as written on its routed database (the hand-off SDC), whose port
+       delays name the same reference registers as the top's sign-off.
+     - flat-timing on the final top (runs/top_eco_1.rst)
+   * - T12
+     - Flat timing loses the top's part of each net that crosses a bank boundary. A bank's ``scan_out[3]`` wire
+       (25 fF, 53 ps at FF inside the bank, 10.8 fF more at the top) reads as no wire at all between the bank's
+       output buffer and the top register, so boundary paths read short: hold pessimistic, setup optimistic.
+     - high
+     - Open. The two extractions are read as separate networks and not joined at the bank pin. The boundary
+       figures of flat timing are not to be trusted until the nets are joined; sign-off's timing of the top on the
+       bank views does include both parts.
+     - runs/top_eco_1.rst

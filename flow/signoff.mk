@@ -42,15 +42,16 @@ check-targets:
 # takes about 19 GB with estimated parasitics.
 FLAT_CORNERS ?= slow:SS fast:FF
 FLAT_MODES ?= func shift
+FLAT_SDC_DIR ?= $(HANDOFF_WORK)/870/ptr_top
 
-flat-timing:
+flat-timing: handoff-top-870
 	mkdir -p $(CHECK_WORK)/flat
 	@status=0; \
 	for pair in $(FLAT_CORNERS); do \
 	  corner=$${pair%:*}; code=$${pair#*:}; \
 	  for mode in $(FLAT_MODES); do \
 	    log=$(CHECK_WORK)/flat/$${corner}_$$mode.log; \
-	    FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_REPORTS=$(CHECK_WORK)/flat FLAT_SDC_DIR=$(FLAT_SDC_DIR) \
 	    FLAT_TOP_NETLIST=$(TOP_FINAL_NETLIST) FLAT_BANK_NETLIST=$(BANK_FINAL_NETLIST) \
 	    FLAT_TOP_SPEF=$$(echo '$(TOP_FINAL_SPEF)' | sed "s/{corner}/$$code/") \
 	    FLAT_BANK_SPEF=$$(echo '$(BANK_FINAL_SPEF)' | sed "s/{corner}/$$code/") \

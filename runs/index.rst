@@ -218,3 +218,23 @@ estimates.
      -
      - 0 router violations
      - 121 cells touched (0.33%), SLVT 12.49%
+   * - top_eco_1, attempt 1 (clock trim, stopped)
+     - 59c0459
+     - top
+     - ECO round on top_route_4 with the clock trim; detailed route stalled
+     - -22.7 (flow report, SS)
+     -
+     -
+     -
+     - 1,026 router violations
+     - 492 delay buffers, 1,018 cells changed
+   * - top_eco_1, attempt 2
+     - 1d5fab0
+     - top
+     - ECO round on top_route_4 without the trim, GDS; whole sign-off run: slack and electrical open
+     - +6.8 (sign-off, SS)
+     - 0
+     - -0.84 (sign-off, FF, 3 endpoints)
+     - 0
+     - 0 router violations
+     - 43,293 cells, slew misses 16

@@ -6,7 +6,9 @@ proc fail {message} {
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set label "flat $corner $mode"
-set sdc constraints/ptr_top_$mode.sdc
+# The top's constraints as written on its routed database, whose port delays name the same reference registers as
+# the top's own sign-off. Read from the committed file, the mean clock arrival would also count every bank register.
+set sdc $::env(FLAT_SDC_DIR)/ptr_top_$mode.sdc
 
 # A stale boundary report must not outlive a run that stops early.
 set boundary_dir [expr {[info exists ::env(FLAT_REPORTS)] ? $::env(FLAT_REPORTS) : "build/checks/flat"}]

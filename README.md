@@ -17,35 +17,39 @@ are in `runs/`.
 
 The design is **not signed off**. The bank partition is signed off at 870 MHz: its whole sign-off run gives SIGNOFF
 PASS after the third ECO round (runs/bank_eco_3.rst), and again on a rebuild by `make` from an empty build folder,
-whose databases and views are byte-equal to the signed-off ones (runs/bank_rebuild_1.rst). The top reached GDS in
-top_route_2 (runs/top_route_2.rst). Its faults are fixed in the RTL and the flow (doc/design_review.rst, T1 to T9),
-and a first rebuild stopped in a detailed route that did not converge (runs/top_route_3.rst). The second rebuild
-reached GDS with no router violation, and on its database before the ECO round equiv, crossings, rtl, routing, grid and ir pass,
-setup reads +17.0 ps and hold -5.4 ps (runs/top_route_4.rst). Its open items stand in `signoff/pending`. The figures below come from the runs named, at the commits named. Figures that rest
-on the SRAM macros' typical-only views, or on parasitics estimated before extraction, are estimates.
+whose databases and views are byte-equal to the signed-off ones (runs/bank_rebuild_1.rst). The rebuilt top routed to
+0 violations (runs/top_route_4.rst), and after its ECO round a whole sign-off run misses only hold by 0.84 ps at three
+order-port endpoints and slew at 16 pins (runs/top_eco_1.rst). The 900 MHz bank is 4.5 ps short after its second ECO
+round (runs/bank_900_round_2.rst), and the 900 MHz top is not started. Open items stand in `signoff/pending`. The
+figures below come from the runs named, at the commits named. Figures that rest on the SRAM macros' typical-only
+views, or on parasitics estimated before extraction, are estimates.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Orders per cycle, legs in different sub-banks | 2.0 | 2.000 | sign-off bench, 6b4d976 | met in RTL simulation |
-| Same-slot legs per cycle | 1.0 | 1.000 | sign-off bench, 6b4d976 | met in RTL simulation |
-| Latency, order in to decision out, uncontended | at most 13 cycles | 10 | sign-off bench, 6b4d976 | met in RTL simulation |
-| Core clock, bank | 870 MHz (1.1494 ns) | setup +10.1 ps in sign-off (SS, both modes) | runs/bank_eco_3.rst, 24560b0; runs/bank_rebuild_1.rst, 7a853dc | met (estimate: SRAM views are typical only) |
-| Hold, bank | 0 ps | +9.6 ps in sign-off (FF) | runs/bank_eco_3.rst, 24560b0; runs/bank_rebuild_1.rst, 7a853dc | met |
-| Core clock, top | 870 MHz | -54.8 ps in sign-off on top_route_2 (report and AXI inputs); +17.0 ps in sign-off on the rebuilt top before its ECO round | runs/top_route_2.rst, 2b53037; runs/top_route_4.rst, 3963b75 | met before the ECO round; the whole run is still to come |
-| Hold, top | 0 ps | -0.014 ps in sign-off on top_route_2 (2 shift endpoints); -5.4 ps in sign-off on the rebuilt top before its ECO round (86 endpoints) | runs/top_route_2.rst, 2b53037; runs/top_route_4.rst, 3963b75 | open: the ECO round repairs hold |
+| Orders per cycle, legs in different sub-banks | 2.0 | 2.000 | sign-off bench on the top, top_eco_1, 1d5fab0 | met in RTL simulation |
+| Same-slot legs per cycle | 1.0 | 1.000 | sign-off bench on the top, top_eco_1, 1d5fab0 | met in RTL simulation |
+| Latency, order in to decision out, uncontended | at most 13 cycles | 10 | sign-off bench on the top, top_eco_1, 1d5fab0 | met in RTL simulation |
+| Core clock, bank, 870 MHz | 1.1494 ns | setup +10.1 ps in sign-off (SS, both modes) | runs/bank_eco_3.rst, 24560b0; runs/bank_rebuild_1.rst, 7a853dc | met (estimate: SRAM views are typical only) |
+| Hold, bank | 0 ps | +9.6 ps in sign-off (FF) | runs/bank_rebuild_1.rst, 7a853dc | met |
+| Core clock, top, 870 MHz | 1.1494 ns | setup +6.8 ps in sign-off after the ECO round | runs/top_eco_1.rst, 1d5fab0 | met |
+| Hold, top | 0 ps | -0.84 ps in sign-off after the ECO round (3 endpoints, `ord0_valid` to ingress registers) | runs/top_eco_1.rst, 1d5fab0 | open: the touch-up stage repairs it on the extraction |
+| Slew, top | 0.32 ns | 16 pins up to 0.349 ns at SS after the ECO round (38 up to 0.394 ns before it) | runs/top_eco_1.rst, 1d5fab0 | open: the touch-up stage repairs it |
+| Core clock, bank, 900 MHz | 1.1111 ns | setup -4.5 ps in sign-off after round 2 (2 endpoints, maintenance read); hold +9.4 ps | runs/bank_900_round_2.rst, 8035e9e | open |
+| 900 MHz ECO rounds, bank | at most 3% of instances a round, SLVT at most 28% | round 1 2.72%, round 2 0.48%; SLVT 12.20% | runs/bank_900_round_1.rst, runs/bank_900_round_2.rst | met |
+| Core clock, top, 900 MHz | 1.1111 ns | not started | | open |
 | Cells per partition | 26,000 planned | 36,198 synthesized, 41,103 routed | runs/bank_eco_3.rst | corrected plan: about 36,000 |
-| Cells at the top | 18,000 planned | about 36,000 own logic cells synthesized, 42,361 routed | runs/top_route_2.rst | corrected plan: about 36,000 |
-| Partition utilization | 52% | 53.5% (cells and macros in the core, without taps and fill) | check-targets on bank_eco_3 | met (52% +/- 3 points) |
-| Spine utilization at the top | no target | 24.0% (cells over the spine's rows, without taps and fill) | check-targets on top_route_2, 2b53037; 23.9% at global route of top_route_3 | room for the 900 MHz ECO |
-| SLVT share per level | at most 28% | bank 9.7% of cells, top 5.1% (routed) | check-targets on bank_eco_3 and top_route_2 | met |
-| Channels between partitions | at most 12 um | 9.984 um, repeaters and tie cells only | check-targets and placement on top_route_2 | met |
-| Bank insertion at port registers | about 200 ps, slow | 174.1 to 189.7 ps, mean 182.3 ps | check-targets on bank_eco_3 | met |
-| Top registers against bank port registers | within 30 ps | 66.5 ps on the extracted top_route_2; 27.9 ps at global route of top_route_3 (estimate) | runs/top_route_2.rst, 2b53037; runs/top_route_3.rst, b000be6 | open: the extracted clock and its trim are still to run |
-| `axi_clk` against `clk` at the crossing registers | balanced | 39.7 ps on the extracted top_route_2; 23.9 ps at global route of top_route_3 (estimate) | runs/top_route_2.rst, 2b53037; runs/top_route_3.rst, b000be6 | open |
-| Static IR drop | 2.2% top, 0.3% bank (2.5% per rail) | bank 0.21% in sign-off; top 1.69% VDD, 1.46% VSS in sign-off on the rebuilt top before its ECO round (2.48% and 2.26% on top_route_2) | runs/bank_rebuild_1.rst, runs/top_route_4.rst | met at both levels (top before its ECO round) |
-| Coverage | 90% lines and branches | passes in sign-off on both levels | sign-off coverage, 6b4d976 | met |
-| Mutants | 26 of 30, 14 of 20 in control | bank 27 and 19, top 27 and 20 | sign-off mutants, 6b4d976 | met |
-| 900 MHz by ECO | 3% of instances per round | not started | | open |
+| Cells at the top | 18,000 planned | 35,860 own logic cells synthesized, 43,293 routed after the ECO round | check-targets on top_eco_1, 1d5fab0 | corrected plan: about 36,000 |
+| Partition utilization | 52% | 53.5% (cells and macros in the core, without taps and fill) | check-targets on bank_rebuild_1 | met (52% +/- 3 points) |
+| Spine utilization at the top | no target | 24.2% (cells over the spine's rows, without taps and fill) | check-targets on top_eco_1, 1d5fab0 | room for the 900 MHz ECO |
+| SLVT share per level | at most 28% | bank 9.7% of cells, top 5.2% | check-targets on bank_rebuild_1 and top_eco_1 | met |
+| Channels between partitions | at most 12 um | 9.984 um; the two center channels hold 267 and 277 repeaters and one other cell | check-targets on top_eco_1, 1d5fab0 | met |
+| Bank insertion at port registers | about 200 ps, slow | 174.1 to 189.7 ps, mean 182.3 ps | check-targets on bank_rebuild_1 | met |
+| Top registers against bank port registers | within 30 ps | 47.8 ps on the extracted top after the ECO round (66.5 ps on top_route_2) | check-targets on top_eco_1, 1d5fab0 | open: the trim on the extracted clock did not route (doc/design_review.rst, T10) |
+| `axi_clk` against `clk` at the crossing registers | balanced (30 ps) | 35.8 ps on the extracted top after the ECO round (39.7 ps on top_route_2) | check-targets on top_eco_1, 1d5fab0 | open |
+| Static IR drop | 2.2% top, 0.3% bank (2.5% per rail) | bank 0.21%; top, after the ECO round, passes in sign-off (1.69% VDD and 1.46% VSS before it) | runs/bank_rebuild_1.rst, runs/top_eco_1.rst | met at both levels |
+| Flat timing across the hierarchy | no miss | slow corner passes (setup +10.1 ps, hold +0.5 ps); fast hold -12.7 ps at 8 endpoints (func) and 3 (shift): 3 bank-boundary paths that the script reads without their wire, and 5 order-port paths of -2.0 ps at most | flat-timing on top_eco_1 | open (doc/design_review.rst, T11 fixed, T12 open) |
+| Coverage | 90% lines and branches | passes in sign-off on both levels | sign-off coverage on top_eco_1 | met |
+| Mutants | 26 of 30, 14 of 20 in control | pass in sign-off on both levels | sign-off mutants on top_eco_1 | met |
 
 `PENDING_SPREADS` is 12 (runs/bank_synthesis_sizing.rst).
 
@@ -73,22 +77,20 @@ Outline at the freeze:
 
 - Closed: specification, review table, reference and Murphi models (`make model`), RTL at full size, the
   self-checking testbench (twelve runs, coverage and mutants passing in sign-off on both levels), constraints of both
-  levels and modes, and the bank partition: GDS, a whole sign-off run with SIGNOFF PASS in both modes at every
-  corner, and its own target checks.
-- Closed, bank: a rebuild by `make` from an empty build folder equals the signed-off bank and passes sign-off
+  levels and modes, and the bank partition at 870 MHz: GDS, a whole sign-off run with SIGNOFF PASS in both modes at
+  every corner, its own target checks, and a rebuild by `make` from an empty build folder that equals it
   (runs/bank_rebuild_1.rst).
-- Top, done: GDS and a whole sign-off run of top_route_2. Its faults are fixed and each fix shown short of a routed
-  top (doc/design_review.rst, T1 to T9): the reset synchronizer (crossings passes on a placed top), the bank chains
-  joined in the RTL (equiv and rtl pass on a placed top, the scan shift on its netlist), repeaters on the channel
-  wires and an estimate set to extraction (global route +30.45 ps), pins two tracks from straps, a grid for the 2.2%
-  IR limit (1.69% on the old routed top), a clock tree laid out from the floorplan with a trim on the extracted
-  clock (27.9 ps and 23.9 ps at global route), and a 10 ps hold margin in the ECO.
-- Top, rebuilt: with the register-array mapping taken back (runs/top_route_3.rst) the top routed to 0 violations,
-  and before its ECO round equiv, crossings, rtl and routing pass in sign-off (runs/top_route_4.rst).
-- Open, top: the end of its ECO round with the clock trim (hold -5.4 ps and 38 slew misses before it), the whole
-  sign-off run with its record, flat timing, check-targets on the extracted clock, and the scan shift on the final
-  netlists.
-- Open: the 900 MHz ECO rounds.
+- Top at 870 MHz, done: every fault of top_route_2 is fixed (doc/design_review.rst, T1 to T9), the rebuilt top
+  routed to 0 violations (runs/top_route_4.rst), and after its ECO round a whole sign-off run passes lock, design,
+  bench, coverage, mutants, gatesim, equiv, rtl, crossings, structure, placement, macros, grid, routing, lvs, ir,
+  power, parasitics, corners, clocks, sdc, constrained and exceptions (runs/top_eco_1.rst).
+- Top at 870 MHz, open: hold (-0.84 ps at three order-port endpoints) and slew (16 pins up to 0.349 ns), which the
+  touch-up stage on the round's extraction repairs; the clock balance between the levels (47.8 ps and 35.8 ps against
+  30 ps), since the trim on the extracted clock did not route (T10); flat timing, whose fast-corner hold misses come
+  from two faults of the flat script (T11, fixed, and T12, open).
+- 900 MHz: the bank's rounds 1 and 2 took setup from -27.1 ps to -4.5 ps within the 3% limit (runs/bank_900_round_1.rst,
+  runs/bank_900_round_2.rst); its views are written for the top. The top's rounds are not started.
+- Hand-off: `make handoff` writes the views of both levels and revisions; the 900 MHz top's set cannot be built yet.
 - Every item that sign-off judges and that fails stands in `signoff/pending` with its figure.
 
 ## Tools
@@ -102,7 +104,7 @@ The project's own checks stand beside sign-off and measure only what sign-off do
 | Check | Make target | What it does |
 |---|---|---|
 | Targets | `check-targets` | partition utilization, channel widths, SLVT share, insertion and skew at port registers, clock-path slew where an SDC limits it |
-| Flat timing | `flat-timing` | both final netlists linked, every level's SPEF read (the bank's once per instance), slow and fast corners, both modes |
+| Flat timing | `flat-timing` | both final netlists linked, every level's SPEF read (the bank's once per instance), the top's constraints as written on its routed database, slow and fast corners, both modes, and the worst slack at each bank port; the two extractions are not joined at the bank pins, so boundary figures are not to be trusted (doc/design_review.rst, T12) |
 | Scan shift | `scan-shift` | a pattern shifted through every chain of the final netlists of both levels |
 | Four-state reset run | `xcheck` | no control output of the top is unknown after reset, in Icarus with a little traffic |
 | Bank current in the top's IR | `top-ir-banks` | the top's static IR with each bank's current spread over its M5 pins and 2 mW for each SRAM, beside sign-off's, which puts a bank's whole current on one node |
@@ -122,6 +124,9 @@ its constraint gate, `signoff run --early`, the floorplan check and the same sig
     make signoff        # every level from the sources to GDS, sign-off of both levels and the own checks
     make bank-views     # bank: synthesis to routing, ECO round, GDS and the views for the top
     make top-eco        # top: synthesis to routing, final report, the ECO round and GDS on the bank views
+    make top-touchup    # top: slew and hold repair on the ECO round's extraction, the final database
+    make bank900        # bank, 900 MHz: ECO rounds on the routed 870 MHz bank, and bank900-views for the top
+    make handoff        # GDS, LEF, Liberty, netlist, SPEF and SDC of each level and revision
     make top-picture    # top: layout picture of the final database
     make top-ir         # top: static IR on the placed top from the bump sources
     make top-ir-banks   # top: the same with each bank's current spread over its supply pins
