@@ -218,6 +218,16 @@ estimates.
      -
      - 0 router violations
      - 121 cells touched (0.33%), SLVT 12.49%
+   * - bank_900_round_4 (not finished)
+     - 8035e9e (working tree)
+     - bank, 900 MHz
+     - ECO round 4 on round 2, choose stage only; detailed route killed twice for lack of memory
+     - +0.5 (own session, estimate before routing)
+     - 0
+     - +9.4 (own session, FF)
+     -
+     - not routed
+     - 4 cells touched (0.01%), SLVT 12.21%
    * - top_eco_1, attempt 1 (clock trim, stopped)
      - 59c0459
      - top

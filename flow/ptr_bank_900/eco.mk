@@ -1,4 +1,4 @@
-.PHONY: bank900 bank900-round1 bank900-round2 bank900-views bank900-check-broken
+.PHONY: bank900 bank900-round1 bank900-round2 bank900-round4 bank900-views bank900-check-broken
 
 # 900 MHZ REVISION OF THE BANK
 # Timing rounds on the routed 870 MHz database, each in a flow variant of its own. A round chooses its changes on
@@ -12,7 +12,7 @@ BANK900_SETUP_MARGIN = 15
 # The touch-up only takes back what the reroute lost, and each of its swaps counts against the round's 3%.
 BANK900_TOUCH_UP_MARGIN = 5
 
-bank900 bank900-round1 bank900-round2 bank900-views: NUM_CORES = 8
+bank900 bank900-round1 bank900-round2 bank900-round4 bank900-views: NUM_CORES = 8
 
 # The 870 MHz databases are only made when missing, so that a round never rebuilds the signed-off bank.
 $(BANK_WORK)/final.odb $(BANK_WORK)/final.spef:
@@ -91,8 +91,53 @@ bank900-round2: bank900-round1
 	  ECO_TOUCHED_LIST=$(BANK900_WORK)/round_2_touched.txt \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/eco_round_check.tcl
 
+# ROUND 4
+# It starts from round 2, because round 3 was not kept. The capture flops are judged again on round 2's extraction,
+# and a buffer on a path still short of setup goes where its loads sit next to it.
+BANK900_ROUND4 = $(BANK900_WORK)/results/asap7/ptr_bank/round_4
+BANK900_ROUND4_ORFS = $(BANK900_ORFS) FLOW_VARIANT=round_4
+BANK900_REMOVAL_REACH = 3
+BANK900_REMOVAL_LOADS = 3
+BANK900_REMOVAL_HOLD = 30
+
+bank900-round4: bank900-round2
+	$(call keyed,$(BANK900_WORK),round4_choose,$(BANK900_WORK)/round_2.odb $(BANK900_WORK)/round_2.spef \
+	  flow/ptr_bank_900/capture_flops.tcl flow/ptr_bank_900/round_4.tcl $(BANK900_SCRIPTS),\
+	  mkdir -p $(BANK900_ROUND4) && \
+	  cp $(BANK900_WORK)/round_2.odb $(BANK900_ROUND4)/eco_start.odb && \
+	  cp $(BANK900_WORK)/round_2.spef $(BANK900_ROUND4)/eco_start.spef && \
+	  cp flow/ptr_bank_900/flow.sdc $(BANK900_ROUND4)/eco_start.sdc && \
+	  cp flow/ptr_bank_900/flow.sdc $(BANK900_ROUND4)/6_1_fill.sdc && \
+	  $(BANK900_ROUND4_ORFS) vars && \
+	  for corner in slow fast; do \
+	    CAPTURE_CORNER=$$corner CAPTURE_ODB=$(BANK900_ROUND4)/eco_start.odb \
+	    CAPTURE_SPEF=$(BANK900_ROUND4)/eco_start.spef CAPTURE_LIST=$(BANK900_ROUND4)/capture_candidates.txt \
+	    CAPTURE_KEPT=$(BANK900_ROUND4)/capture_flops.txt ROUND_SETUP_MARGIN=$(BANK900_SETUP_MARGIN) \
+	    ROUND_FLOP_HOLD=$(BANK900_FLOP_HOLD) bash -c 'source $(BANK900_WORK)/objects/asap7/ptr_bank/round_4/vars.sh && \
+	      openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/ptr_bank_900/capture_flops.tcl' || exit 1; \
+	  done && \
+	  $(BANK900_ROUND4_ORFS) ROUND_REMOVAL_REACH=$(BANK900_REMOVAL_REACH) ROUND_REMOVAL_LOADS=$(BANK900_REMOVAL_LOADS) \
+	    ROUND_REMOVAL_HOLD=$(BANK900_REMOVAL_HOLD) run RUN_SCRIPT=$(CURDIR)/flow/ptr_bank_900/round_4.tcl \
+	    RUN_LOG_NAME_STEM=round_4)
+	$(call keyed,$(BANK900_WORK),round4_route,$(BANK900_ROUND4)/eco_start.odb $(BANK900_ROUND4)/round_changes.txt \
+	  $(BANK900_ROUND4)/removed_buffers.txt flow/ptr_bank_900/apply.tcl flow/ptr_bank_900/remove_buffers.tcl \
+	  flow/common/eco_route.tcl $(BANK900_SCRIPTS),\
+	  $(BANK900_ROUND4_ORFS) ROUND_EDITS=$(CURDIR)/flow/ptr_bank_900/remove_buffers.tcl \
+	    run RUN_SCRIPT=$(CURDIR)/flow/ptr_bank_900/apply.tcl RUN_LOG_NAME_STEM=apply)
+	$(call keyed,$(BANK900_WORK),round4_touch_up,$(BANK900_ROUND4)/eco_routed.odb flow/ptr_bank_900/touch_up.tcl \
+	  flow/ptr_bank/eco_vt_apply.tcl $(BANK900_SCRIPTS),\
+	  $(BANK900_ROUND4_ORFS) ROUND_TOUCH_UP_MARGIN=$(BANK900_TOUCH_UP_MARGIN) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/ptr_bank_900/touch_up.tcl RUN_LOG_NAME_STEM=touch_up && \
+	  $(BANK900_ROUND4_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ptr_bank/eco_vt_apply.tcl RUN_LOG_NAME_STEM=vt_apply && \
+	  $(BANK900_ROUND4_ORFS) do-6_report do-gds)
+	for kind in odb gds spef v; do cp $(BANK900_ROUND4)/6_final.$$kind $(BANK900_WORK)/round_4.$$kind || exit 1; done
+	ECO_START=$(BANK900_ROUND4)/eco_start.odb ECO_FINAL=$(BANK900_WORK)/round_4.odb ECO_SYNTH=$(BANK_WORK)/synth.v \
+	  ECO_TOUCHED_LIST=$(BANK900_WORK)/round_4_touched.txt \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/eco_round_check.tcl
+
 # LAST ROUND
-# Sign-off reads final.* and holds it to final_start.odb, the last round's input.
+# Sign-off reads final.* and holds it to final_start.odb, the last round's input. Round 4 has not been routed yet,
+# so round 2 stays the last one.
 BANK900_LAST = 2
 
 bank900: bank900-round$(BANK900_LAST)
