@@ -156,7 +156,8 @@ names the run that shows the fix so far.
      - A BUFx6f every 80 um at most along each channel wire from global placement, held by dont_touch nets. The
        estimate takes the extracted M4 and M6 capacitance, and the global-route repair keeps 30 ps of setup margin.
      - slack and electrical on the routed top before its ECO round: setup +17.0 ps, 38 slew misses up to 0.394 ns
-       (runs/top_route_4.rst); after it +6.8 ps and 16 slew misses up to 0.349 ns (runs/top_eco_1.rst)
+       (runs/top_route_4.rst); after it +6.8 ps and 16 slew misses, and after the touch-up +5.4 ps and 13 slew
+       misses up to 0.348 ns, 11 of them on one net inside the spine (runs/top_eco_1.rst)
    * - T5
      - Three west-edge pins sat one track from M6 straps and broke M6 spacing.
      - low
@@ -168,7 +169,7 @@ names the run that shows the fix so far.
      - low
      - The top's ECO repairs hold with a 10 ps margin, which covers the 6 ps by which flat timing reads hold worse.
      - slack after the ECO round: -0.84 ps at three order-port endpoints, where the repair stopped on its estimates
-       (RSZ-0064); the touch-up stage repairs on the round's extraction (runs/top_eco_1.rst)
+       (RSZ-0064); +4.4 ps after the touch-up stage, which repairs on the round's extraction (runs/top_eco_1.rst)
    * - T7
      - Static IR read 2.48% on VDD and 2.26% on VSS against 2.2%. Zeroing one layer's resistance at a time showed
        M7 as the main cause, because each bank's current is drawn through the M6 and M7 straps over its middle.

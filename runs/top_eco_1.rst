@@ -146,3 +146,67 @@ Touch-up
 A second pass (``make top-touchup``) repairs on the round's own extraction: slew with a 20 ps margin, hold with a
 3 ps margin, and a delay buffer ahead of any register pin that the repair leaves and that has 30 ps of setup to
 spare.
+
+Its log::
+
+    worst slack min -0.86          (on the round's extraction, flow constraints)
+    [INFO RSZ-0034] Found 162 slew violations.
+    [INFO RSZ-0038] Inserted 61 buffers in 140 nets.
+    [INFO RSZ-0046] Found 7 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    worst slack min 4.70
+    [INFO FLW-0956] Touch-up changed or added 87 cells.
+    [INFO FLW-0957] Rerouting 166 nets.
+
+No pin was left for the delay buffer. The detailed route of the 166 nets took about 45 minutes on a loaded machine
+(1,837, 562, 498, then 1, 1 and 0 violations). Sign-off's timing groups on the result::
+
+    OPEN  electrical   7 of 13 items passed
+        fail slew/func/SS: 13 pins over; worst _57293_/B1 0.3484 ns (at most 0.32)
+    figures: period_ns=1.1494 setup_slack_ns=0.005381 hold_slack_ns=0.004402
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - top_route_4, before the round
+     - After the round
+     - After the touch-up
+   * - Setup, SS (ps)
+     - +17.0
+     - +6.8
+     - +5.4
+   * - Hold, FF (ps)
+     - -5.4 (86 endpoints)
+     - -0.84 (3 endpoints)
+     - +4.4
+   * - Slew misses at SS
+     - 38, up to 0.394 ns
+     - 16, up to 0.349 ns
+     - 13, up to 0.348 ns
+
+Eleven of the 13 slew misses are loads of one net, ``net7861``, which a BUFx10 (``place7871``) drives to 47 loads.
+The repair buffered other nets but left this one, and why it did is not yet known. The other two are a bank output (``maint_resp_data[425]`` of ``u_bank6``,
+driven by the bank's own output buffer over the top's wire) and a long wire behind ``wire16447``. The next touch-up
+splits ``net7861`` by location and buffers the other two next to their drivers.
+
+A whole sign-off run on the touch-up's database was started with the stage's results in the folder that sign-off
+reads, and a new make run rewrote that folder with the ECO round's database while the run went on, so its lvs
+(13,382 shapes and 817 cells that differ between the database and the GDS) and everything after it judged a mix of
+two databases. That run was stopped and is not recorded. The ECO stage now writes its result under its own name
+(``eco.odb`` and the rest), and only the touch-up writes the final database. The touch-up's database was copied
+aside and judged again by a whole run with ``-D layout`` naming the copy.
+
+``check-targets`` on the touch-up's database: 43,358 cells at the top, spine utilization 24.2%, SLVT 5.2%, 47.8 ps
+between the top registers and the bank port registers and 35.1 ps at the crossing registers. The scan shift passed
+on its netlist with the same chain lengths.
+
+Touch-up with load splits
+-------------------------
+
+The touch-up now also splits each net that still has a load over the slew limit after its slew repair: the half of
+its loads farthest from the driver moves behind a new BUFx6f at their centre. On the round's database it split
+``net7861`` (24 of 47 loads) and the bank output ``maint_resp_data[425]`` (its one load, which leaves the bank's
+output buffer driving the same wire, so that split cannot help). That run had not ended when this record was
+written.
+

@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_ROOT)/flow/common/eco.tcl
 source $::env(PROJECT_ROOT)/flow/common/eco_route.tcl
+source $::env(PROJECT_ROOT)/flow/common/eco_split.tcl
 load_design touchup_start.odb touchup_start.sdc
 
 set block [ord::get_db_block]
@@ -19,6 +20,37 @@ eco_read_extraction $::env(RESULTS_DIR)/touchup_start.spef
 report_worst_slack -max
 report_worst_slack -min
 repair_design -slew_margin 20
+
+# SLEW BY SPLITTING
+# The slew repair left a few nets over the limit, among them a BUFx10 that drives 47 loads. Each net that still
+# has a load over the limit gets its farther half of loads behind a new buffer.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set split_master [[ord::get_db] findMaster $::env(TOUCHUP_SPLIT_CELL)]
+set split_nets {}
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+-?[\d.]+\s+-?[\d.]+\s+-?[\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
+    continue
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  dict set split_nets [$net getName] $net
+}
+set split_count 0
+dict for {name net} $split_nets {
+  eco_split_far_loads $block $net $split_master touchup_split_$split_count
+  incr split_count
+}
+utl::info FLW 960 "Split $split_count nets over the slew limit."
+estimate_parasitics -placement
+eco_read_extraction $::env(RESULTS_DIR)/touchup_start.spef
 
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/flow/ptr_top/flow.sdc

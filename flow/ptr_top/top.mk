@@ -79,8 +79,8 @@ top-final: top-route
 	  $(TOP_ORFS) do-finish do-gds)
 	for kind in odb gds spef v; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_WORK)/route.$$kind || exit 1; done
 
-# Repairs on the routed database, as an ECO round of a variant of its own. Its result is the final database, GDS
-# and extraction.
+# Repairs on the routed database, as an ECO round of a variant of its own. Only the touch-up below writes the final
+# database, so that a sign-off reading it is never handed the round's result midway.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/ptr_top/eco
 TOP_ECO_SETUP_MARGIN = 20
 TOP_ECO_HOLD_MARGIN = 10
@@ -100,8 +100,8 @@ top-eco: top-final
 	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc && \
 	  $(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ptr_top/eco.tcl && \
 	  $(TOP_ECO_ORFS) do-6_report do-gds)
-	for kind in odb gds spef v; do cmp -s $(TOP_ECO_RESULTS)/6_final.$$kind $(TOP_WORK)/final.$$kind || \
-	  cp $(TOP_ECO_RESULTS)/6_final.$$kind $(TOP_WORK)/final.$$kind || exit 1; done
+	for kind in odb gds spef v; do cmp -s $(TOP_ECO_RESULTS)/6_final.$$kind $(TOP_WORK)/eco.$$kind || \
+	  cp $(TOP_ECO_RESULTS)/6_final.$$kind $(TOP_WORK)/eco.$$kind || exit 1; done
 
 # A second pass on the round's own extraction mends the few slew and hold misses that the round's estimates left,
 # and its result becomes the final database.
@@ -109,12 +109,14 @@ TOP_TOUCHUP_RESULTS = $(TOP_WORK)/results/asap7/ptr_top/touchup
 TOP_TOUCHUP_HOLD_MARGIN = 3
 TOP_TOUCHUP_DELAY_CELL = BUFx2_ASAP7_75t_L
 TOP_TOUCHUP_DELAY_SETUP = 30
+TOP_TOUCHUP_SPLIT_CELL = BUFx6f_ASAP7_75t_L
 TOP_TOUCHUP_ORFS = $(TOP_ORFS) FLOW_VARIANT=touchup ECO_HOLD_MARGIN=$(TOP_TOUCHUP_HOLD_MARGIN) \
-  TOUCHUP_DELAY_CELL=$(TOP_TOUCHUP_DELAY_CELL) TOUCHUP_DELAY_SETUP=$(TOP_TOUCHUP_DELAY_SETUP)
+  TOUCHUP_DELAY_CELL=$(TOP_TOUCHUP_DELAY_CELL) TOUCHUP_DELAY_SETUP=$(TOP_TOUCHUP_DELAY_SETUP) \
+  TOUCHUP_SPLIT_CELL=$(TOP_TOUCHUP_SPLIT_CELL)
 
 top-touchup: top-eco
 	$(call keyed,$(TOP_WORK),touchup,$(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.spef \
-	  $(TOP_ECO_RESULTS)/eco_start.sdc flow/ptr_top/eco_touchup.tcl flow/common/eco.tcl flow/common/eco_route.tcl \
+	  $(TOP_ECO_RESULTS)/eco_start.sdc flow/ptr_top/eco_touchup.tcl flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_split.tcl \
 	  flow/ptr_top/flow.sdc constraints/ptr_top_func.sdc,\
 	  mkdir -p $(TOP_TOUCHUP_RESULTS) && \
 	  cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_TOUCHUP_RESULTS)/touchup_start.odb && \

@@ -18,8 +18,8 @@ are in `runs/`.
 The design is **not signed off**. The bank partition is signed off at 870 MHz: its whole sign-off run gives SIGNOFF
 PASS after the third ECO round (runs/bank_eco_3.rst), and again on a rebuild by `make` from an empty build folder,
 whose databases and views are byte-equal to the signed-off ones (runs/bank_rebuild_1.rst). The rebuilt top routed to
-0 violations (runs/top_route_4.rst), and after its ECO round a whole sign-off run misses only hold by 0.84 ps at three
-order-port endpoints and slew at 16 pins (runs/top_eco_1.rst). The 900 MHz bank is 4.5 ps short after its second ECO
+0 violations (runs/top_route_4.rst). After its ECO round and a touch-up stage on the round's extraction, setup and
+hold pass in sign-off and 13 slew misses remain, 11 of them on one net (runs/top_eco_1.rst). The 900 MHz bank is 4.5 ps short after its second ECO
 round (runs/bank_900_round_2.rst), and the 900 MHz top is not started. Open items stand in `signoff/pending`. The
 figures below come from the runs named, at the commits named. Figures that rest on the SRAM macros' typical-only
 views, or on parasitics estimated before extraction, are estimates.
@@ -31,21 +31,21 @@ views, or on parasitics estimated before extraction, are estimates.
 | Latency, order in to decision out, uncontended | at most 13 cycles | 10 | sign-off bench on the top, top_eco_1, 1d5fab0 | met in RTL simulation |
 | Core clock, bank, 870 MHz | 1.1494 ns | setup +10.1 ps in sign-off (SS, both modes) | runs/bank_eco_3.rst, 24560b0; runs/bank_rebuild_1.rst, 7a853dc | met (estimate: SRAM views are typical only) |
 | Hold, bank | 0 ps | +9.6 ps in sign-off (FF) | runs/bank_rebuild_1.rst, 7a853dc | met |
-| Core clock, top, 870 MHz | 1.1494 ns | setup +6.8 ps in sign-off after the ECO round | runs/top_eco_1.rst, 1d5fab0 | met |
-| Hold, top | 0 ps | -0.84 ps in sign-off after the ECO round (3 endpoints, `ord0_valid` to ingress registers) | runs/top_eco_1.rst, 1d5fab0 | open: the touch-up stage repairs it on the extraction |
-| Slew, top | 0.32 ns | 16 pins up to 0.349 ns at SS after the ECO round (38 up to 0.394 ns before it) | runs/top_eco_1.rst, 1d5fab0 | open: the touch-up stage repairs it |
+| Core clock, top, 870 MHz | 1.1494 ns | setup +5.4 ps in sign-off after the touch-up stage (+6.8 ps after the ECO round) | runs/top_eco_1.rst, 9a471af | met |
+| Hold, top | 0 ps | +4.4 ps in sign-off after the touch-up stage (-0.84 ps at 3 endpoints after the ECO round) | runs/top_eco_1.rst, 9a471af | met |
+| Slew, top | 0.32 ns | 13 pins up to 0.348 ns at SS after the touch-up stage, 11 of them on one net (16 after the ECO round, 38 before it) | runs/top_eco_1.rst, 9a471af | open |
 | Core clock, bank, 900 MHz | 1.1111 ns | setup -4.5 ps in sign-off after round 2 (2 endpoints, maintenance read); hold +9.4 ps | runs/bank_900_round_2.rst, 8035e9e | open |
 | 900 MHz ECO rounds, bank | at most 3% of instances a round, SLVT at most 28% | round 1 2.72%, round 2 0.48%; SLVT 12.20% | runs/bank_900_round_1.rst, runs/bank_900_round_2.rst | met |
 | Core clock, top, 900 MHz | 1.1111 ns | not started | | open |
 | Cells per partition | 26,000 planned | 36,198 synthesized, 41,103 routed | runs/bank_eco_3.rst | corrected plan: about 36,000 |
-| Cells at the top | 18,000 planned | 35,860 own logic cells synthesized, 43,293 routed after the ECO round | check-targets on top_eco_1, 1d5fab0 | corrected plan: about 36,000 |
+| Cells at the top | 18,000 planned | 35,860 own logic cells synthesized, 43,358 routed after the touch-up | check-targets on top_eco_1, 9a471af | corrected plan: about 36,000 |
 | Partition utilization | 52% | 53.5% (cells and macros in the core, without taps and fill) | check-targets on bank_rebuild_1 | met (52% +/- 3 points) |
 | Spine utilization at the top | no target | 24.2% (cells over the spine's rows, without taps and fill) | check-targets on top_eco_1, 1d5fab0 | room for the 900 MHz ECO |
 | SLVT share per level | at most 28% | bank 9.7% of cells, top 5.2% | check-targets on bank_rebuild_1 and top_eco_1 | met |
 | Channels between partitions | at most 12 um | 9.984 um; the two center channels hold 267 and 277 repeaters and one other cell | check-targets on top_eco_1, 1d5fab0 | met |
 | Bank insertion at port registers | about 200 ps, slow | 174.1 to 189.7 ps, mean 182.3 ps | check-targets on bank_rebuild_1 | met |
-| Top registers against bank port registers | within 30 ps | 47.8 ps on the extracted top after the ECO round (66.5 ps on top_route_2) | check-targets on top_eco_1, 1d5fab0 | open: the trim on the extracted clock did not route (doc/design_review.rst, T10) |
-| `axi_clk` against `clk` at the crossing registers | balanced (30 ps) | 35.8 ps on the extracted top after the ECO round (39.7 ps on top_route_2) | check-targets on top_eco_1, 1d5fab0 | open |
+| Top registers against bank port registers | within 30 ps | 47.8 ps on the extracted top after the touch-up (66.5 ps on top_route_2) | check-targets on top_eco_1, 9a471af | open: the trim on the extracted clock did not route (doc/design_review.rst, T10) |
+| `axi_clk` against `clk` at the crossing registers | balanced (30 ps) | 35.1 ps on the extracted top after the touch-up (39.7 ps on top_route_2) | check-targets on top_eco_1, 9a471af | open |
 | Static IR drop | 2.2% top, 0.3% bank (2.5% per rail) | bank 0.21%; top, after the ECO round, passes in sign-off (1.69% VDD and 1.46% VSS before it) | runs/bank_rebuild_1.rst, runs/top_eco_1.rst | met at both levels |
 | Flat timing across the hierarchy | no miss | slow corner passes (setup +10.1 ps, hold +0.5 ps); fast hold -12.7 ps at 8 endpoints (func) and 3 (shift): 3 bank-boundary paths that the script reads without their wire, and 5 order-port paths of -2.0 ps at most | flat-timing on top_eco_1 | open (doc/design_review.rst, T11 fixed, T12 open) |
 | Coverage | 90% lines and branches | passes in sign-off on both levels | sign-off coverage on top_eco_1 | met |
@@ -84,8 +84,7 @@ Outline at the freeze:
   routed to 0 violations (runs/top_route_4.rst), and after its ECO round a whole sign-off run passes lock, design,
   bench, coverage, mutants, gatesim, equiv, rtl, crossings, structure, placement, macros, grid, routing, lvs, ir,
   power, parasitics, corners, clocks, sdc, constrained and exceptions (runs/top_eco_1.rst).
-- Top at 870 MHz, open: hold (-0.84 ps at three order-port endpoints) and slew (16 pins up to 0.349 ns), which the
-  touch-up stage on the round's extraction repairs; the clock balance between the levels (47.8 ps and 35.8 ps against
+- Top at 870 MHz, open: slew at 13 pins (up to 0.348 ns against 0.32 ns) after the touch-up stage; the clock balance between the levels (47.8 ps and 35.8 ps against
   30 ps), since the trim on the extracted clock did not route (T10); flat timing, whose fast-corner hold misses come
   from two faults of the flat script (T11, fixed, and T12, open).
 - 900 MHz: the bank's rounds 1 and 2 took setup from -27.1 ps to -4.5 ps within the 3% limit (runs/bank_900_round_1.rst,
