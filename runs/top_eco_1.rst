@@ -199,7 +199,15 @@ aside and judged again by a whole run with ``-D layout`` naming the copy.
 
 ``check-targets`` on the touch-up's database: 43,358 cells at the top, spine utilization 24.2%, SLVT 5.2%, 47.8 ps
 between the top registers and the bank port registers and 35.1 ps at the crossing registers. The scan shift passed
-on its netlist with the same chain lengths.
+on its netlist with the same chain lengths. Flat timing on it::
+
+    flat slow func: setup WNS 5.4 ps ... hold WNS 1.8 ps ... PASS
+    flat slow shift: setup WNS 851.7 ps ... hold WNS 1.8 ps ... PASS
+    flat fast func: hold WNS -12.6 ps, TNS -29.9 ps, 3 failing endpoints
+    flat fast shift: hold WNS -12.6 ps, TNS -29.9 ps, 3 failing endpoints
+
+The three are the bank-boundary paths of T12 (``verdict_release[41]``, ``credit_lane0[2]`` and ``held_index[2]``);
+the order-port misses are gone.
 
 Touch-up with load splits
 -------------------------

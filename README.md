@@ -47,7 +47,7 @@ views, or on parasitics estimated before extraction, are estimates.
 | Top registers against bank port registers | within 30 ps | 47.8 ps on the extracted top after the touch-up (66.5 ps on top_route_2) | check-targets on top_eco_1, 9a471af | open: the trim on the extracted clock did not route (doc/design_review.rst, T10) |
 | `axi_clk` against `clk` at the crossing registers | balanced (30 ps) | 35.1 ps on the extracted top after the touch-up (39.7 ps on top_route_2) | check-targets on top_eco_1, 9a471af | open |
 | Static IR drop | 2.2% top, 0.3% bank (2.5% per rail) | bank 0.21%; top, after the ECO round, passes in sign-off (1.69% VDD and 1.46% VSS before it) | runs/bank_rebuild_1.rst, runs/top_eco_1.rst | met at both levels |
-| Flat timing across the hierarchy | no miss | slow corner passes (setup +10.1 ps, hold +0.5 ps); fast hold -12.7 ps at 8 endpoints (func) and 3 (shift): 3 bank-boundary paths that the script reads without their wire, and 5 order-port paths of -2.0 ps at most | flat-timing on top_eco_1 | open (doc/design_review.rst, T11 fixed, T12 open) |
+| Flat timing across the hierarchy | no miss | after the touch-up: slow corner passes (setup +5.4 ps, hold +1.8 ps); fast hold -12.6 ps at 3 endpoints in each mode, all bank-boundary paths that the script reads without their wire | flat-timing on top_eco_1, 9a471af | open (doc/design_review.rst, T11 fixed, T12 open) |
 | Coverage | 90% lines and branches | passes in sign-off on both levels | sign-off coverage on top_eco_1 | met |
 | Mutants | 26 of 30, 14 of 20 in control | pass in sign-off on both levels | sign-off mutants on top_eco_1 | met |
 
