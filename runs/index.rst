@@ -248,3 +248,13 @@ estimates.
      - 0
      - 0 router violations
      - 43,293 cells, slew misses 16
+   * - top_eco_1, touch-up
+     - 9a471af
+     - top
+     - touch-up on the round's extraction, GDS; whole sign-off run: SIGNOFF OPEN, electrical only
+     - +5.4 (sign-off, SS)
+     - 0
+     - +4.4 (sign-off, FF)
+     - 0
+     - 0 router violations
+     - 43,358 cells, slew misses 13

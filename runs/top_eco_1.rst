@@ -195,7 +195,17 @@ reads, and a new make run rewrote that folder with the ECO round's database whil
 (13,382 shapes and 817 cells that differ between the database and the GDS) and everything after it judged a mix of
 two databases. That run was stopped and is not recorded. The ECO stage now writes its result under its own name
 (``eco.odb`` and the rest), and only the touch-up writes the final database. The touch-up's database was copied
-aside and judged again by a whole run with ``-D layout`` naming the copy.
+aside and judged again by a whole run with ``-D layout`` naming the copy, with ``--record``::
+
+    OPEN  electrical   7 of 13 items passed
+        fail slew/func/SS: 13 pins over; worst _57293_/B1 0.3484 ns (at most 0.32)
+    figures: ... cell_area_um2=5907.5 wire_length_um=5.5459e+05 power_mw=214.93 period_ns=1.1494
+      setup_slack_ns=0.005381 hold_slack_ns=0.004402 ...
+    SIGNOFF OPEN ptr_top (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt,
+      faults, record
+
+Every other group passed, levels among them, since the bank's own whole run (SIGNOFF PASS, 29 checks) was repeated
+in the same build folder on the same GDS. Its figures are in runs/signoff.csv.
 
 ``check-targets`` on the touch-up's database: 43,358 cells at the top, spine utilization 24.2%, SLVT 5.2%, 47.8 ps
 between the top registers and the bank port registers and 35.1 ps at the crossing registers. The scan shift passed

@@ -18,8 +18,9 @@ are in `runs/`.
 The design is **not signed off**. The bank partition is signed off at 870 MHz: its whole sign-off run gives SIGNOFF
 PASS after the third ECO round (runs/bank_eco_3.rst), and again on a rebuild by `make` from an empty build folder,
 whose databases and views are byte-equal to the signed-off ones (runs/bank_rebuild_1.rst). The rebuilt top routed to
-0 violations (runs/top_route_4.rst). After its ECO round and a touch-up stage on the round's extraction, setup and
-hold pass in sign-off and 13 slew misses remain, 11 of them on one net (runs/top_eco_1.rst). The 900 MHz bank is 4.5 ps short after its second ECO
+0 violations (runs/top_route_4.rst). After its ECO round and a touch-up stage on the round's extraction, a whole
+sign-off run gives SIGNOFF OPEN with 28 groups passed and only electrical open: 13 slew misses, 11 of them on one net
+(runs/top_eco_1.rst). The 900 MHz bank is 4.5 ps short after its second ECO
 round (runs/bank_900_round_2.rst), and the 900 MHz top is not started. Open items stand in `signoff/pending`. The
 figures below come from the runs named, at the commits named. Figures that rest on the SRAM macros' typical-only
 views, or on parasitics estimated before extraction, are estimates.
@@ -81,9 +82,9 @@ Outline at the freeze:
   every corner, its own target checks, and a rebuild by `make` from an empty build folder that equals it
   (runs/bank_rebuild_1.rst).
 - Top at 870 MHz, done: every fault of top_route_2 is fixed (doc/design_review.rst, T1 to T9), the rebuilt top
-  routed to 0 violations (runs/top_route_4.rst), and after its ECO round a whole sign-off run passes lock, design,
-  bench, coverage, mutants, gatesim, equiv, rtl, crossings, structure, placement, macros, grid, routing, lvs, ir,
-  power, parasitics, corners, clocks, sdc, constrained and exceptions (runs/top_eco_1.rst).
+  routed to 0 violations (runs/top_route_4.rst), and after its ECO round and touch-up a whole sign-off run passes
+  every group but electrical, slack, drc, lvs, equiv, rtl, crossings and levels among them (runs/top_eco_1.rst,
+  recorded in runs/signoff.csv).
 - Top at 870 MHz, open: slew at 13 pins (up to 0.348 ns against 0.32 ns) after the touch-up stage; the clock balance between the levels (47.8 ps and 35.8 ps against
   30 ps), since the trim on the extracted clock did not route (T10); flat timing, whose fast-corner hold misses come
   from two faults of the flat script (T11, fixed, and T12, open).
