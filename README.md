@@ -21,7 +21,7 @@ whose databases and views are byte-equal to the signed-off ones (runs/bank_rebui
 0 violations (runs/top_route_4.rst). After its ECO round and a touch-up stage on the round's extraction, a whole
 sign-off run gives SIGNOFF OPEN with 28 groups passed and only electrical open: 13 slew misses, 11 of them on one net
 (runs/top_eco_1.rst). The 900 MHz bank is 4.5 ps short after its second ECO
-round (runs/bank_900_round_2.rst), and the 900 MHz top is not started. Open items stand in `signoff/pending`. The
+round (runs/bank_900_round_2.rst), a fourth round is chosen but not routed, and the 900 MHz top is not started. Open items stand in `signoff/pending`. The
 figures below come from the runs named, at the commits named. Figures that rest on the SRAM macros' typical-only
 views, or on parasitics estimated before extraction, are estimates.
 
@@ -41,13 +41,13 @@ views, or on parasitics estimated before extraction, are estimates.
 | Cells per partition | 26,000 planned | 36,198 synthesized, 41,103 routed | runs/bank_eco_3.rst | corrected plan: about 36,000 |
 | Cells at the top | 18,000 planned | 35,860 own logic cells synthesized, 43,358 routed after the touch-up | check-targets on top_eco_1, 9a471af | corrected plan: about 36,000 |
 | Partition utilization | 52% | 53.5% (cells and macros in the core, without taps and fill) | check-targets on bank_rebuild_1 | met (52% +/- 3 points) |
-| Spine utilization at the top | no target | 24.2% (cells over the spine's rows, without taps and fill) | check-targets on top_eco_1, 1d5fab0 | room for the 900 MHz ECO |
+| Spine utilization at the top | no target | 24.2% (cells over the spine's rows, without taps and fill) | check-targets on top_eco_1, 9a471af | room for the 900 MHz ECO |
 | SLVT share per level | at most 28% | bank 9.7% of cells, top 5.2% | check-targets on bank_rebuild_1 and top_eco_1 | met |
-| Channels between partitions | at most 12 um | 9.984 um; the two center channels hold 267 and 277 repeaters and one other cell | check-targets on top_eco_1, 1d5fab0 | met |
+| Channels between partitions | at most 12 um | 9.984 um; the two center channels hold 267 and 277 repeaters and one other cell | check-targets on top_eco_1, 9a471af | met |
 | Bank insertion at port registers | about 200 ps, slow | 174.1 to 189.7 ps, mean 182.3 ps | check-targets on bank_rebuild_1 | met |
 | Top registers against bank port registers | within 30 ps | 47.8 ps on the extracted top after the touch-up (66.5 ps on top_route_2) | check-targets on top_eco_1, 9a471af | open: the trim on the extracted clock did not route (doc/design_review.rst, T10) |
 | `axi_clk` against `clk` at the crossing registers | balanced (30 ps) | 35.1 ps on the extracted top after the touch-up (39.7 ps on top_route_2) | check-targets on top_eco_1, 9a471af | open |
-| Static IR drop | 2.2% top, 0.3% bank (2.5% per rail) | bank 0.21%; top, after the ECO round, passes in sign-off (1.69% VDD and 1.46% VSS before it) | runs/bank_rebuild_1.rst, runs/top_eco_1.rst | met at both levels |
+| Static IR drop | 2.2% top, 0.3% bank (2.5% per rail) | bank 0.21%; top passes in sign-off after the touch-up (1.69% VDD and 1.46% VSS before the ECO round) | runs/bank_rebuild_1.rst, runs/top_eco_1.rst | met at both levels |
 | Flat timing across the hierarchy | no miss | after the touch-up: slow corner passes (setup +5.4 ps, hold +1.8 ps); fast hold -12.6 ps at 3 endpoints in each mode, all bank-boundary paths that the script reads without their wire | flat-timing on top_eco_1, 9a471af | open (doc/design_review.rst, T11 fixed, T12 open) |
 | Coverage | 90% lines and branches | passes in sign-off on both levels | sign-off coverage on top_eco_1 | met |
 | Mutants | 26 of 30, 14 of 20 in control | pass in sign-off on both levels | sign-off mutants on top_eco_1 | met |
