@@ -225,6 +225,16 @@ Touch-up with load splits
 The touch-up now also splits each net that still has a load over the slew limit after its slew repair: the half of
 its loads farthest from the driver moves behind a new BUFx6f at their centre. On the round's database it split
 ``net7861`` (24 of 47 loads) and the bank output ``maint_resp_data[425]`` (its one load, which leaves the bank's
-output buffer driving the same wire, so that split cannot help). That run had not ended when this record was
-written.
+output buffer driving the same wire, so that split cannot help). Its detailed route converged (2,024, 584, 530, then
+8 to 15 for some iterations, then 0). Sign-off's timing groups on its database (``--only slack,electrical``, at
+``ffabb47``)::
+
+    OPEN  electrical   11 of 13 items passed
+        fail slew/func/SS: 1 pins over; worst touchup_split_1/A 0.3258 ns (at most 0.32)
+    PASS  slack        30 of 30 items passed
+    figures: period_ns=1.1494 setup_slack_ns=0.005381 hold_slack_ns=0.000334
+
+Twelve of the 13 slew misses are gone. The one left is the input of the buffer that split the one-load bank output
+net, which the split placed at the load, as expected. A buffer for such a net belongs between the driver and the
+load, near the bank pin. The whole sign-off run on this database has not been made.
 
