@@ -34,7 +34,7 @@ views, or on parasitics estimated before extraction, are estimates.
 | Hold, bank | 0 ps | +9.6 ps in sign-off (FF) | runs/bank_rebuild_1.rst, 7a853dc | met |
 | Core clock, top, 870 MHz | 1.1494 ns | setup +5.4 ps in sign-off after the touch-up stage (+6.8 ps after the ECO round) | runs/top_eco_1.rst, 9a471af | met |
 | Hold, top | 0 ps | +4.4 ps in sign-off after the touch-up stage (-0.84 ps at 3 endpoints after the ECO round) | runs/top_eco_1.rst, 9a471af | met |
-| Slew, top | 0.32 ns | 13 pins up to 0.348 ns at SS after the touch-up stage, 11 of them on one net (16 after the ECO round, 38 before it) | runs/top_eco_1.rst, 9a471af | open |
+| Slew, top | 0.32 ns | 13 pins up to 0.348 ns at SS after the touch-up stage, 11 of them on one net (16 after the ECO round, 38 before it); 1 pin at 0.3258 ns with the load splits of the committed touch-up (timing groups only) | runs/top_eco_1.rst, 9a471af and ffabb47 | open |
 | Core clock, bank, 900 MHz | 1.1111 ns | setup -4.5 ps in sign-off after round 2 (2 endpoints, maintenance read); hold +9.4 ps | runs/bank_900_round_2.rst, 8035e9e | open |
 | 900 MHz ECO rounds, bank | at most 3% of instances a round, SLVT at most 28% | round 1 2.72%, round 2 0.48%; SLVT 12.20% | runs/bank_900_round_1.rst, runs/bank_900_round_2.rst | met |
 | Core clock, top, 900 MHz | 1.1111 ns | not started | | open |
