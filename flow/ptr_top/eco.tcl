@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_ROOT)/flow/common/eco.tcl
+source $::env(PROJECT_ROOT)/flow/common/eco_route.tcl
 load_design eco_start.odb eco_start.sdc
 
 set block [ord::get_db_block]
@@ -147,27 +148,7 @@ utl::info FLW 954 "Rerouting [dict size $touched] nets."
 global_route -end_incremental -resistance_aware
 
 # DETAILED ROUTE AND FILL
-# The router can stop on a pin that it finds no access point for (DRT-1231), next to the changes. That pin's
-# instance's nets lose their wires as well, and the route runs again.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
-    error $message
-  }
-  # The router prints the name as the database holds it, with its brackets escaped.
-  set split [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-  if {$inst eq "NULL"} {
-    error "$message: no instance for $pin_name"
-  }
-  eco_destroy_wires [dict values [eco_touched_nets [list $inst]]]
-  utl::warn FLW 955 "No access point on $pin_name; its instance's nets are routed again."
-}
+eco_detailed_route $block $::env(REPORTS_DIR)/eco_drc.rpt
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
