@@ -36,21 +36,21 @@ views, or on parasitics estimated before extraction, are estimates.
 | Hold, top | 0 ps | +4.4 ps in sign-off after the touch-up stage (-0.84 ps at 3 endpoints after the ECO round) | runs/top_eco_1.rst, 9a471af | met |
 | Slew, top | 0.32 ns | 13 pins up to 0.348 ns at SS after the touch-up stage, 11 of them on one net (16 after the ECO round, 38 before it); 1 pin at 0.3258 ns with the load splits of the committed touch-up (timing groups only) | runs/top_eco_1.rst, 9a471af and ffabb47 | open |
 | Core clock, bank, 900 MHz | 1.1111 ns | setup -4.5 ps in sign-off after round 2 (2 endpoints, maintenance read); hold +9.4 ps | runs/bank_900_round_2.rst, 8035e9e | open |
-| 900 MHz ECO rounds, bank | at most 3% of instances a round, SLVT at most 28% | round 1 2.72%, round 2 0.48%; SLVT 12.20% | runs/bank_900_round_1.rst, runs/bank_900_round_2.rst | met |
+| 900 MHz ECO rounds, bank | at most 3% of instances a round, SLVT at most 28% | round 1 2.72%, round 2 0.48%; SLVT 12.20% | runs/bank_900_round_1.rst, runs/bank_900_round_2.rst, 8035e9e | met |
 | Core clock, top, 900 MHz | 1.1111 ns | not started | | open |
-| Cells per partition | 26,000 planned | 36,198 synthesized, 41,103 routed | runs/bank_eco_3.rst | corrected plan: about 36,000 |
+| Cells per partition | 26,000 planned | 36,198 synthesized, 41,103 routed | runs/bank_eco_3.rst, 24560b0 | corrected plan: about 36,000 |
 | Cells at the top | 18,000 planned | 35,860 own logic cells synthesized, 43,358 routed after the touch-up | check-targets on top_eco_1, 9a471af | corrected plan: about 36,000 |
-| Partition utilization | 52% | 53.5% (cells and macros in the core, without taps and fill) | check-targets on bank_rebuild_1 | met (52% +/- 3 points) |
+| Partition utilization | 52% | 53.5% (cells and macros in the core, without taps and fill) | check-targets on bank_rebuild_1, 7a853dc | met (52% +/- 3 points) |
 | Spine utilization at the top | no target | 24.2% (cells over the spine's rows, without taps and fill) | check-targets on top_eco_1, 9a471af | room for the 900 MHz ECO |
-| SLVT share per level | at most 28% | bank 9.7% of cells, top 5.2% | check-targets on bank_rebuild_1 and top_eco_1 | met |
+| SLVT share per level | at most 28% | bank 9.7% of cells, top 5.2% | check-targets on bank_rebuild_1, 7a853dc, and top_eco_1, 9a471af | met |
 | Channels between partitions | at most 12 um | 9.984 um; the two center channels hold 267 and 277 repeaters and one other cell | check-targets on top_eco_1, 9a471af | met |
-| Bank insertion at port registers | about 200 ps, slow | 174.1 to 189.7 ps, mean 182.3 ps | check-targets on bank_rebuild_1 | met |
+| Bank insertion at port registers | about 200 ps, slow | 174.1 to 189.7 ps, mean 182.3 ps | check-targets on bank_rebuild_1, 7a853dc | met |
 | Top registers against bank port registers | within 30 ps | 47.8 ps on the extracted top after the touch-up (66.5 ps on top_route_2) | check-targets on top_eco_1, 9a471af | open: the trim on the extracted clock did not route (doc/design_review.rst, T10) |
 | `axi_clk` against `clk` at the crossing registers | balanced (30 ps) | 35.1 ps on the extracted top after the touch-up (39.7 ps on top_route_2) | check-targets on top_eco_1, 9a471af | open |
-| Static IR drop | 2.2% top, 0.3% bank (2.5% per rail) | bank 0.21%; top passes in sign-off after the touch-up (1.69% VDD and 1.46% VSS before the ECO round) | runs/bank_rebuild_1.rst, runs/top_eco_1.rst | met at both levels |
-| Flat timing across the hierarchy | no miss | after the touch-up: slow corner passes (setup +5.4 ps, hold +1.8 ps); fast hold -12.6 ps at 3 endpoints in each mode, all bank-boundary paths that the script reads without their wire | flat-timing on top_eco_1, 9a471af | open (doc/design_review.rst, T11 fixed, T12 open) |
-| Coverage | 90% lines and branches | passes in sign-off on both levels | sign-off coverage on top_eco_1 | met |
-| Mutants | 26 of 30, 14 of 20 in control | pass in sign-off on both levels | sign-off mutants on top_eco_1 | met |
+| Static IR drop | 2.2% top, 0.3% bank (2.5% per rail) | bank 0.21%; top passes in sign-off after the touch-up (1.69% VDD and 1.46% VSS before the ECO round) | runs/bank_rebuild_1.rst, 7a853dc; runs/top_eco_1.rst, 9a471af | met at both levels |
+| Flat timing across the hierarchy | no miss | after the touch-up: slow corner passes (setup +5.4 ps, hold +1.8 ps); fast hold -12.6 ps at 3 endpoints in each mode, all bank-boundary paths that the script reads without their wire | flat-timing (script of 176aad8) on the touch-up database of top_eco_1, 9a471af | open (doc/design_review.rst, T11 fixed, T12 open) |
+| Coverage | 90% lines and branches | passes in sign-off on both levels | sign-off coverage on bank_rebuild_1, 7a853dc, and top_eco_1, 9a471af | met |
+| Mutants | 26 of 30, 14 of 20 in control | pass in sign-off on both levels | sign-off mutants on bank_rebuild_1, 7a853dc, and top_eco_1, 9a471af | met |
 
 `PENDING_SPREADS` is 12 (runs/bank_synthesis_sizing.rst).
 
