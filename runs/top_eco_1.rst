@@ -219,6 +219,9 @@ on its netlist with the same chain lengths. Flat timing on it::
 The three are the bank-boundary paths of T12 (``verdict_release[41]``, ``credit_lane0[2]`` and ``held_index[2]``);
 the order-port misses are gone.
 
+runs/ptr_top_eco_1.png shows the touch-up's database, drawn with the settings of ``make top-picture`` (fill, decaps
+and taps left out) from a DEF of the copy that sign-off judged.
+
 Touch-up with load splits
 -------------------------
 

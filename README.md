@@ -8,7 +8,7 @@ released, and a 32-bit decision returns in order per lane. Execution reports mov
 an AXI4-Lite slave loads limits, reads slots, holds the kill switch and reads the counters. The 870 MHz revision is
 signed off first, and the 900 MHz revision is to be reached by timing ECO rounds on the routed databases.
 
-![Rebuilt top routed, before its ECO round: eight banks around the spine, channel repeaters, fill left out](runs/ptr_top_route_4.png)
+![Top after its ECO round and touch-up: eight banks around the spine, channel repeaters, fill left out](runs/ptr_top_eco_1.png)
 
 The specification is in `doc/` (plan, interface, integration notes, design review, models). Runs and their records
 are in `runs/`.
