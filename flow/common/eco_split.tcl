@@ -1,3 +1,21 @@
+# BUFFER AHEAD OF LOADS
+# The given loads of a net move behind a new buffer at (x, y), for the next legalization to place. The resizer's
+# insert_buffer stopped on a database with global routes, so the buffer is made in the database.
+proc eco_buffer_loads {block net loads master name net_name x y} {
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block $net_name]
+  $output setSigType SIGNAL
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # LOAD SPLIT
 # The half of a net's loads farthest from its driver moves behind a new buffer placed at their centre. Returns the
 # buffer.
@@ -34,18 +52,8 @@ proc eco_split_far_loads {block net master name} {
     set sum_y [expr {$sum_y + [lindex $entry 3]}]
   }
 
-  set buffer [odb::dbInst_create $block $master $name]
-  set far_net [odb::dbNet_create $block ${name}_net]
-  $far_net setSigType SIGNAL
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $far_net
-  foreach entry $far {
-    set iterm [lindex $entry 1]
-    $iterm disconnect
-    $iterm connect $far_net
-  }
-  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-  $buffer setPlacementStatus PLACED
+  set buffer [eco_buffer_loads $block $net [lmap entry $far { lindex $entry 1 }] $master $name ${name}_net \
+    [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]]
   utl::info FLW 959 [format "Split %s: %d of its %d loads behind %s." [$net getName] [llength $far] \
     [llength $ranked] $name]
   return $buffer

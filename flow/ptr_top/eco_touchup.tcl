@@ -61,8 +61,7 @@ report_worst_slack -min
 # HOLD AT THE PIN
 # The repair can leave an endpoint (RSZ-0064), as it left an ingress register that an order port reaches through
 # the valid fanout with 47 ps of setup to spare. Such a pin gets a delay buffer of its own, ahead of it only, where
-# its setup slack allows. The buffer is made in the database for the legalization below, since the resizer's
-# insert_buffer stopped on a database with global routes.
+# its setup slack allows.
 set delay_master [[ord::get_db] findMaster $::env(TOUCHUP_DELAY_CELL)]
 set delayed 0
 foreach pin [all_registers -data_pins] {
@@ -71,15 +70,9 @@ foreach pin [all_registers -data_pins] {
     continue
   }
   set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
-  set buffer [odb::dbInst_create $block $delay_master touchup_delay_$delayed]
-  set output [odb::dbNet_create $block touchup_delay_net_$delayed]
-  [$buffer findITerm A] connect [$iterm getNet]
-  $iterm disconnect
-  $iterm connect $output
-  [$buffer findITerm Y] connect $output
   lassign [$iterm getAvgXY] found x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  eco_buffer_loads $block [$iterm getNet] [list $iterm] $delay_master touchup_delay_$delayed \
+    touchup_delay_net_$delayed $x $y
   utl::info FLW 958 [format "Delay buffer ahead of %s, hold %.2f ps." [get_full_name $pin] $hold]
   incr delayed
 }
