@@ -17,7 +17,9 @@ proc eco_buffer_loads {block net loads master name net_name x y} {
 }
 
 # LOAD SPLIT
-# The half of a net's loads farthest from its driver moves behind a new buffer placed at their centre. Returns the
+# The half of a net's loads farthest from its driver moves behind a new buffer placed at their centre. Where that
+# half is one load, the buffer stands halfway between the driver and the load instead, so that each half of the wire
+# has its own driver: placed at the load, it left the driver the whole wire and the slew at its own input. Returns the
 # buffer.
 proc eco_split_far_loads {block net master name} {
   set driver_x ""
@@ -52,8 +54,13 @@ proc eco_split_far_loads {block net master name} {
     set sum_y [expr {$sum_y + [lindex $entry 3]}]
   }
 
-  set buffer [eco_buffer_loads $block $net [lmap entry $far { lindex $entry 1 }] $master $name ${name}_net \
-    [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]]
+  set x [expr {$sum_x / [llength $far]}]
+  set y [expr {$sum_y / [llength $far]}]
+  if {[llength $far] == 1} {
+    set x [expr {($x + $driver_x) / 2}]
+    set y [expr {($y + $driver_y) / 2}]
+  }
+  set buffer [eco_buffer_loads $block $net [lmap entry $far { lindex $entry 1 }] $master $name ${name}_net $x $y]
   utl::info FLW 959 [format "Split %s: %d of its %d loads behind %s." [$net getName] [llength $far] \
     [llength $ranked] $name]
   return $buffer

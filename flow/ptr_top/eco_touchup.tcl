@@ -54,6 +54,16 @@ eco_read_extraction $::env(RESULTS_DIR)/touchup_start.spef
 
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/flow/ptr_top/flow.sdc
+
+# CLOCK BALANCE BY THRESHOLD SWAPS
+# The late leaves and branches of the tree go to SLVT twins, which keep every wire. Where a leaf that comes
+# earlier leaves an order input short of setup, the data cells on that path get their SLVT twins too.
+source $::env(PROJECT_ROOT)/flow/ptr_top/clock_vt_trim.tcl
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -sequence vt_swap -setup_margin $::env(TOUCHUP_SETUP_MARGIN)
+unset_case_analysis [get_ports scan_en]
+report_worst_slack -max
+
 report_worst_slack -min
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 report_worst_slack -min
@@ -80,6 +90,21 @@ estimate_parasitics -placement
 eco_read_extraction $::env(RESULTS_DIR)/touchup_start.spef
 report_worst_slack -min
 report_worst_slack -max
+
+# THRESHOLD TWINS
+# A cell that only took its other threshold keeps its footprint, pins and place, so its nets keep their wires.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    continue
+  }
+  lassign [dict get $before $name] old_master location
+  set master [[$inst getMaster] getName]
+  if {$master ne $old_master && $location eq [$inst getLocation] &&
+      [regsub {_ASAP7_75t_S?L$} $master {}] eq [regsub {_ASAP7_75t_S?L$} $old_master {}]} {
+    dict set before $name [list $master $location]
+  }
+}
 
 # LEGALIZATION
 set changed [eco_legalize $block $before]

@@ -110,13 +110,24 @@ TOP_TOUCHUP_HOLD_MARGIN = 3
 TOP_TOUCHUP_DELAY_CELL = BUFx2_ASAP7_75t_L
 TOP_TOUCHUP_DELAY_SETUP = 30
 TOP_TOUCHUP_SPLIT_CELL = BUFx6f_ASAP7_75t_L
+# The clock trim may leave an order input up to 12 ps short of setup, which threshold swaps on its data path then
+# take back to the touch-up's setup margin.
+TOP_TOUCHUP_SETUP_MARGIN = 5
+TOP_TOUCHUP_TRIM_SETUP = -12
+# Insertion of the bank's port registers behind its clock pin at the slow corner, in ps (the bank's check-targets
+# record). Measure it again whenever the bank is routed anew.
+TOP_TOUCHUP_BANK_PORT_INSERTION = 174.1 189.7
 TOP_TOUCHUP_ORFS = $(TOP_ORFS) FLOW_VARIANT=touchup ECO_HOLD_MARGIN=$(TOP_TOUCHUP_HOLD_MARGIN) \
   TOUCHUP_DELAY_CELL=$(TOP_TOUCHUP_DELAY_CELL) TOUCHUP_DELAY_SETUP=$(TOP_TOUCHUP_DELAY_SETUP) \
-  TOUCHUP_SPLIT_CELL=$(TOP_TOUCHUP_SPLIT_CELL)
+  TOUCHUP_SPLIT_CELL=$(TOP_TOUCHUP_SPLIT_CELL) TOUCHUP_SETUP_MARGIN=$(TOP_TOUCHUP_SETUP_MARGIN) \
+  CLOCK_VT_SETUP_MARGIN=$(TOP_TOUCHUP_TRIM_SETUP) \
+  CLOCK_VT_BANK_LOW=$(word 1,$(TOP_TOUCHUP_BANK_PORT_INSERTION)) \
+  CLOCK_VT_BANK_HIGH=$(word 2,$(TOP_TOUCHUP_BANK_PORT_INSERTION))
 
 top-touchup: top-eco
 	$(call keyed,$(TOP_WORK),touchup,$(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.spef \
 	  $(TOP_ECO_RESULTS)/eco_start.sdc flow/ptr_top/eco_touchup.tcl flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_split.tcl \
+	  flow/ptr_top/clock_vt_trim.tcl flow/ptr_top/clock_arrivals.tcl flow/common/bank_instances.tcl \
 	  flow/ptr_top/flow.sdc constraints/ptr_top_func.sdc,\
 	  mkdir -p $(TOP_TOUCHUP_RESULTS) && \
 	  cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_TOUCHUP_RESULTS)/touchup_start.odb && \
