@@ -136,9 +136,8 @@ bank900-round4: bank900-round2
 	  openroad -no_init -no_splash -threads 1 -exit scripts/eco_round_check.tcl
 
 # LAST ROUND
-# Sign-off reads final.* and holds it to final_start.odb, the last round's input. Round 4 has not been routed yet,
-# so round 2 stays the last one.
-BANK900_LAST = 2
+# Sign-off reads final.* and holds it to final_start.odb, the last round's input.
+BANK900_LAST = 4
 
 bank900: bank900-round$(BANK900_LAST)
 	for kind in odb gds spef v; do \
