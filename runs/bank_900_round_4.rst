@@ -3,8 +3,9 @@ Bank 900 MHz, ECO round 4
 
 Run: ``make bank900-round4`` at 8 threads on the database of round 2 (bank_900_round_2), which missed setup by 4.5
 ps on two endpoints. Round 3 (bank_900_round_3) is left out, so this round starts from the same database as round 3
-did. The round did not finish. Its detailed route was killed twice for lack of memory, so the databases, the
-sign-off and the views in ``build/ptr_bank_900`` are still those of round 2.
+did. Its first two routes were killed for lack of memory. The third ran with the machine's other routing job
+alone beside it and finished. ``BANK900_LAST`` is now 4, so ``make bank900`` and ``make bank900-views`` give this
+round.
 
 Cause
 -----
@@ -70,16 +71,48 @@ cells are all SLVT, so the touch-up cannot take back a loss on it. Hold at FF st
 Route
 -----
 
-The apply session rerouted ``net8590`` alone, but the detailed router still works over the whole die in every
-iteration, about 8.5 minutes each at 8 threads on the loaded machine. Both attempts stayed at 173 violations
-(metal spacing, 58 on M1, 114 on M2, 1 on M3) after the first iterations, as round 2 did before it converged, and
-both were ended by the kernel, while the top's touch-up and sign-off ran beside them::
+The apply session reroutes ``net8590`` alone, but the detailed router works over the whole die in every iteration.
+The first two attempts were ended by the kernel while the top's touch-up and sign-off ran beside them::
 
     Out of memory: Killed process 13565 (openroad.bin) total-vm:19548224kB, anon-rss:18577868kB
     Out of memory: Killed process 17986 (openroad.bin) total-vm:18979024kB, anon-rss:17998712kB
 
-The first was killed at the start of the third iteration and the second during its second. No further attempt
-was started, because the route needs 18 to 19 GB for 25 to 40 minutes.
+The third, beside the top's ECO route only, held 173 violations (metal spacing on M1 and M2) for three iterations
+and then cleared them, as round 2 had done::
+
+    Number of violations: 173, 173, 173, 1, 0
+    [INFO DRT-0267] cpu time = 02:27:36, elapsed time = 00:23:13, memory = 15768.21 (MB), peak = 17859.70 (MB)
+
+The touch-up on the new extraction chose no threshold swap, because nothing was short of its 5 ps margin after
+the first repair pass::
+
+    u_maint.read_rest[2]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_SL) 1278.37 1277.86    0.51 (MET)
+    u_maint.read_rest[59]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_SL) 1276.92 1275.07    1.85 (MET)
+    u_maint.read_rest[34]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_SL) 1275.93 1273.31    2.62 (MET)
+    [INFO FLW-0971] Chose 0 threshold swaps.
+
+The round check passed::
+
+    eco round: touched 4 cells, 0.01% of the 36198 synthesized cells (limit 3.0%)
+    eco round: SLVT 5020 of 41136 cells before (12.20%), 5022 of 41135 after (12.21%, limit 28.0%)
+    eco round: 10 macros compared
+    eco round: 68203 supply shapes before, 68203 after
+    eco round check: PASS
+
+Sign-off
+--------
+
+A whole run, ``signoff run signoff/ptr_bank_eco.toml -j 8 --record``, on ``build/ptr_bank_900/final.*`` held to
+round 4's input (round 2) by ``[frozen]``::
+
+    figures: ... power_mw=70.735 period_ns=1.1111 setup_slack_ns=0.000507 hold_slack_ns=0.009649 timed_endpoints=20040
+    SIGNOFF PASS ptr_bank_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+A first whole run failed only ``slack`` and ``record``, because the two pending rows of the 900 MHz bank had
+nothing left under them. The rows were removed and the run repeated. ``equiv`` and ``rtl`` prove the round equal
+to the frozen RTL, and ``frozen`` holds logic, ports, pins, pin order, outline and clock tree against round 2.
+The figures are in ``runs/signoff.csv`` under ``ptr_bank_eco``. ``make bank900-views`` wrote the views of this
+round for the top.
 
 Results
 -------
@@ -89,33 +122,22 @@ Results
 
    * - Figure
      - Round 2
-     - Round 4 (estimate, not routed)
+     - Round 4
    * - Setup, func SS
      - -4.5 (sign-off, 2 of 9,910 endpoints)
-     - +0.5 (own session, TNS 0)
+     - +0.507 (sign-off)
    * - Hold, FF
      - +9.4 (sign-off)
-     - +9.4 (own session)
+     - +9.6 (sign-off)
    * - Cells touched in the round
      - 175 (0.48%)
-     - 4 (0.01%: 3 threshold swaps, 1 buffer removed), before the touch-up
+     - 4 (0.01%: 3 threshold swaps, 1 buffer removed)
    * - SLVT share
      - 12.20%
-     - 12.21% (5,022 of 41,135), before the touch-up
+     - 12.21% (5,022 of 41,135)
+   * - Power, sign-off
+     - not recorded
+     - 70.7 mW (estimate: typical-only SRAM views)
 
-Not run: the touch-up and its extraction, the threshold-swap apply, the final report and GDS, the round check, the
-sign-off runs (timing alone, whole and ``--record``), and ``make bank900-views``. ``runs/signoff.csv`` has no
-``ptr_bank_eco`` rows yet.
-
-What follows
-------------
-
-- ``BANK900_LAST`` stays 2 until round 4 is routed, so ``make bank900`` and ``make bank900-views`` still give round
-  2. ``make bank900-round4`` runs the route onward, since its choose stage is done and keyed. It must be started
-  with at least 20 GB free and no other large session on the machine.
-- Judge the round on the extraction after the reroute. With 0.5 ps estimated on ``read_rest[2]``, a reroute that
-  comes out 1 ps worse leaves the round short again.
-- If it does, the same chain offers no further removal, and every cell on ``read_rest[2]`` is SLVT. The next step
-  is then a move of the read mux's first gate (``_55596_``, about 60 um from its repeater) towards the
-  register-file pin, since every path of this group crosses it. ``read_rest[8]`` (LVT, +3.3 ps) would come next,
-  through a hold buffer, because as SLVT it keeps only 8.5 ps of hold.
+The setup figure is thin. Flat timing read setup within about 1 ps of a block's own run before, but hold inside a
+block 4 to 6 ps worse, so the top's flat run at 900 MHz is where this margin is judged next.

@@ -218,15 +218,15 @@ estimates.
      -
      - 0 router violations
      - 121 cells touched (0.33%), SLVT 12.49%
-   * - bank_900_round_4 (not finished)
-     - 8035e9e (working tree)
+   * - bank_900_round_4
+     - 26a7c3a
      - bank, 900 MHz
-     - ECO round 4 on round 2, choose stage only; detailed route killed twice for lack of memory
-     - +0.5 (own session, estimate before routing)
+     - ECO round 4 on round 2, GDS, views; whole sign-off run: SIGNOFF PASS, recorded
+     - +0.5 (sign-off, SS func)
      - 0
-     - +9.4 (own session, FF)
+     - +9.6 (sign-off, FF)
      -
-     - not routed
+     - 0 router violations
      - 4 cells touched (0.01%), SLVT 12.21%
    * - top_eco_1, attempt 1 (clock trim, stopped)
      - 59c0459

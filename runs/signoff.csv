@@ -14,6 +14,21 @@ ptr_bank,setup_slack_ns,0.010081
 ptr_bank,synth_cells,36198
 ptr_bank,timed_endpoints,20040
 ptr_bank,wire_length_um,340653
+ptr_bank_eco,bench_orders_per_cycle,2
+ptr_bank_eco,bench_same_slot_legs_per_cycle,1
+ptr_bank_eco,bench_uncontended_latency_cycles,10
+ptr_bank_eco,cell_area_um2,5354.55
+ptr_bank_eco,core_area_um2,16829.8
+ptr_bank_eco,die_area_um2,16930.5
+ptr_bank_eco,excepted_endpoints,0
+ptr_bank_eco,exceptions,2
+ptr_bank_eco,hold_slack_ns,0.009649
+ptr_bank_eco,period_ns,1.1111
+ptr_bank_eco,power_mw,70.7346
+ptr_bank_eco,setup_slack_ns,0.000507
+ptr_bank_eco,synth_cells,36198
+ptr_bank_eco,timed_endpoints,20040
+ptr_bank_eco,wire_length_um,340768
 ptr_top,bench_orders_per_cycle,2
 ptr_top,bench_same_slot_legs_per_cycle,1
 ptr_top,bench_uncontended_latency_cycles,10

@@ -20,8 +20,9 @@ PASS after the third ECO round (runs/bank_eco_3.rst), and again on a rebuild by 
 whose databases and views are byte-equal to the signed-off ones (runs/bank_rebuild_1.rst). The rebuilt top routed to
 0 violations (runs/top_route_4.rst). After its ECO round and a touch-up stage on the round's extraction, a whole
 sign-off run gives SIGNOFF OPEN with 28 groups passed and only electrical open: 13 slew misses, 11 of them on one net
-(runs/top_eco_1.rst). The 900 MHz bank is 4.5 ps short after its second ECO
-round (runs/bank_900_round_2.rst), a fourth round is chosen but not routed, and the 900 MHz top is not started. Open items stand in `signoff/pending`. The
+(runs/top_eco_1.rst). The 900 MHz bank is signed off after its fourth ECO round: a whole sign-off run of its 900 MHz
+configuration gives SIGNOFF PASS (runs/bank_900_round_4.rst). The 900 MHz top has its constraints and sign-off
+configuration, and its rounds are not run yet. Open items stand in `signoff/pending`. The
 figures below come from the runs named, at the commits named. Figures that rest on the SRAM macros' typical-only
 views, or on parasitics estimated before extraction, are estimates.
 
@@ -35,8 +36,8 @@ views, or on parasitics estimated before extraction, are estimates.
 | Core clock, top, 870 MHz | 1.1494 ns | setup +5.4 ps in sign-off after the touch-up stage (+6.8 ps after the ECO round) | runs/top_eco_1.rst, 9a471af | met |
 | Hold, top | 0 ps | +4.4 ps in sign-off after the touch-up stage (-0.84 ps at 3 endpoints after the ECO round) | runs/top_eco_1.rst, 9a471af | met |
 | Slew, top | 0.32 ns | 13 pins up to 0.348 ns at SS after the touch-up stage, 11 of them on one net (16 after the ECO round, 38 before it); 1 pin at 0.3258 ns with the load splits of the committed touch-up (timing groups only) | runs/top_eco_1.rst, 9a471af and ffabb47 | open |
-| Core clock, bank, 900 MHz | 1.1111 ns | setup -4.5 ps in sign-off after round 2 (2 endpoints, maintenance read); hold +9.4 ps | runs/bank_900_round_2.rst, 8035e9e | open |
-| 900 MHz ECO rounds, bank | at most 3% of instances a round, SLVT at most 28% | round 1 2.72%, round 2 0.48%; SLVT 12.20% | runs/bank_900_round_1.rst, runs/bank_900_round_2.rst, 8035e9e | met |
+| Core clock, bank, 900 MHz | 1.1111 ns | setup +0.5 ps in sign-off after round 4 (-4.5 ps after round 2); hold +9.6 ps; SIGNOFF PASS | runs/bank_900_round_4.rst, 26a7c3a | met (estimate: SRAM views are typical only) |
+| 900 MHz ECO rounds, bank | at most 3% of instances a round, SLVT at most 28% | round 1 2.72%, round 2 0.48%, round 4 0.01%; SLVT 12.21% | runs/bank_900_round_1.rst, runs/bank_900_round_2.rst, runs/bank_900_round_4.rst, 26a7c3a | met |
 | Core clock, top, 900 MHz | 1.1111 ns | not started | | open |
 | Cells per partition | 26,000 planned | 36,198 synthesized, 41,103 routed | runs/bank_eco_3.rst, 24560b0 | corrected plan: about 36,000 |
 | Cells at the top | 18,000 planned | 35,860 own logic cells synthesized, 43,358 routed after the touch-up | check-targets on top_eco_1, 9a471af | corrected plan: about 36,000 |
@@ -88,8 +89,9 @@ Outline at the freeze:
 - Top at 870 MHz, open: slew at 13 pins (up to 0.348 ns against 0.32 ns) after the touch-up stage; the clock balance between the levels (47.8 ps and 35.8 ps against
   30 ps), since the trim on the extracted clock did not route (T10); flat timing, whose fast-corner hold misses come
   from two faults of the flat script (T11, fixed, and T12, open).
-- 900 MHz: the bank's rounds 1 and 2 took setup from -27.1 ps to -4.5 ps within the 3% limit (runs/bank_900_round_1.rst,
-  runs/bank_900_round_2.rst); its views are written for the top. The top's rounds are not started.
+- 900 MHz: the bank's rounds 1, 2 and 4 took setup from -27.1 ps to +0.5 ps within the 3% limit, and its 900 MHz
+  configuration gives SIGNOFF PASS (runs/bank_900_round_4.rst); its views are written for the top. The top's 900 MHz
+  constraints and configuration are written (lock and design pass), and its rounds are not run.
 - Hand-off: `make handoff` writes the views of both levels and revisions; the 900 MHz top's set cannot be built yet.
 - Every item that sign-off judges and that fails stands in `signoff/pending` with its figure.
 
