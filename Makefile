@@ -155,5 +155,6 @@ model:
 
 -include flow/ptr_top/top.mk
 -include flow/ptr_bank_900/eco.mk
+-include flow/ptr_top_900/eco.mk
 -include flow/signoff.mk flow/sim.mk
 -include flow/handoff.mk
