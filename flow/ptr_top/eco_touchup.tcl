@@ -59,6 +59,11 @@ read_sdc $::env(PROJECT_ROOT)/flow/ptr_top/flow.sdc
 # The late leaves and branches of the tree go to SLVT twins, which keep every wire. Where a leaf that comes
 # earlier leaves an order input short of setup, the data cells on that path get their SLVT twins too.
 source $::env(PROJECT_ROOT)/flow/ptr_top/clock_vt_trim.tcl
+
+# The trim's swaps leave their nets marked for estimation while the extraction stands, and the resizer then stops
+# with EST-0104, so the parasitics are set up again first.
+estimate_parasitics -placement
+eco_read_extraction $::env(RESULTS_DIR)/touchup_start.spef
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -sequence vt_swap -setup_margin $::env(TOUCHUP_SETUP_MARGIN)
 unset_case_analysis [get_ports scan_en]
