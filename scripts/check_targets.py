@@ -22,6 +22,8 @@ BANK_INSERTION_PS = 200.0
 # keeps the delay that the top's tree must add near what was planned for it.
 BANK_INSERTION_SPREAD = 0.2
 MAX_SKEW_PS = 30.0
+# The standard cells' slew limit at SS, which the bank's input pins must meet as well.
+BANK_INPUT_SLEW_PS = 320.0
 CORNERS = {"slow": "SS", "fast": "FF", "typical": "TT"}
 # The bank's insertion is measured as its timing views are written, from an ideal edge at its clock pin, because
 # the top drives that pin from its own tree and not from the port driver of the bank's constraints.
@@ -106,6 +108,7 @@ def measure(check, level, corner, sdc, parts, odb, spef, bank_lib=None, slew_lim
         environment["CHECK_BANK_LIB"] = bank_lib.replace("{corner}", corner)
     if slew_limit is not None:
         environment["CHECK_CLOCK_SLEW_LIMIT"] = str(slew_limit)
+    environment["CHECK_BANK_INPUT_SLEW_LIMIT"] = str(BANK_INPUT_SLEW_PS)
 
     for path in [environment.get(name) for name in ("CHECK_ODB", "CHECK_SPEF", "CHECK_BANK_LIB")] + sdc:
         if path and not os.path.isfile(os.path.join(ROOT, path)):
@@ -288,6 +291,22 @@ def judge_bank_skew(check, pins, top, insertion):
         check.fail(f"top registers against bank port registers skew by up to {skew:.1f} ps, over {MAX_SKEW_PS:.0f} ps")
 
 
+def judge_bank_inputs(check, lines):
+    found = [line for line in lines if line[0] == "bank_input_slew"]
+    try:
+        count, worst, over = int(found[0][1]), float(found[0][2]), int(found[0][3])
+        pin = found[0][4] if len(found[0]) > 4 else "none"
+    except (IndexError, ValueError):
+        check.fail("no readable bank_input_slew line")
+        return
+    check.note(f"slow corner, {count} bank input pins: worst slew {worst:.1f} ps at {pin}, {over} over "
+               f"{BANK_INPUT_SLEW_PS:.0f} ps")
+    if count == 0:
+        check.fail("no bank input pins were measured")
+    elif over > 0:
+        check.fail(f"{over} bank input pins exceed {BANK_INPUT_SLEW_PS:.0f} ps of slew, up to {worst:.1f} ps at {pin}")
+
+
 def judge_crossing(check, core, axi):
     check.note(f"slow corner, crossing registers: {core[0]:.0f} on clk at {core[1]:.1f} to {core[3]:.1f} ps, "
                f"{axi[0]:.0f} on axi_clk at {axi[1]:.1f} to {axi[3]:.1f} ps")
@@ -364,13 +383,15 @@ def main():
 
     # FLOORPLAN AND CLOCKS
     sdc = BANK_VIEW_SDC if args.level == "bank" else functional[0]
-    lines = measure(check, args.level, "slow", sdc, ["floorplan", "clocks"], args.odb, args.spef, args.bank_lib)
+    parts = ["floorplan", "clocks"] + (["bank_inputs"] if args.level == "top" else [])
+    lines = measure(check, args.level, "slow", sdc, parts, args.odb, args.spef, args.bank_lib)
     if lines is not None:
         judge_floorplan(check, lines, args.level)
         if args.level == "top":
             judge_channels(check, lines)
             insertion = bank_insertion(check, args.bank_insertion, args.bank_lib.replace("{corner}", "slow"))
             judge_top_clocks(check, lines, insertion)
+            judge_bank_inputs(check, lines)
         else:
             judge_bank_clocks(check, lines, args.record)
 

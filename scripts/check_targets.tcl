@@ -295,6 +295,33 @@ if {"clocks" in $parts && $level eq "top"} {
   spread crossing_axi_clk [dict values [dict get $crossing axi_clk]]
 }
 
+# SLEW AT THE BANK INPUTS
+# The bank's timing views give their input pins no slew limit, so a top net that reaches a bank is judged here.
+if {"bank_inputs" in $parts && $level eq "top"} {
+  set count 0
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == ptr_bank" *]] {
+    if {[get_property $pin direction] ne "input" || [sta::is_clock $pin]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      continue
+    }
+    incr count
+    if {$slew > $::env(CHECK_BANK_INPUT_SLEW_LIMIT)} {
+      incr over
+    }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts [format "bank_input_slew %d %.1f %d %s" $count $worst $over $worst_pin]
+}
+
 # CLOCK TREE SLEW
 # Every pin of the clock network counts: buffer, gate and mux pins as well as the register and SRAM clock pins.
 if {"slew" in $parts} {
