@@ -44,8 +44,23 @@ FLAT_CORNERS ?= slow:SS fast:FF
 FLAT_MODES ?= func shift
 FLAT_SDC_DIR ?= $(HANDOFF_WORK)/870/ptr_top
 
+# The top's and the bank's extractions are joined into one SPEF, made again when either changes. Both corners
+# share the file when the extractions have no corner of their own.
+FLAT_BY_CORNER = $(findstring {corner},$(TOP_FINAL_SPEF) $(BANK_FINAL_SPEF))
+FLAT_CODES = $(foreach pair,$(FLAT_CORNERS),$(word 2,$(subst :, ,$(pair))))
+FLAT_SPEF = $(CHECK_WORK)/flat/ptr_top$(if $(FLAT_BY_CORNER),_{corner}).spef
+flat_spef = $(subst {corner},$(1),$(FLAT_SPEF))
+define flat_stitch
+$(call keyed,$(CHECK_WORK)/flat,$(basename $(notdir $(call flat_spef,$(1)))),\
+  $(subst {corner},$(1),$(TOP_FINAL_SPEF) $(BANK_FINAL_SPEF)) scripts/spef_stitch.py,\
+  python3 scripts/spef_stitch.py --top $(subst {corner},$(1),$(TOP_FINAL_SPEF)) \
+    --bank $(subst {corner},$(1),$(BANK_FINAL_SPEF)) --output $(call flat_spef,$(1)))
+
+endef
+
 flat-timing: handoff-top-870
 	mkdir -p $(CHECK_WORK)/flat
+	$(foreach code,$(if $(FLAT_BY_CORNER),$(FLAT_CODES),$(firstword $(FLAT_CODES))),$(call flat_stitch,$(code)))
 	@status=0; \
 	for pair in $(FLAT_CORNERS); do \
 	  corner=$${pair%:*}; code=$${pair#*:}; \
@@ -53,8 +68,7 @@ flat-timing: handoff-top-870
 	    log=$(CHECK_WORK)/flat/$${corner}_$$mode.log; \
 	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_REPORTS=$(CHECK_WORK)/flat FLAT_SDC_DIR=$(FLAT_SDC_DIR) \
 	    FLAT_TOP_NETLIST=$(TOP_FINAL_NETLIST) FLAT_BANK_NETLIST=$(BANK_FINAL_NETLIST) \
-	    FLAT_TOP_SPEF=$$(echo '$(TOP_FINAL_SPEF)' | sed "s/{corner}/$$code/") \
-	    FLAT_BANK_SPEF=$$(echo '$(BANK_FINAL_SPEF)' | sed "s/{corner}/$$code/") \
+	    FLAT_SPEF=$$(echo '$(FLAT_SPEF)' | sed "s/{corner}/$$code/") \
 	    sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl > $$log 2>&1; result=$$?; \
 	    grep -E '^(FAIL|flat )' $$log; \
 	    if [ $$result -ne 0 ]; then \

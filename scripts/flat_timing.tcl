@@ -15,7 +15,7 @@ set boundary_dir [expr {[info exists ::env(FLAT_REPORTS)] ? $::env(FLAT_REPORTS)
 set boundary_report $boundary_dir/boundary_${corner}_$mode.txt
 file delete $boundary_report
 
-foreach name {FLAT_TOP_NETLIST FLAT_BANK_NETLIST FLAT_TOP_SPEF FLAT_BANK_SPEF} {
+foreach name {FLAT_TOP_NETLIST FLAT_BANK_NETLIST FLAT_SPEF} {
   if {![info exists ::env($name)] || ![file readable $::env($name)]} {
     fail "$label: $name ([expr {[info exists ::env($name)] ? $::env($name) : "unset"}]) cannot be read"
   }
@@ -44,10 +44,9 @@ if {[llength $banks] != 8} {
 }
 
 # PARASITICS
-read_spef $::env(FLAT_TOP_SPEF)
-foreach bank $banks {
-  read_spef -path [get_full_name $bank] $::env(FLAT_BANK_SPEF)
-}
+# One file for the whole design, in which each net across a bank pin is one net. Read level by level, OpenSTA kept
+# one network for such a net, and it lacked the bank's part or both parts.
+read_spef $::env(FLAT_SPEF)
 
 # A driver with no load, such as a clock tree's dummy load cell, has no net to annotate.
 sta::redirect_string_begin
@@ -85,10 +84,6 @@ set sram_cells [get_lib_cells [lmap sram $srams { string cat */ $sram }]]
 set_timing_derate -cell_delay -early 0.90 $sram_cells
 set_timing_derate -cell_delay -late 1.10 $sram_cells
 
-# The constraints set port loads after the parasitics were read, and OpenSTA times those loads wrongly until
-# the top's parasitics are read again.
-read_spef $::env(FLAT_TOP_SPEF)
-
 # SLACK
 set estimate "estimate, the SRAM delays come from typical-only views"
 set failures 0
@@ -120,6 +115,26 @@ foreach {check side} {setup max hold min} {
     puts [format "FAIL %s: %s WNS %.1f ps" $label $check $worst]
     incr failures
   }
+}
+
+# SLEW
+# Sign-off times the top on the bank's views, whose pins carry no slew limit and whose outputs drive the top's
+# nets from a table, so slew across a bank pin is judged only here, on the joined nets.
+sta::redirect_string_begin
+report_check_types -max_slew -violators -digits 1
+set slew_report [sta::redirect_string_end]
+set slew_pins {}
+foreach line [split $slew_report "\n"] {
+  if {[regexp {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-?[\d.]+\s+\(VIOLATED\)} $line -> pin_name slew]} {
+    lappend slew_pins [list $pin_name $slew]
+  }
+}
+puts "$label: [llength $slew_pins] pins over their slew limit"
+if {[llength $slew_pins] > 0} {
+  lassign [lindex [lsort -real -decreasing -index 1 $slew_pins] 0] pin_name slew
+  puts [format "FAIL %s: %d pins over their slew limit, up to %.1f ps at %s" $label [llength $slew_pins] $slew \
+    $pin_name]
+  incr failures
 }
 
 # BANK BOUNDARY
