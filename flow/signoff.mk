@@ -1,4 +1,4 @@
-.PHONY: check-targets flat-timing
+.PHONY: check-targets flat-timing flat-stitch-cases
 
 export FLOW_HOME ?= /opt/orfs/flow
 CHECK_WORK = build/checks
@@ -57,6 +57,16 @@ $(call keyed,$(CHECK_WORK)/flat,$(basename $(notdir $(call flat_spef,$(1)))),\
     --bank $(subst {corner},$(1),$(BANK_FINAL_SPEF)) --output $(call flat_spef,$(1)))
 
 endef
+
+# The stitch passes on the small pair in tests/cases and must fail on each broken copy of its bank file.
+flat-stitch-cases:
+	mkdir -p $(CHECK_WORK)/stitch_cases
+	python3 scripts/spef_stitch.py --top tests/cases/spef_stitch_top.spef --bank tests/cases/spef_stitch_bank.spef \
+	  --output $(CHECK_WORK)/stitch_cases/joined.spef
+	for broken in truncated units; do \
+	  ! python3 scripts/spef_stitch.py --top tests/cases/spef_stitch_top.spef \
+	    --bank tests/cases/spef_stitch_bank_$$broken.spef --output $(CHECK_WORK)/stitch_cases/$$broken.spef || exit 1; \
+	done
 
 flat-timing: handoff-top-870
 	mkdir -p $(CHECK_WORK)/flat

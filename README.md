@@ -117,7 +117,7 @@ Each was seen to fail on a bad input (`scan-shift-broken`, `xcheck-broken`, and 
 
     bash .ci/run
 
-It runs the model's self-test, then two lanes side by side: on the top, `signoff run --only
+It runs the model's self-test and the flat SPEF stitch on its test cases, then two lanes side by side: on the top, `signoff run --only
 lock,design,bench,coverage,mutants`, synthesis, `signoff run --early` and `lock,design` of the 900 MHz top
 configuration; on the bank, the flow through placement with its constraint gate, `signoff run --early`, the floorplan
 check and the same sign-off groups, and `lock,design` of the 900 MHz bank configuration. It exits 0 only when every
