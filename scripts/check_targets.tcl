@@ -295,23 +295,20 @@ if {"clocks" in $parts && $level eq "top"} {
   spread crossing_axi_clk [dict values [dict get $crossing axi_clk]]
 }
 
-# SLEW AT THE BANK INPUTS
-# The bank's timing views give their input pins no slew limit, so a top net that reaches a bank is judged here.
-if {"bank_inputs" in $parts && $level eq "top"} {
+# SLEW
+# The count of the pins, the worst slew and its pin, and how many pins exceed the limit.
+proc slew_census {label pins limit} {
   set count 0
   set worst 0.0
   set worst_pin ""
   set over 0
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == ptr_bank" *]] {
-    if {[get_property $pin direction] ne "input" || [sta::is_clock $pin]} {
-      continue
-    }
+  foreach pin $pins {
     set slew [get_property $pin slew_max]
     if {![string is double -strict $slew]} {
       continue
     }
     incr count
-    if {$slew > $::env(CHECK_BANK_INPUT_SLEW_LIMIT)} {
+    if {$slew > $limit} {
       incr over
     }
     if {$slew > $worst} {
@@ -319,31 +316,31 @@ if {"bank_inputs" in $parts && $level eq "top"} {
       set worst_pin [get_full_name $pin]
     }
   }
-  puts [format "bank_input_slew %d %.1f %d %s" $count $worst $over $worst_pin]
+  puts [format "%s %d %.1f %d %s" $label $count $worst $over $worst_pin]
+}
+
+# SLEW AT THE BANK INPUTS
+# The bank's timing views give their input pins no slew limit, so a top net that reaches a bank is judged here.
+if {"bank_inputs" in $parts && $level eq "top"} {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == ptr_bank" *]] {
+    if {[get_property $pin direction] eq "input" && ![sta::is_clock $pin]} {
+      lappend pins $pin
+    }
+  }
+  slew_census bank_input_slew $pins $::env(CHECK_BANK_INPUT_SLEW_LIMIT)
 }
 
 # CLOCK TREE SLEW
 # Every pin of the clock network counts: buffer, gate and mux pins as well as the register and SRAM clock pins.
 if {"slew" in $parts} {
-  set count 0
-  set worst 0.0
-  set worst_pin ""
-  set over 0
+  set pins {}
   foreach pin [get_pins -hierarchical *] {
-    if {![sta::is_clock $pin]} {
-      continue
-    }
-    incr count
-    set slew [get_property $pin slew_max]
-    if {$slew > $::env(CHECK_CLOCK_SLEW_LIMIT)} {
-      incr over
-    }
-    if {$slew > $worst} {
-      set worst $slew
-      set worst_pin [get_full_name $pin]
+    if {[sta::is_clock $pin]} {
+      lappend pins $pin
     }
   }
-  puts [format "clock_slew %d %.1f %d %s" $count $worst $over $worst_pin]
+  slew_census clock_slew $pins $::env(CHECK_CLOCK_SLEW_LIMIT)
 }
 
 puts "measured $level $corner"
