@@ -185,7 +185,8 @@ names the run that shows the fix so far.
      - The top's tree is laid out from the floorplan (trunks to the spine center and binary trees of equal hops to
        the bank columns and register taps), and the ECO trims early leaves on the extracted clock.
      - check-targets at global route (runs/top_route_3.rst); on the extracted top after the ECO round 47.8 ps and
-       35.8 ps, still open, because the trim did not route (T10, runs/top_eco_1.rst)
+       35.8 ps (T10, runs/top_eco_1.rst); after the touch-up with the threshold trim 24.1 ps and 27.6 ps
+       (runs/top_eco_2.rst)
    * - T9
      - The bank's third ECO round was finished by hand, and the top was built on a copy of views from an unkept bank
        version.
@@ -198,10 +199,10 @@ names the run that shows the fix so far.
        cells of the spine center and the west end. The reroute stalled at 1,026 violations (918 within 3 um of a
        delay buffer, 828 net references on nets with the tree's double-spacing rule).
      - high
-     - The trim is off (``TOP_ECO_CLOCK_TRIM = 0``), and the ECO round repairs on the untrimmed clock. The balance
-       between the levels stays open (T8) until the tree itself is balanced or the trim adds few buffers away from
-       the clock gates.
-     - runs/top_eco_1.rst
+     - The trim by delay buffers is off (``TOP_ECO_CLOCK_TRIM = 0``). The touch-up trims instead by SLVT twins of
+       the late clock cells (42 leaf, branch and bank-tree buffers), which keep footprint, pins and wires, and a
+       threshold-swap setup repair takes back the order inputs that the earlier leaves leave short.
+     - runs/top_eco_1.rst; runs/top_eco_2.rst
    * - T11
      - Flat timing read the order ports' hold at -15.2 ps where sign-off read -0.8 ps, because in the flat netlist
        the mean clock arrival that the port delays count from also took in every bank register.
@@ -214,7 +215,37 @@ names the run that shows the fix so far.
        (25 fF, 53 ps at FF inside the bank, 10.8 fF more at the top) reads as no wire at all between the bank's
        output buffer and the top register, so boundary paths read short: hold pessimistic, setup optimistic.
      - high
-     - Open. The two extractions are read as separate networks and not joined at the bank pin. The boundary
-       figures of flat timing are not to be trusted until the nets are joined; sign-off's timing of the top on the
-       bank views does include both parts.
-     - runs/top_eco_1.rst
+     - scripts/spef_stitch.py joins the top's and the bank's part of each such net into one network of one SPEF
+       for the whole design, which flat timing reads once. The three boundary paths read +130.7, +98.3 and +41.4
+       ps of hold at FF on the joined nets.
+     - flat-timing on the touch-up copy of top_eco_1: fast hold from -12.6 ps to +3.7 ps (func) and +9.3 ps
+       (shift) (runs/top_eco_2.rst)
+   * - T13
+     - CI printed "9 passed, 0 failed" and exited 1, because its verdict still counted eight steps after the 900 MHz
+       step was added.
+     - low
+     - The expected count is taken from the step calls in .ci/run itself.
+     - the verdict seen to exit 1 with 8 of 9 steps passed and 0 with 9 of 9
+   * - T14
+     - 332 bank input pins read over 320 ps of slew at SS on the top (690.6 ps at ``u_bank3/leg_data[62]``), and
+       neither the top's repairs nor sign-off saw them, because the bank's views give their input pins no slew
+       limit. Small placement buffers drove up to 370 um of wire to several banks. The bank's own sign-off assumes
+       a BUFx2 at each port.
+     - high
+     - The top's touch-up reads copies of the views with the library's 320 ps on every input, so its slew repair
+       takes those nets. check-targets measures every bank input pin, and flat timing judges slew on the joined
+       nets. The views themselves should carry the limit when the top is next built from its floorplan, so that
+       sign-off judges it too.
+     - check-targets fails on the touch-up without it (332 pins) (runs/top_eco_2.rst)
+   * - T15
+     - The touch-up's setup repair stopped with EST-0104 (inconsistent parasitics state) after the clock trim had
+       swapped masters in the database.
+     - low
+     - The parasitics are estimated and the extraction read again after the trim, as after every other edit there.
+     - runs/top_eco_2.rst
+   * - T16
+     - Flat timing in shift mode held scan_en at 1 on the port, which also holds the clock gates' SE pins, and
+       OpenSTA then passes no clock edge through a gate. Thousands of registers behind gates were untimed there.
+     - medium
+     - In shift mode flat timing holds the case on the flops' SE pins and leaves the gates free.
+     - flat-timing (runs/top_eco_2.rst)

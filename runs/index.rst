@@ -258,3 +258,33 @@ estimates.
      - 0
      - 0 router violations
      - 43,358 cells, slew misses 13
+   * - top_eco_2, ECO round
+     - d3a4ab0
+     - top
+     - the ECO round again, through the shared detailed-route procedure
+     - +6.0 (flow, SS)
+     -
+     - -0.86 (flow)
+     -
+     - 0 router violations
+     - same router course as top_eco_1, attempt 2
+   * - top_eco_2, touch-up A
+     - 4d418ef
+     - top
+     - touch-up with the clock trim by threshold twins; sign-off timing groups, own checks, flat timing
+     - +10.3 (sign-off, SS)
+     - 0
+     - +0.32 (sign-off, FF)
+     - 0
+     - 0 router violations
+     - 332 bank input pins over 320 ps (check-targets fails)
+   * - top_eco_2, touch-up B
+     - 119bcbc
+     - top
+     - touch-up A with the bank input slew limit, GDS; whole sign-off run: SIGNOFF PASS, recorded
+     - +13.0 (sign-off, SS)
+     - 0
+     - +0.36 (sign-off, FF)
+     - 0
+     - 0 router violations
+     - 43,909 cells; check-targets PASS; flat timing FAIL (133 slew pins, hold -0.4 ps)

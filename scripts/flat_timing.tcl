@@ -79,6 +79,19 @@ if {[catch {read_sdc $sdc} message]} {
 }
 set_propagated_clock [all_clocks]
 
+# Held at 1 on the port, scan_en also reaches the clock gates' SE pins, and OpenSTA then passes no clock edge
+# through a gate, which left thousands of registers untimed in shift. The case is moved to the flops' SE pins, and
+# the gates are left free, as sign-off times the mode.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_enables [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"]
+  if {[llength $scan_enables] == 0} {
+    fail "$label: no register SE pins found"
+  }
+  set_case_analysis 1 $scan_enables
+  puts "$label: scan_en held at 1 on [llength $scan_enables] register SE pins"
+}
+
 # The top's constraints see each bank as one cell, so the SRAMs inside get the bank's doubled derate here.
 set sram_cells [get_lib_cells [lmap sram $srams { string cat */ $sram }]]
 set_timing_derate -cell_delay -early 0.90 $sram_cells

@@ -8,50 +8,53 @@ released, and a 32-bit decision returns in order per lane. Execution reports mov
 an AXI4-Lite slave loads limits, reads slots, holds the kill switch and reads the counters. The 870 MHz revision is
 signed off first, and the 900 MHz revision is to be reached by timing ECO rounds on the routed databases.
 
-![Top after its ECO round and touch-up: eight banks around the spine, channel repeaters, fill left out](runs/ptr_top_eco_1.png)
+![Top after its ECO round and touch-up (top_eco_2): eight banks around the spine, channel repeaters, fill left out](runs/ptr_top_eco_2.png)
 
 The specification is in `doc/` (plan, interface, integration notes, design review, models). Runs and their records
 are in `runs/`.
 
 ## Targets and measured results
 
-The design is **not signed off**. The bank partition is signed off at 870 MHz: its whole sign-off run gives SIGNOFF
-PASS after the third ECO round (runs/bank_eco_3.rst), and again on a rebuild by `make` from an empty build folder,
-whose databases and views are byte-equal to the signed-off ones (runs/bank_rebuild_1.rst). The rebuilt top routed to
-0 violations (runs/top_route_4.rst). After its ECO round and a touch-up stage on the round's extraction, a whole
-sign-off run gives SIGNOFF OPEN with 28 groups passed and only electrical open: 13 slew misses, 11 of them on one net
-(runs/top_eco_1.rst). The 900 MHz bank is signed off after its fourth ECO round: a whole sign-off run of its 900 MHz
-configuration gives SIGNOFF PASS (runs/bank_900_round_4.rst). The 900 MHz top has its constraints and sign-off
-configuration, and its rounds are not run yet. Open items stand in `signoff/pending`. The
+Both levels of the 870 MHz revision give SIGNOFF PASS, but the revision is **not closed**, because the project's
+flat timing across the hierarchy still fails. The bank partition passes after its third ECO round (runs/bank_eco_3.rst)
+and again on a rebuild by `make` from an empty build folder (runs/bank_rebuild_1.rst). The top passes a whole sign-off
+run after its ECO round and a touch-up that balances its clock against the banks by threshold swaps and holds the
+slew at the bank pins (runs/top_eco_2.rst), and its own target checks and scan shift pass on the same database. Flat
+timing on the joined nets reads 133 slew misses at SS, mostly on nets that bank outputs drive, and hold 0.4 ps short
+at two order inputs at FF. The 900 MHz bank gives SIGNOFF PASS after its fourth ECO round (runs/bank_900_round_4.rst).
+The 900 MHz top has its constraints, configuration and first round as a make stage, and no round has finished. Open
+items stand in `signoff/pending`. The top's databases were built stage by stage with
+`make top-touchup` in a build folder of their own, and one `make signoff` from a clean checkout has not been run end
+to end. The
 figures below come from the runs named, at the commits named. Figures that rest on the SRAM macros' typical-only
 views, or on parasitics estimated before extraction, are estimates.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Orders per cycle, legs in different sub-banks | 2.0 | 2.000 | sign-off bench on the top, top_eco_1, 1d5fab0 | met in RTL simulation |
-| Same-slot legs per cycle | 1.0 | 1.000 | sign-off bench on the top, top_eco_1, 1d5fab0 | met in RTL simulation |
-| Latency, order in to decision out, uncontended | at most 13 cycles | 10 | sign-off bench on the top, top_eco_1, 1d5fab0 | met in RTL simulation |
+| Orders per cycle, legs in different sub-banks | 2.0 | 2.000 | sign-off bench on the top, top_eco_2, touch-up B, 119bcbc | met in RTL simulation |
+| Same-slot legs per cycle | 1.0 | 1.000 | sign-off bench on the top, top_eco_2, touch-up B, 119bcbc | met in RTL simulation |
+| Latency, order in to decision out, uncontended | at most 13 cycles | 10 | sign-off bench on the top, top_eco_2, touch-up B, 119bcbc | met in RTL simulation |
 | Core clock, bank, 870 MHz | 1.1494 ns | setup +10.1 ps in sign-off (SS, both modes) | runs/bank_eco_3.rst, 24560b0; runs/bank_rebuild_1.rst, 7a853dc | met (estimate: SRAM views are typical only) |
 | Hold, bank | 0 ps | +9.6 ps in sign-off (FF) | runs/bank_rebuild_1.rst, 7a853dc | met |
-| Core clock, top, 870 MHz | 1.1494 ns | setup +5.4 ps in sign-off after the touch-up stage (+6.8 ps after the ECO round) | runs/top_eco_1.rst, 9a471af | met |
-| Hold, top | 0 ps | +4.4 ps in sign-off after the touch-up stage (-0.84 ps at 3 endpoints after the ECO round) | runs/top_eco_1.rst, 9a471af | met |
-| Slew, top | 0.32 ns | 13 pins up to 0.348 ns at SS after the touch-up stage, 11 of them on one net (16 after the ECO round, 38 before it); 1 pin at 0.3258 ns with the load splits of the committed touch-up (timing groups only) | runs/top_eco_1.rst, 9a471af and ffabb47 | open |
+| Core clock, top, 870 MHz | 1.1494 ns | setup +13.0 ps in sign-off after the touch-up (SIGNOFF PASS) | runs/top_eco_2.rst, touch-up B, 119bcbc | met |
+| Hold, top | 0 ps | +0.36 ps in sign-off at FF; flat timing -0.4 ps at 2 order inputs | runs/top_eco_2.rst, touch-up B, 119bcbc | met in sign-off, open in flat timing |
+| Slew, top | 0.32 ns | 0 misses in sign-off; 0 of 2,296 bank input pins over 320 ps (worst 306.8 ps); flat timing 133 pins at SS, up to 668.6 ps on nets from bank outputs | runs/top_eco_2.rst, touch-up B, 119bcbc | met in sign-off, open in flat timing |
 | Core clock, bank, 900 MHz | 1.1111 ns | setup +0.5 ps in sign-off after round 4 (-4.5 ps after round 2); hold +9.6 ps; SIGNOFF PASS | runs/bank_900_round_4.rst, 26a7c3a | met (estimate: SRAM views are typical only) |
 | 900 MHz ECO rounds, bank | at most 3% of instances a round, SLVT at most 28% | round 1 2.72%, round 2 0.48%, round 4 0.01%; SLVT 12.21% | runs/bank_900_round_1.rst, runs/bank_900_round_2.rst, runs/bank_900_round_4.rst, 26a7c3a | met |
 | Core clock, top, 900 MHz | 1.1111 ns | not started | | open |
 | Cells per partition | 26,000 planned | 36,198 synthesized, 41,103 routed | runs/bank_eco_3.rst, 24560b0 | corrected plan: about 36,000 |
-| Cells at the top | 18,000 planned | 35,860 own logic cells synthesized, 43,358 routed after the touch-up | check-targets on top_eco_1, 9a471af | corrected plan: about 36,000 |
+| Cells at the top | 18,000 planned | 35,860 own logic cells synthesized, 43,909 routed after the touch-up | check-targets on top_eco_2, touch-up B, 119bcbc | corrected plan: about 36,000 |
 | Partition utilization | 52% | 53.5% (cells and macros in the core, without taps and fill) | check-targets on bank_rebuild_1, 7a853dc | met (52% +/- 3 points) |
-| Spine utilization at the top | no target | 24.2% (cells over the spine's rows, without taps and fill) | check-targets on top_eco_1, 9a471af | room for the 900 MHz ECO |
-| SLVT share per level | at most 28% | bank 9.7% of cells, top 5.2% | check-targets on bank_rebuild_1, 7a853dc, and top_eco_1, 9a471af | met |
-| Channels between partitions | at most 12 um | 9.984 um; the two center channels hold 267 and 277 repeaters and one other cell | check-targets on top_eco_1, 9a471af | met |
+| Spine utilization at the top | no target | 24.5% (cells over the spine's rows, without taps and fill) | check-targets on top_eco_2, touch-up B, 119bcbc | room for the 900 MHz ECO |
+| SLVT share per level | at most 28% | bank 9.7% of cells, top 5.2% | check-targets on bank_rebuild_1, 7a853dc, and top_eco_2, touch-up B, 119bcbc | met |
+| Channels between partitions | at most 12 um | 9.984 um; the two center channels hold 267 and 280 repeaters and one other cell | check-targets on top_eco_2, touch-up B, 119bcbc | met |
 | Bank insertion at port registers | about 200 ps, slow | 174.1 to 189.7 ps, mean 182.3 ps | check-targets on bank_rebuild_1, 7a853dc | met |
-| Top registers against bank port registers | within 30 ps | 47.8 ps on the extracted top after the touch-up (66.5 ps on top_route_2) | check-targets on top_eco_1, 9a471af | open: the trim on the extracted clock did not route (doc/design_review.rst, T10) |
-| `axi_clk` against `clk` at the crossing registers | balanced (30 ps) | 35.1 ps on the extracted top after the touch-up (39.7 ps on top_route_2) | check-targets on top_eco_1, 9a471af | open |
-| Static IR drop | 2.2% top, 0.3% bank (2.5% per rail) | bank 0.21%; top passes in sign-off after the touch-up (1.69% VDD and 1.46% VSS before the ECO round) | runs/bank_rebuild_1.rst, 7a853dc; runs/top_eco_1.rst, 9a471af | met at both levels |
-| Flat timing across the hierarchy | no miss | after the touch-up: slow corner passes (setup +5.4 ps, hold +1.8 ps); fast hold -12.6 ps at 3 endpoints in each mode, all bank-boundary paths that the script reads without their wire | flat-timing (script of 176aad8) on the touch-up database of top_eco_1, 9a471af | open (doc/design_review.rst, T11 fixed, T12 open) |
-| Coverage | 90% lines and branches | passes in sign-off on both levels | sign-off coverage on bank_rebuild_1, 7a853dc, and top_eco_1, 9a471af | met |
-| Mutants | 26 of 30, 14 of 20 in control | pass in sign-off on both levels | sign-off mutants on bank_rebuild_1, 7a853dc, and top_eco_1, 9a471af | met |
+| Top registers against bank port registers | within 30 ps | 24.2 ps on the extracted top (47.8 ps before the threshold trim) | check-targets on top_eco_2, touch-up B, 119bcbc | met |
+| `axi_clk` against `clk` at the crossing registers | balanced (30 ps) | 27.7 ps on the extracted top (35.1 ps before the threshold trim) | check-targets on top_eco_2, touch-up B, 119bcbc | met |
+| Static IR drop | 2.2% top, 0.3% bank (2.5% per rail) | bank 0.21%; top passes in sign-off after the touch-up (1.69% VDD and 1.46% VSS before the ECO round) | runs/bank_rebuild_1.rst, 7a853dc; runs/top_eco_2.rst, 119bcbc | met at both levels |
+| Flat timing across the hierarchy | no miss | setup passes (+10.1 ps SS); hold -0.4 ps at 2 order inputs at FF; 133 slew misses at SS (42 at FF) | flat-timing (script of 3a245da) on top_eco_2, touch-up B, 119bcbc | open (doc/design_review.rst, T12 and T16 fixed, T14) |
+| Coverage | 90% lines and branches | passes in sign-off on both levels | sign-off coverage on bank_rebuild_1, 7a853dc, and top_eco_2, touch-up B, 119bcbc | met |
+| Mutants | 26 of 30, 14 of 20 in control | pass in sign-off on both levels | sign-off mutants on bank_rebuild_1, 7a853dc, and top_eco_2, touch-up B, 119bcbc | met |
 
 `PENDING_SPREADS` is 12 (runs/bank_synthesis_sizing.rst).
 
@@ -82,16 +85,17 @@ Outline at the freeze:
   levels and modes, and the bank partition at 870 MHz: GDS, a whole sign-off run with SIGNOFF PASS in both modes at
   every corner, its own target checks, and a rebuild by `make` from an empty build folder that equals it
   (runs/bank_rebuild_1.rst).
-- Top at 870 MHz, done: every fault of top_route_2 is fixed (doc/design_review.rst, T1 to T9), the rebuilt top
-  routed to 0 violations (runs/top_route_4.rst), and after its ECO round and touch-up a whole sign-off run passes
-  every group but electrical, slack, drc, lvs, equiv, rtl, crossings and levels among them (runs/top_eco_1.rst,
-  recorded in runs/signoff.csv).
-- Top at 870 MHz, open: slew at 13 pins (up to 0.348 ns against 0.32 ns) after the touch-up stage; the clock balance between the levels (47.8 ps and 35.8 ps against
-  30 ps), since the trim on the extracted clock did not route (T10); flat timing, whose fast-corner hold misses come
-  from two faults of the flat script (T11, fixed, and T12, open).
+- Top at 870 MHz, done: every fault of top_route_2 is fixed (doc/design_review.rst, T1 to T9), and after its ECO
+  round and touch-up a whole sign-off run gives SIGNOFF PASS, recorded in runs/signoff.csv (runs/top_eco_2.rst). The
+  clock balance between the levels and at the clock crossing passes check-targets (T8, T10), and so does the slew at
+  every bank input pin, which the bank's views leave to the top (T14). Scan shift passes through every chain.
+- Top at 870 MHz, open: flat timing on the joined nets (T12) reads 133 slew misses at SS, 123 on nets that bank
+  outputs drive, whose bank buffers were sized for a 5 fF load, and 10 just inside bank inputs, and hold at FF 0.4
+  ps short at two order inputs that sign-off reads at +0.36 ps.
 - 900 MHz: the bank's rounds 1, 2 and 4 took setup from -27.1 ps to +0.5 ps within the 3% limit, and its 900 MHz
   configuration gives SIGNOFF PASS (runs/bank_900_round_4.rst); its views are written for the top. The top's 900 MHz
-  constraints and configuration are written (lock and design pass), and its rounds are not run.
+  constraints, configuration (lock and design pass) and round 1 (`make top900-round1`) are written. On an earlier
+  touch-up copy the round's choice estimated +16.0 ps from -6.9 ps with 29 cells; no round has been routed.
 - Hand-off: `make handoff` writes the views of both levels and revisions; the 900 MHz top's set cannot be built yet.
 - Every item that sign-off judges and that fails stands in `signoff/pending` with its figure.
 
