@@ -211,3 +211,8 @@ What stays open
 - The bank views should carry the input slew limit themselves when the top is next built from its floorplan, so
   that sign-off judges those pins as well.
 - The clock balance passes with little margin: 24.2 ps and 27.7 ps against 30 ps.
+- After each edit the touch-up reads the round's extraction again, which gives a net that the edit changed its old
+  wire: the 363 nets that the slew repair buffered keep their extracted network, loads that moved behind the new
+  buffers included, until the reroute. The trim and the setup and hold repairs after it work on those stale figures,
+  which is one reason why hold at FF came out at +0.36 ps from a 3 ps margin. A trial that measured the bank input
+  slew again after splits saw the count rise for the same reason.
