@@ -52,7 +52,7 @@ views, or on parasitics estimated before extraction, are estimates.
 | Top registers against bank port registers | within 30 ps | 24.2 ps on the extracted top (47.8 ps before the threshold trim) | check-targets on top_eco_2, touch-up B, 119bcbc | met |
 | `axi_clk` against `clk` at the crossing registers | balanced (30 ps) | 27.7 ps on the extracted top (35.1 ps before the threshold trim) | check-targets on top_eco_2, touch-up B, 119bcbc | met |
 | Static IR drop | 2.2% top, 0.3% bank (2.5% per rail) | bank 0.21%; top passes in sign-off after the touch-up (1.69% VDD and 1.46% VSS before the ECO round) | runs/bank_rebuild_1.rst, 7a853dc; runs/top_eco_2.rst, 119bcbc | met at both levels |
-| Flat timing across the hierarchy | no miss | setup passes (+10.1 ps SS); hold -0.4 ps at 2 order inputs at FF; 133 slew misses at SS (42 at FF) | flat-timing (script of 3a245da) on top_eco_2, touch-up B, 119bcbc | open (doc/design_review.rst, T12 and T16 fixed, T14) |
+| Flat timing across the hierarchy | no miss | setup passes (+10.1 ps SS); hold -0.4 ps at 2 order inputs at FF; 133 slew misses at SS (42 at FF) | flat-timing (script of dde6d19) on top_eco_2, touch-up B, 119bcbc | open (doc/design_review.rst, T12 and T16 fixed, T14) |
 | Coverage | 90% lines and branches | passes in sign-off on both levels | sign-off coverage on bank_rebuild_1, 7a853dc, and top_eco_2, touch-up B, 119bcbc | met |
 | Mutants | 26 of 30, 14 of 20 in control | pass in sign-off on both levels | sign-off mutants on bank_rebuild_1, 7a853dc, and top_eco_2, touch-up B, 119bcbc | met |
 
