@@ -288,3 +288,13 @@ estimates.
      - 0
      - 0 router violations
      - 43,909 cells; check-targets PASS; flat timing FAIL (133 slew pins, hold -0.4 ps)
+   * - top_900_round_1
+     - 91da29e
+     - top, 900 MHz
+     - ECO round 1 on the signed-off 870 MHz top, GDS; whole sign-off run: SIGNOFF PASS, recorded
+     - +13.4 (sign-off, SS func)
+     - 0
+     - +0.33 (sign-off, FF)
+     -
+     - 0 router violations
+     - 60 cells touched (0.17%), SLVT 5.32%

@@ -45,3 +45,19 @@ ptr_top,setup_slack_ns,0.013041
 ptr_top,synth_cells,35860
 ptr_top,timed_endpoints,27392
 ptr_top,wire_length_um,558167
+ptr_top_eco,bench_orders_per_cycle,2
+ptr_top_eco,bench_same_slot_legs_per_cycle,1
+ptr_top_eco,bench_uncontended_latency_cycles,10
+ptr_top_eco,cell_area_um2,5985.78
+ptr_top_eco,core_area_um2,177502
+ptr_top_eco,die_area_um2,178060
+ptr_top_eco,excepted_endpoints,8
+ptr_top_eco,exceptions,6
+ptr_top_eco,hold_slack_ns,0.000327
+ptr_top_eco,max_delays_ns,1
+ptr_top_eco,period_ns,1.1111
+ptr_top_eco,power_mw,217.117
+ptr_top_eco,setup_slack_ns,0.013362
+ptr_top_eco,synth_cells,35860
+ptr_top_eco,timed_endpoints,27392
+ptr_top_eco,wire_length_um,558170

@@ -21,8 +21,9 @@ and again on a rebuild by `make` from an empty build folder (runs/bank_rebuild_1
 run after its ECO round and a touch-up that balances its clock against the banks by threshold swaps and holds the
 slew at the bank pins (runs/top_eco_2.rst), and its own target checks and scan shift pass on the same database. Flat
 timing on the joined nets reads 133 slew misses at SS, mostly on nets that bank outputs drive, and hold 0.4 ps short
-at two order inputs at FF. The 900 MHz bank gives SIGNOFF PASS after its fourth ECO round (runs/bank_900_round_4.rst).
-The 900 MHz top has its constraints, configuration and first round as a make stage, and no round has finished. Open
+at two order inputs at FF. The 900 MHz bank gives SIGNOFF PASS after its fourth ECO round (runs/bank_900_round_4.rst),
+and the 900 MHz top after its first (runs/top_900_round_1.rst); flat timing and the own checks were not run at 900
+MHz, and the nets that fail flat timing at 870 MHz are unchanged there. Open
 items stand in `signoff/pending`. The top's databases were built stage by stage with
 `make top-touchup` in a build folder of their own, and one `make signoff` from a clean checkout has not been run end
 to end. The
@@ -41,7 +42,8 @@ views, or on parasitics estimated before extraction, are estimates.
 | Slew, top | 0.32 ns | 0 misses in sign-off; 0 of 2,296 bank input pins over 320 ps (worst 306.8 ps); flat timing 133 pins at SS, up to 668.6 ps on nets from bank outputs | runs/top_eco_2.rst, touch-up B, 119bcbc | met in sign-off, open in flat timing |
 | Core clock, bank, 900 MHz | 1.1111 ns | setup +0.5 ps in sign-off after round 4 (-4.5 ps after round 2); hold +9.6 ps; SIGNOFF PASS | runs/bank_900_round_4.rst, 26a7c3a | met (estimate: SRAM views are typical only) |
 | 900 MHz ECO rounds, bank | at most 3% of instances a round, SLVT at most 28% | round 1 2.72%, round 2 0.48%, round 4 0.01%; SLVT 12.21% | runs/bank_900_round_1.rst, runs/bank_900_round_2.rst, runs/bank_900_round_4.rst, 26a7c3a | met |
-| Core clock, top, 900 MHz | 1.1111 ns | not started | | open |
+| Core clock, top, 900 MHz | 1.1111 ns | setup +13.4 ps, hold +0.33 ps in sign-off after round 1 (-0.09 ps before it); SIGNOFF PASS | runs/top_900_round_1.rst, 91da29e | met in sign-off; flat timing not run |
+| 900 MHz ECO rounds, top | at most 3% of instances a round, SLVT at most 28% | round 1 0.17% (60 cells); SLVT 5.32% | runs/top_900_round_1.rst, 91da29e | met |
 | Cells per partition | 26,000 planned | 36,198 synthesized, 41,103 routed | runs/bank_eco_3.rst, 24560b0 | corrected plan: about 36,000 |
 | Cells at the top | 18,000 planned | 35,860 own logic cells synthesized, 43,909 routed after the touch-up | check-targets on top_eco_2, touch-up B, 119bcbc | corrected plan: about 36,000 |
 | Partition utilization | 52% | 53.5% (cells and macros in the core, without taps and fill) | check-targets on bank_rebuild_1, 7a853dc | met (52% +/- 3 points) |
@@ -93,10 +95,11 @@ Outline at the freeze:
   outputs drive, whose bank buffers were sized for a 5 fF load, and 10 just inside bank inputs, and hold at FF 0.4
   ps short at two order inputs that sign-off reads at +0.36 ps.
 - 900 MHz: the bank's rounds 1, 2 and 4 took setup from -27.1 ps to +0.5 ps within the 3% limit, and its 900 MHz
-  configuration gives SIGNOFF PASS (runs/bank_900_round_4.rst); its views are written for the top. The top's 900 MHz
-  constraints, configuration (lock and design pass) and round 1 (`make top900-round1`) are written. On an earlier
-  touch-up copy the round's choice estimated +16.0 ps from -6.9 ps with 29 cells; no round has been routed.
-- Hand-off: `make handoff` writes the views of both levels and revisions; the 900 MHz top's set cannot be built yet.
+  configuration gives SIGNOFF PASS (runs/bank_900_round_4.rst); its views are written for the top. The top's first
+  round (`make top900-round1`, 60 threshold swaps and one resize, 0.17%) takes it from -0.09 ps to +13.4 ps, and its
+  900 MHz configuration gives SIGNOFF PASS (runs/top_900_round_1.rst). Flat timing, check-targets, scan shift and the
+  hand-off views of the 900 MHz top were not run.
+- Hand-off: `make handoff` writes the views of both levels and revisions; the 900 MHz top's set was not built in this session's runs.
 - Every item that sign-off judges and that fails stands in `signoff/pending` with its figure.
 
 ## Tools
