@@ -99,7 +99,7 @@ Outline at the freeze:
   round (`make top900-round1`, 60 threshold swaps and one resize, 0.17%) takes it from -0.09 ps to +13.4 ps, and its
   900 MHz configuration gives SIGNOFF PASS (runs/top_900_round_1.rst). Flat timing, check-targets, scan shift and the
   hand-off views of the 900 MHz top were not run.
-- Hand-off: `make handoff` writes the views of both levels and revisions; the 900 MHz top's set was not built in this session's runs.
+- Hand-off: `make handoff` writes the views of both levels and revisions; the 900 MHz top's set has not been built yet.
 - Every item that sign-off judges and that fails stands in `signoff/pending` with its figure.
 
 ## Tools
