@@ -11,7 +11,9 @@ TOP_WORK = build/ptr_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/ptr_top/base
 BANK_VIEWS ?= $(CURDIR)/build/ptr_bank
 BANK_GDS = $(CURDIR)/build/ptr_bank/final.gds
-TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/ptr_top/config.mk WORK_HOME=$(CURDIR)/$(TOP_WORK) BANK_VIEWS=$(BANK_VIEWS)
+# $(call top_orfs,VIEWS) runs the top's ORFS configuration on the bank views in the folder VIEWS.
+top_orfs = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/ptr_top/config.mk WORK_HOME=$(CURDIR)/$(TOP_WORK) BANK_VIEWS=$(1)
+TOP_ORFS = $(call top_orfs,$(BANK_VIEWS))
 TOP_SETTINGS = flow/ptr_top/config.mk flow/ptr_top/synth_canonicalize.tcl flow/common/asap7.mk flow/common/parasitics.tcl
 TOP_VIEWS = $(BANK_VIEWS)/ptr_bank.lef $(BANK_VIEWS)/ptr_bank_slow.lib $(BANK_VIEWS)/ptr_bank_fast.lib
 TOP_RTL = $(sort $(wildcard rtl/ptr_*.sv macros/*.sv))
@@ -122,8 +124,8 @@ TOP_TOUCHUP_TRIM_SETUP = -12
 # Insertion of the bank's port registers behind its clock pin at the slow corner, in ps (the bank's check-targets
 # record). Measure it again whenever the bank is routed anew.
 TOP_TOUCHUP_BANK_PORT_INSERTION = 174.1 189.7
-TOP_TOUCHUP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/ptr_top/config.mk WORK_HOME=$(CURDIR)/$(TOP_WORK) \
-  BANK_VIEWS=$(CURDIR)/$(TOP_TOUCHUP_VIEWS) FLOW_VARIANT=touchup ECO_HOLD_MARGIN=$(TOP_TOUCHUP_HOLD_MARGIN) \
+TOP_TOUCHUP_ORFS = $(call top_orfs,$(CURDIR)/$(TOP_TOUCHUP_VIEWS)) FLOW_VARIANT=touchup \
+  ECO_HOLD_MARGIN=$(TOP_TOUCHUP_HOLD_MARGIN) \
   TOUCHUP_DELAY_CELL=$(TOP_TOUCHUP_DELAY_CELL) TOUCHUP_DELAY_SETUP=$(TOP_TOUCHUP_DELAY_SETUP) \
   TOUCHUP_SPLIT_CELL=$(TOP_TOUCHUP_SPLIT_CELL) TOUCHUP_SETUP_MARGIN=$(TOP_TOUCHUP_SETUP_MARGIN) \
   CLOCK_VT_SETUP_MARGIN=$(TOP_TOUCHUP_TRIM_SETUP) \
