@@ -142,7 +142,13 @@ foreach line [split $slew_report "\n"] {
     lappend slew_pins [list $pin_name $slew]
   }
 }
-puts "$label: [llength $slew_pins] pins over their slew limit"
+# The count comes from the timer, and the report only names the pins, so a report line that is not read fails.
+set slew_violations [sta::max_slew_violation_count]
+if {[llength $slew_pins] != $slew_violations} {
+  puts "FAIL $label: $slew_violations pins over their slew limit, but [llength $slew_pins] read from the report"
+  incr failures
+}
+puts "$label: $slew_violations pins over their slew limit"
 if {[llength $slew_pins] > 0} {
   lassign [lindex [lsort -real -decreasing -index 1 $slew_pins] 0] pin_name slew
   puts [format "FAIL %s: %d pins over their slew limit, up to %.1f ps at %s" $label [llength $slew_pins] $slew \
