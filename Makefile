@@ -152,20 +152,72 @@ bank-views: bank-eco
 	  flow/handoff/ptr_bank_views.sdc constraints/ptr_bank_func.sdc,\
 	  $(call level_views,ptr_bank,$(BANK_WORK)/final.odb,$(BANK_WORK)/final.spef,constraints/ptr_bank_func.sdc,$(BANK_WORK),$(BANK_WORK)/views))
 
+# RELEASED VIEWS
+# The top is implemented on the bank's released views, committed under views/, so that its build runs beside the
+# bank's instead of after it. bank-release writes the release from the bank's build; bank-release-check fails when
+# the build's views differ from the release, since sign-off reads the build's. Each revision has its own release.
+RELEASE_VIEWS = ptr_bank.lef ptr_bank_slow.lib ptr_bank_typical.lib ptr_bank_fast.lib
+BANK_RELEASE = views/ptr_bank
+release_views = python3 scripts/release_views.py $(1) --build $(2) --release $(3) --target $(4) $(RELEASE_VIEWS)
+.PHONY: bank-release bank-release-check release-views-case
+
+bank-release: bank-views
+	$(call release_views,write,$(BANK_WORK),$(BANK_RELEASE),bank-release)
+
+bank-release-check: bank-views
+	$(call release_views,check,$(BANK_WORK),$(BANK_RELEASE),bank-release)
+
+# The check on a small release in tests/cases: it passes on the release it wrote and fails on a changed line, a
+# missing generator line and a missing file.
+RELEASE_CASE = build/checks/release_case
+release-views-case:
+	rm -rf $(RELEASE_CASE) && mkdir -p $(RELEASE_CASE)/changed
+	python3 scripts/release_views.py write --build tests/cases/release_views --release $(RELEASE_CASE)/release \
+	  --target release-views-case block.lef block_slow.lib
+	python3 scripts/release_views.py check --build tests/cases/release_views --release $(RELEASE_CASE)/release \
+	  --target release-views-case block.lef block_slow.lib
+	sed 's/max_transition : 250/max_transition : 260/' tests/cases/release_views/block_slow.lib \
+	  > $(RELEASE_CASE)/changed/block_slow.lib
+	cp tests/cases/release_views/block.lef $(RELEASE_CASE)/changed/block.lef
+	! python3 scripts/release_views.py check --build $(RELEASE_CASE)/changed --release $(RELEASE_CASE)/release \
+	  --target release-views-case block.lef block_slow.lib
+	cp -r $(RELEASE_CASE)/release $(RELEASE_CASE)/headless && sed -i 1d $(RELEASE_CASE)/headless/block.lef
+	! python3 scripts/release_views.py check --build tests/cases/release_views --release $(RELEASE_CASE)/headless \
+	  --target release-views-case block.lef block_slow.lib
+	rm $(RELEASE_CASE)/changed/block.lef
+	! python3 scripts/release_views.py check --build $(RELEASE_CASE)/changed --release $(RELEASE_CASE)/release \
+	  --target release-views-case block.lef block_slow.lib
+	@echo "release views case: pass"
+
 # SIGN-OFF
 # The project's own checks stand beside sign-off, which judges each level of both revisions from its final database,
-# and the hand-off views close the run. Every step runs, and the target fails at the end if any step failed.
-SIGNOFF_STEPS = signoff-bank signoff-top signoff-bank-900 signoff-top-900 \
+# and the hand-off views close the run. The steps run in two lanes side by side (make -j2): the bank's build and
+# sign-off, and the top's build up to its ECO round on the bank's released views; the top's touch-up and sign-off
+# then wait for the bank's, and each check for the levels it reads. Every step runs, whatever an earlier one gave,
+# and the target fails at the end if any step failed. Each step is a make of its own at -j1, so that no flow run
+# inside it takes the lanes' job slots.
+SIGNOFF_STEPS = top-eco signoff-bank signoff-top signoff-bank-900 signoff-top-900 \
   check-targets flat-timing scan-shift check-targets-900 flat-timing-900 scan-shift-900 xcheck handoff
+SIGNOFF_FAILED = build/logs/signoff_failed.txt
+# The signoff-step-* targets are not phony, since make gives a phony target no pattern rule; no file has their names.
 .PHONY: signoff signoff-bank signoff-top signoff-bank-900 signoff-top-900 $(SIGNOFF_STEPS)
 
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff steps failed:$$failed"; exit 1; fi; \
+	@mkdir -p build/logs && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory -j2 $(addprefix signoff-step-,$(SIGNOFF_STEPS))
+	@failed="$$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; \
+	if [ -n "$$failed" ]; then echo "signoff steps failed: $$failed"; exit 1; fi; \
 	echo "signoff steps passed: $(SIGNOFF_STEPS)"
+
+signoff-step-%:
+	@$(MAKE) --no-print-directory -j1 $* || echo $* >> $(SIGNOFF_FAILED)
+
+signoff-step-signoff-top: signoff-step-top-eco signoff-step-signoff-bank
+signoff-step-signoff-bank-900: signoff-step-signoff-bank
+signoff-step-signoff-top-900: signoff-step-signoff-top signoff-step-signoff-bank-900
+signoff-step-check-targets signoff-step-flat-timing signoff-step-scan-shift: signoff-step-signoff-top
+signoff-step-check-targets-900 signoff-step-flat-timing-900 signoff-step-scan-shift-900: signoff-step-signoff-top-900
+signoff-step-handoff: $(addprefix signoff-step-,$(filter-out handoff,$(SIGNOFF_STEPS)))
 
 # signoff exits 0 on an open verdict too, so a step passes only on its SIGNOFF PASS line. SIGNOFF_ARGS takes
 # --release or --record for the whole set.
@@ -174,7 +226,10 @@ signoff_level = mkdir -p build/logs && signoff run signoff/$(1).toml -j $(NUM_CO
   > build/logs/signoff_$(1).log 2>&1; status=$$?; tail -n 30 build/logs/signoff_$(1).log; \
   [ $$status -eq 0 ] && grep -q '^SIGNOFF PASS' build/logs/signoff_$(1).log
 
-signoff-bank signoff-top signoff-bank-900 signoff-top-900: NUM_CORES = 10
+# Each lane keeps to its share of the 15 cores: the bank's sign-off runs beside the top's flow, and the top's beside
+# the bank's 900 MHz rounds.
+signoff-bank signoff-bank-900: NUM_CORES = 8
+signoff-top signoff-top-900: NUM_CORES = 7
 
 signoff-bank: bank-views
 	$(call signoff_level,ptr_bank)

@@ -50,6 +50,10 @@ BANK900_SIGNOFF_CONFIG = signoff/ptr_bank_eco.toml
 TOP900_SIGNOFF_CONFIG = signoff/ptr_top_eco.toml
 check_config = $(if $($(1)$(REVISION)_SIGNOFF_CONFIG), --config $($(1)$(REVISION)_SIGNOFF_CONFIG))
 CHECK_RECORD = $(CHECK$(REVISION)_WORK)/bank_port_insertion.txt
+# The 870 MHz top's clock tree (BANK_PORT_INSERTION in flow/ptr_top/cts.mk) and touch-up take the bank's insertion as
+# constants, so the bank's check holds them to what it measures. The 900 MHz rounds keep the clock tree.
+CHECK_FLOW_INSERTION = --flow-insertion $(TOP_TOUCHUP_BANK_PORT_INSERTION) \
+  $(shell sed -n 's/^export BANK_PORT_INSERTION = //p' flow/ptr_top/cts.mk)
 
 check-targets: REVISION =
 check-targets-900: REVISION = 900
@@ -58,7 +62,7 @@ check-targets check-targets-900:
 	mkdir -p $(CHECK$(REVISION)_WORK)
 	@status=0; \
 	python3 scripts/check_targets.py bank --odb $(BANK$(REVISION)_FINAL_ODB) --spef '$(BANK$(REVISION)_FINAL_SPEF)' \
-	  --record $(CHECK_RECORD)$(call check_config,BANK) || status=1; \
+	  --record $(CHECK_RECORD)$(call check_config,BANK) $(if $(REVISION),,$(CHECK_FLOW_INSERTION)) || status=1; \
 	python3 scripts/check_targets.py top --odb $(TOP$(REVISION)_FINAL_ODB) --spef '$(TOP$(REVISION)_FINAL_SPEF)' \
 	  --bank-lib '$(BANK$(REVISION)_VIEW_LIB)' --bank-insertion $(CHECK_RECORD)$(call check_config,TOP) || status=1; \
 	exit $$status

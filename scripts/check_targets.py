@@ -231,7 +231,7 @@ def judge_channels(check, lines):
             check.fail(f"channel {west} to {east} is {width:.3f} um wide, allowed above 0 and up to {MAX_CHANNEL_UM}")
 
 
-def judge_bank_clocks(check, lines, record):
+def judge_bank_clocks(check, lines, record, flow_insertion=None):
     sides = field(check, lines, "ports", 4)
     ports = field(check, lines, "insertion", 4, "port_registers")
     registers = field(check, lines, "insertion", 4, "all_registers")
@@ -253,6 +253,15 @@ def judge_bank_clocks(check, lines, record):
         os.makedirs(os.path.dirname(os.path.abspath(record)), exist_ok=True)
         with open(record, "w") as file:
             file.write(f"port_registers {count:.0f} {low:.1f} {mean:.1f} {high:.1f}\n")
+    # The top's clock tree and touch-up take the bank's insertion as constants, which must be those of this bank.
+    if flow_insertion:
+        flow_low, flow_high, flow_mean = flow_insertion
+        if f"{low:.1f}" != f"{flow_low:.1f}" or f"{high:.1f}" != f"{flow_high:.1f}" or round(mean) != round(flow_mean):
+            check.fail(f"the top's flow takes {flow_low:.1f} to {flow_high:.1f} ps, mean {flow_mean:.0f} ps, for the "
+                       f"bank's port registers, and this bank gives {low:.1f} to {high:.1f} ps, mean {mean:.1f} ps")
+        else:
+            check.note(f"the top's flow takes this bank's port-register insertion ({flow_low:.1f} to {flow_high:.1f} "
+                       f"ps, mean {flow_mean:.0f} ps)")
 
 
 def bank_insertion(check, record, liberty):
@@ -387,6 +396,9 @@ def main():
     parser.add_argument("--config", help="sign-off configuration that names the modes and their SDC files "
                                          "(default signoff/ptr_LEVEL.toml)")
     parser.add_argument("--record", help="where the bank's check writes its port-register insertion")
+    parser.add_argument("--flow-insertion", nargs=3, type=float, metavar=("LOW", "HIGH", "MEAN"),
+                        help="the port-register insertion that the top's flow takes for the bank (bank only): "
+                             "lowest and highest to 0.1 ps, and the mean to 1 ps")
     args = parser.parse_args()
 
     check = Check(f"ptr_{args.level}")
@@ -433,7 +445,7 @@ def main():
             judge_top_clocks(check, lines, insertion)
             judge_bank_inputs(check, lines)
         else:
-            judge_bank_clocks(check, lines, args.record)
+            judge_bank_clocks(check, lines, args.record, args.flow_insertion)
 
     # CLOCK TREE SLEW
     judge_clock_slew(check, args, modes)

@@ -1,5 +1,6 @@
 source $::env(PROJECT_ROOT)/flow/common/bank_instances.tcl
 source $::env(PROJECT_ROOT)/flow/ptr_top/bank_rows.tcl
+source $::env(PROJECT_ROOT)/flow/common/eco_split.tcl
 
 # BANK OUTPUT BUFFERS
 # A bank's view allows each output its own wire and the 5 fF of the bank's budget. The resizer counts only the load
@@ -42,22 +43,9 @@ foreach entry [bank_instances $block] {
     }
 
     set name bank_out_[regsub -all {[^A-Za-z0-9_]} ${bank_name}_[[$iterm getMTerm] getName] _]
-    set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block ${name}_net]
-    foreach load $loads {
-      $load disconnect
-      $load connect $output
-    }
-    foreach port $ports {
-      $port disconnect
-      $port connect $output
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
     set x [expr {$pin_x - [$master getWidth] / 2}]
     set y [expr {$pin_y > ($spine_bottom + $spine_top) / 2 ? $spine_top - [$master getHeight] : $spine_bottom}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    set buffer [eco_buffer_loads $block $net [concat $loads $ports] $master $name ${name}_net $x $y]
     lappend buffers $buffer
   }
 }

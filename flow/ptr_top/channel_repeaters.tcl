@@ -1,20 +1,11 @@
 source $::env(PROJECT_ROOT)/flow/ptr_top/bank_rows.tcl
+source $::env(PROJECT_ROOT)/flow/common/eco_split.tcl
 
 # Places one repeater at x y that takes over the given load pins of net. Returns the repeater.
 proc channel_repeater {net loads name x y} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(CHANNEL_REPEATER_CELL)]
-  set repeater [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block ${name}_net]
-  foreach load $loads {
-    $load disconnect
-    $load connect $output
-  }
-  [$repeater findITerm A] connect $net
-  [$repeater findITerm Y] connect $output
-  $repeater setLocation $x $y
-  $repeater setPlacementStatus PLACED
-  return $repeater
+  return [eco_buffer_loads $block $net $loads $master $name ${name}_net $x $y]
 }
 
 # Cuts the channel net of one edge port at stations listed from the pin toward the spine. Returns the

@@ -31,10 +31,16 @@ report_check_types -max_slew -violators
 set slew_report [sta::redirect_string_end]
 set split_master [[ord::get_db] findMaster $::env(TOUCHUP_SPLIT_CELL)]
 set split_nets {}
+# Every line that names a miss must be read, and as many as the timer counts, or the session stops.
+set violators 0
 foreach line [split $slew_report "\n"] {
-  if {![regexp {^(\S+)\s+-?[\d.]+\s+-?[\d.]+\s+-?[\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+  if {[string first VIOLATED $line] < 0} {
     continue
   }
+  if {![regexp {^(\S+)\s+-?[\d.]+\s+-?[\d.]+\s+-?[\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    utl::error FLW 911 "Cannot read the slew report line: $line"
+  }
+  incr violators
   set pin [get_pins -quiet $pin_name]
   if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
     continue
@@ -44,6 +50,9 @@ foreach line [split $slew_report "\n"] {
     continue
   }
   dict set split_nets [$net getName] $net
+}
+if {$violators != [sta::max_slew_violation_count]} {
+  utl::error FLW 912 "Read $violators slew misses in the report, and the timer counts [sta::max_slew_violation_count]."
 }
 set split_count 0
 dict for {name net} $split_nets {

@@ -9,7 +9,10 @@ top top-synth top-floorplan top-global-place top-place top-cts top-global-route 
 # TOP LEVEL
 TOP_WORK = build/ptr_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/ptr_top/base
-BANK_VIEWS ?= $(CURDIR)/build/ptr_bank
+# The top is built on the bank's released views (BANK_RELEASE in the Makefile), so that it runs beside the bank's
+# build. The touch-up, which writes the final database and GDS, waits for the bank's GDS and holds the bank's build
+# to the release by bank-release-check.
+BANK_VIEWS ?= $(CURDIR)/$(BANK_RELEASE)
 BANK_GDS = $(CURDIR)/build/ptr_bank/final.gds
 # $(call top_orfs,VIEWS) runs the top's ORFS configuration on the bank views in the folder VIEWS.
 top_orfs = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/ptr_top/config.mk WORK_HOME=$(CURDIR)/$(TOP_WORK) BANK_VIEWS=$(1)
@@ -37,7 +40,7 @@ top-global-place: top-floorplan
 	$(call keyed,$(TOP_WORK),global_place,$(TOP_SETTINGS) $(TOP_VIEWS) $(TOP_RESULTS)/2_floorplan.odb \
 	  $(TOP_RESULTS)/2_floorplan.sdc flow/ptr_top/scan_stitch.tcl flow/common/bank_instances.tcl flow/ptr_top/pins.tcl \
 	  flow/ptr_top/bank_rows.tcl flow/ptr_top/place_gp_pre.tcl flow/ptr_top/place_gp_post.tcl \
-	  flow/ptr_top/channel_repeaters.tcl flow/ptr_top/bank_outputs.tcl,\
+	  flow/ptr_top/channel_repeaters.tcl flow/ptr_top/bank_outputs.tcl flow/common/eco_split.tcl,\
 	  $(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 	cp $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_WORK)/global_place.odb
 
@@ -77,11 +80,12 @@ top-route: top-global-route
 	  $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_WORK)/route.odb
 
+# Extraction and the final report. Only the touch-up writes a GDS, so the stages before it need no bank layout.
 top-final: top-route
 	$(call keyed,$(TOP_WORK),final,$(TOP_SETTINGS) $(TOP_VIEWS) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc \
-	  flow/ptr_top/route.mk flow/ptr_top/upper_rc.tcl $(BANK_GDS),\
-	  $(TOP_ORFS) do-finish do-gds)
-	for kind in odb gds spef v; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_WORK)/route.$$kind || exit 1; done
+	  flow/ptr_top/route.mk flow/ptr_top/upper_rc.tcl,\
+	  $(TOP_ORFS) do-finish)
+	for kind in odb spef v; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_WORK)/route.$$kind || exit 1; done
 
 # Repairs on the routed database, as an ECO round of a variant of its own. Only the touch-up below writes the final
 # database, so that a sign-off reading it is never handed the round's result midway.
@@ -103,8 +107,8 @@ top-eco: top-final
 	  cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/eco_start.spef && \
 	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc && \
 	  $(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ptr_top/eco.tcl && \
-	  $(TOP_ECO_ORFS) do-6_report do-gds)
-	for kind in odb gds spef v; do cmp -s $(TOP_ECO_RESULTS)/6_final.$$kind $(TOP_WORK)/eco.$$kind || \
+	  $(TOP_ECO_ORFS) do-6_report)
+	for kind in odb spef v; do cmp -s $(TOP_ECO_RESULTS)/6_final.$$kind $(TOP_WORK)/eco.$$kind || \
 	  cp $(TOP_ECO_RESULTS)/6_final.$$kind $(TOP_WORK)/eco.$$kind || exit 1; done
 
 # A second pass on the round's own extraction mends the few slew and hold misses that the round's estimates left,
@@ -131,8 +135,8 @@ TOP_TOUCHUP_ORFS = $(TOP_ORFS) FLOW_VARIANT=touchup \
   CLOCK_VT_BANK_LOW=$(word 1,$(TOP_TOUCHUP_BANK_PORT_INSERTION)) \
   CLOCK_VT_BANK_HIGH=$(word 2,$(TOP_TOUCHUP_BANK_PORT_INSERTION))
 
-top-touchup: top-eco
-	$(call keyed,$(TOP_WORK),touchup,$(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.spef \
+top-touchup: top-eco bank-release-check
+	$(call keyed,$(TOP_WORK),touchup,$(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.spef $(BANK_GDS) \
 	  $(TOP_ECO_RESULTS)/eco_start.sdc flow/ptr_top/eco_touchup.tcl flow/common/eco.tcl flow/common/eco_route.tcl \
 	  flow/common/eco_split.tcl flow/common/eco_round.tcl flow/ptr_top/clock_vt_trim.tcl flow/ptr_top/clock_arrivals.tcl \
 	  flow/common/bank_instances.tcl $(TOP_VIEWS) flow/ptr_top/flow.sdc constraints/ptr_top_func.sdc,\
@@ -161,7 +165,7 @@ top-ir:
 # The targets of the requirements (Requirements, item 6) take 2 mW for each SRAM macro in the drop analysis.
 top-ir-banks:
 	$(TOP_IR) RUN_LOG_NAME_STEM=ir_banks IR_REPORTS=$(CURDIR)/$(TOP_WORK)/ir_banks \
-	  IR_BANK_ODB=$(BANK_VIEWS)/final.odb IR_SRAM_MW=2
+	  IR_BANK_ODB=$(CURDIR)/$(BANK_WORK)/final.odb IR_SRAM_MW=2
 
 # The bump sources are committed, so sign-off reads them without a flow run. Rerun this after a floorplan change.
 top-power-sources: top-floorplan

@@ -129,7 +129,8 @@ replace the 870 MHz ones in `build/checks` and `build/sims`. A missing input fai
 
     bash .ci/run
 
-It runs the model's self-test, the flat SPEF stitch and the views' port limits on their test cases, then two lanes side by side: on the top, `signoff run --only
+It runs the model's self-test, the flat SPEF stitch, the views' port limits and the release check of the views on
+their test cases, then two lanes side by side: on the top, `signoff run --only
 lock,design,bench,coverage,mutants`, synthesis, `signoff run --early` and `lock,design` of the 900 MHz top
 configuration; on the bank, the flow through placement with its constraint gate, `signoff run --early`, the floorplan
 check and the same sign-off groups, and `lock,design` of the 900 MHz bank configuration. It exits 0 only when every
@@ -139,8 +140,9 @@ step it calls passes.
 
     make signoff        # both revisions from the sources to GDS, their sign-off, own checks and hand-off views
     make bank-views     # bank: synthesis to routing, ECO round, GDS and the views for the top
-    make top-eco        # top: synthesis to routing, final report, the ECO round and GDS on the bank views
-    make top-touchup    # top: slew and hold repair on the ECO round's extraction, the final database
+    make bank-release   # bank: its views copied into views/ptr_bank, the release that the top is built on
+    make top-eco        # top: synthesis to routing, final report and the ECO round on the released bank views
+    make top-touchup    # top: slew and hold repair on the ECO round's extraction, the final database and GDS
     make bank900        # bank, 900 MHz: ECO rounds on the routed 870 MHz bank, and bank900-views for the top
     make top900         # top, 900 MHz: ECO round on the routed 870 MHz top, against the bank's 900 MHz views
     make handoff        # GDS, LEF, Liberty, netlist, SPEF and SDC of each level and revision
@@ -154,6 +156,15 @@ step it calls passes.
 runs the own checks of each revision, `xcheck` once, and `make handoff`. Every step runs even when an earlier one
 fails, and the target fails at the end, naming the steps that failed. Note that `signoff` also exits 0 on SIGNOFF
 OPEN, so the verdict line of each run is read as well.
+
+The top is implemented on the bank's released views in `views/ptr_bank` (LEF and Liberty at the slow, typical and
+fast corners), which `make bank-release` writes from the bank's build, each file with a first line that names its
+generator. The top's build therefore runs beside the bank's: `make signoff` runs two lanes at once, the bank's build
+and sign-off, and the top's build up to its ECO round; the top's touch-up, which writes its GDS with the bank's
+layout, then waits for the bank. Before it, `make bank-release-check` compares the bank's built views with the
+release line by line and fails on any difference, because sign-off times the top on the built views. When the bank
+changes, `make bank-release` and a rebuild of the top from its floorplan follow. `make release-views-case` shows the
+check failing on a changed line, a missing generator line and a missing file.
 
 The bank runs at 8 threads and the top at 7 (`NUM_CORES`), and each stage is redone only when the content of its
 inputs changes. `build/` holds every result and is never committed.
