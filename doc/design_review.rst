@@ -274,3 +274,14 @@ names the run that shows the fix so far.
        takes the report first, as the design does, so a design that chose the other order would fail the bench.
      - mutants with the default draw on both levels; with ``--seed 2`` and ``--seed 3`` on both levels on the bench
        as it stood before its last commit, which added report-queue cases
+   * - T19
+     - The top waited for the bank's whole build, because every top stage keyed on the views that the bank's
+       build writes last. A rebuild from an empty build folder therefore took the bank's flow and ECO round and then
+       the top's flow one after the other, and twice the build folder was lost before the top had reached its
+       sign-off.
+     - medium
+     - The top is built on the bank's released views in ``views/ptr_bank``, committed with their generator line,
+       and ``make signoff`` runs the bank's lane and the top's lane side by side. Only the touch-up, which writes the
+       top's GDS, waits for the bank's layout, and ``bank-release-check`` fails it when the bank's built views
+       differ from the release, because sign-off times the top on the built views.
+     - ``make release-views-case`` (in CI), and the check on the bank's rebuild in its run record

@@ -1,12 +1,4 @@
 #!/usr/bin/env python3
-"""Release a level's views for the level above it, and check a build against a release.
-
-The top is implemented on the bank's released views (views/ under the repository), so that its build need not wait
-for the bank's. `write` copies the views that the bank's build wrote into the release folder, each with a first line
-that names its generator. `check` compares a build's views with a release, line by line after that first line, and
-fails on any difference, a missing file or a release file without the generator's line: the top's implementation
-then stands on views other than those that sign-off reads.
-"""
 import argparse
 import sys
 from pathlib import Path
@@ -69,7 +61,7 @@ def check(args):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Release a level's views, or check a build against a release.")
     parser.add_argument("action", choices=["write", "check"])
     parser.add_argument("--build", required=True, help="folder of the views that the build wrote")
     parser.add_argument("--release", required=True, help="folder of the released views")
