@@ -23,6 +23,12 @@ define keyed
 	  $(4) && echo "$$key" > $(1)/$(2).key; \
 	fi
 endef
+# $(call copy_changed,FROM,TO) copies a stage's result to its place only when it differs, because another lane of
+# make signoff may be reading the copy.
+copy_changed = { cmp -s $(1) $(2) || cp $(1) $(2); }
+
+comma = ,
+
 # BANK PARTITION
 BANK_WORK = build/ptr_bank
 BANK_RESULTS = $(BANK_WORK)/results/asap7/ptr_bank/base
@@ -39,14 +45,14 @@ bank-synth:
 	$(call keyed,$(BANK_WORK),synth,flow/common/asap7.mk flow/ptr_bank/config.mk flow/ptr_bank/flow.sdc \
 	  constraints/ptr_bank_func.sdc $(BANK_RTL),\
 	  $(BANK_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
-	cp $(BANK_RESULTS)/1_2_yosys.v $(BANK_WORK)/synth.v
+	$(call copy_changed,$(BANK_RESULTS)/1_2_yosys.v,$(BANK_WORK)/synth.v)
 
 bank-floorplan: bank-synth
 	$(call keyed,$(BANK_WORK),floorplan,$(BANK_RESULTS)/1_2_yosys.v $(BANK_RESULTS)/1_synth.sdc \
 	  flow/ptr_bank/floorplan.mk flow/ptr_bank/macros.tcl flow/ptr_bank/scan_swap.tcl flow/ptr_bank/pdn.tcl \
 	  flow/common/scan.tcl flow/common/parasitics.tcl,\
 	  $(BANK_ORFS) do-floorplan)
-	cp $(BANK_RESULTS)/2_floorplan.odb $(BANK_WORK)/floorplan.odb
+	$(call copy_changed,$(BANK_RESULTS)/2_floorplan.odb,$(BANK_WORK)/floorplan.odb)
 
 # Placement stops at detailed placement and then holds the database to its constraints in every mode.
 bank-place: bank-floorplan
@@ -54,20 +60,22 @@ bank-place: bank-floorplan
 	  flow/ptr_bank/place.mk flow/ptr_bank/pins.tcl flow/ptr_bank/scan_stitch.tcl flow/ptr_bank/detail_place.tcl \
 	  flow/common/scan.tcl,\
 	  $(BANK_ORFS) do-place)
-	cp $(BANK_RESULTS)/3_place.odb $(BANK_WORK)/place.odb
-	$(BANK_ORFS) vars
-	for mode in $(BANK_MODES); do \
-	  CHECK_ODB=$(BANK_WORK)/place.odb CHECK_SDC=constraints/ptr_bank_$$mode.sdc \
-	  bash -c 'source $(BANK_WORK)/objects/asap7/ptr_bank/base/vars.sh && \
-	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/common/checks.tcl' || exit 1; \
-	done
+	$(call copy_changed,$(BANK_RESULTS)/3_place.odb,$(BANK_WORK)/place.odb)
+	$(call keyed,$(BANK_WORK),place_checks,$(BANK_WORK)/place.odb flow/common/checks.tcl \
+	  $(foreach mode,$(BANK_MODES),constraints/ptr_bank_$(mode).sdc),\
+	  $(BANK_ORFS) vars && \
+	  for mode in $(BANK_MODES); do \
+	    CHECK_ODB=$(BANK_WORK)/place.odb CHECK_SDC=constraints/ptr_bank_$$mode.sdc \
+	    bash -c 'source $(BANK_WORK)/objects/asap7/ptr_bank/base/vars.sh && \
+	      openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/common/checks.tcl' || exit 1; \
+	  done)
 
 bank-cts: bank-place
 	$(call keyed,$(BANK_WORK),cts,$(BANK_RESULTS)/3_place.odb $(BANK_RESULTS)/3_place.sdc \
 	  flow/ptr_bank/cts.mk flow/ptr_bank/cts.tcl flow/ptr_bank/flow.sdc constraints/ptr_bank_func.sdc \
 	  flow/common/clock.tcl flow/common/post_cts.tcl,\
 	  $(BANK_ORFS) do-cts)
-	cp $(BANK_RESULTS)/4_cts.odb $(BANK_WORK)/cts.odb
+	$(call copy_changed,$(BANK_RESULTS)/4_cts.odb,$(BANK_WORK)/cts.odb)
 
 # Global routing repairs setup and hold at both corners on routed estimates before the detailed route.
 bank-route: bank-cts
@@ -78,7 +86,7 @@ bank-route: bank-cts
 bank-final: bank-route
 	$(call keyed,$(BANK_WORK),final,$(BANK_RESULTS)/5_route.odb $(BANK_RESULTS)/5_route.sdc,\
 	  $(BANK_ORFS) do-finish do-gds)
-	for kind in odb gds spef v; do cp $(BANK_RESULTS)/6_final.$$kind $(BANK_WORK)/route.$$kind || exit 1; done
+	$(foreach kind,odb gds spef v,$(call copy_changed,$(BANK_RESULTS)/6_final.$(kind),$(BANK_WORK)/route.$(kind)) &&) true
 
 # Timing repair on the routed and extracted database, as an ECO round of a variant of its own. Slew, setup and hold
 # are repaired and the touched nets routed again, and a last pass of threshold swaps on the new extraction takes
@@ -103,7 +111,7 @@ bank-eco: bank-final
 	  $(BANK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ptr_bank/eco_vt_swap.tcl RUN_LOG_NAME_STEM=vt_swap && \
 	  $(BANK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ptr_bank/eco_vt_apply.tcl RUN_LOG_NAME_STEM=vt_apply && \
 	  $(BANK_ECO_ORFS) do-6_report do-gds)
-	for kind in odb gds spef v; do cp $(BANK_ECO_RESULTS)/6_final.$$kind $(BANK_WORK)/final.$$kind || exit 1; done
+	$(foreach kind,odb gds spef v,$(call copy_changed,$(BANK_ECO_RESULTS)/6_final.$(kind),$(BANK_WORK)/final.$(kind)) &&) true
 
 ASAP7_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef fakeram_256x64.lef)
@@ -154,70 +162,59 @@ bank-views: bank-eco
 
 # RELEASED VIEWS
 # The top is implemented on the bank's released views, committed under views/, so that its build runs beside the
-# bank's instead of after it. bank-release writes the release from the bank's build; bank-release-check fails when
-# the build's views differ from the release, since sign-off reads the build's. Each revision has its own release.
+# bank's instead of after it. bank-release writes the release from the bank's build. Sign-off's rebuilt check holds
+# the release to the build's views, since sign-off times the top on those, and the top's touch-up runs it first.
 RELEASE_VIEWS = ptr_bank.lef ptr_bank_slow.lib ptr_bank_typical.lib ptr_bank_fast.lib
 BANK_RELEASE = views/ptr_bank
-release_views = python3 scripts/release_views.py $(1) --build $(2) --release $(3) --target $(4) $(RELEASE_VIEWS)
-.PHONY: bank-release bank-release-check release-views-case
+.PHONY: bank-release bank-release-check
 
 bank-release: bank-views
-	$(call release_views,write,$(BANK_WORK),$(BANK_RELEASE),bank-release)
+	python3 scripts/release_views.py --build $(BANK_WORK) --release $(BANK_RELEASE) --target bank-release \
+	  $(RELEASE_VIEWS)
 
 bank-release-check: bank-views
-	$(call release_views,check,$(BANK_WORK),$(BANK_RELEASE),bank-release)
-
-# The check on a small release in tests/cases: it passes on the release it wrote and fails on a changed line, a
-# missing generator line and a missing file.
-RELEASE_CASE = build/checks/release_case
-release-views-case:
-	rm -rf $(RELEASE_CASE) && mkdir -p $(RELEASE_CASE)/changed
-	python3 scripts/release_views.py write --build tests/cases/release_views --release $(RELEASE_CASE)/release \
-	  --target release-views-case block.lef block_slow.lib
-	python3 scripts/release_views.py check --build tests/cases/release_views --release $(RELEASE_CASE)/release \
-	  --target release-views-case block.lef block_slow.lib
-	sed 's/max_transition : 250/max_transition : 260/' tests/cases/release_views/block_slow.lib \
-	  > $(RELEASE_CASE)/changed/block_slow.lib
-	cp tests/cases/release_views/block.lef $(RELEASE_CASE)/changed/block.lef
-	! python3 scripts/release_views.py check --build $(RELEASE_CASE)/changed --release $(RELEASE_CASE)/release \
-	  --target release-views-case block.lef block_slow.lib
-	cp -r $(RELEASE_CASE)/release $(RELEASE_CASE)/headless && sed -i 1d $(RELEASE_CASE)/headless/block.lef
-	! python3 scripts/release_views.py check --build tests/cases/release_views --release $(RELEASE_CASE)/headless \
-	  --target release-views-case block.lef block_slow.lib
-	rm $(RELEASE_CASE)/changed/block.lef
-	! python3 scripts/release_views.py check --build $(RELEASE_CASE)/changed --release $(RELEASE_CASE)/release \
-	  --target release-views-case block.lef block_slow.lib
-	@echo "release views case: pass"
+	$(call signoff_check,ptr_bank,rebuilt,build/signoff_checks/ptr_bank_rebuilt)
 
 # SIGN-OFF
 # The project's own checks stand beside sign-off, which judges each level of both revisions from its final database,
-# and the hand-off views close the run. The steps run in two lanes side by side (make -j2): the bank's build and
-# sign-off, and the top's build up to its ECO round on the bank's released views; the top's touch-up and sign-off
-# then wait for the bank's, and each check for the levels it reads. Every step runs, whatever an earlier one gave,
-# and the target fails at the end if any step failed. Each step is a make of its own at -j1, so that no flow run
-# inside it takes the lanes' job slots.
-SIGNOFF_STEPS = top-eco signoff-bank signoff-top signoff-bank-900 signoff-top-900 \
-  check-targets flat-timing scan-shift check-targets-900 flat-timing-900 scan-shift-900 xcheck handoff
+# and the hand-off views close the run. The steps run in two lanes side by side (make -j2), at first the bank's build
+# and the top's build up to its ECO round on the bank's released views. The top's touch-up, which writes its GDS
+# with the bank's layout, waits for the bank's views, and each sign-off and check for the builds it reads. A step
+# whose prerequisite step failed is skipped, and the target fails at the end if any step failed or was skipped.
+# Each step is a make of its own at -j1, so that no flow run inside it takes the lanes' job slots.
+SIGNOFF_STEPS = bank-views top-eco signoff-bank top-touchup bank900-views signoff-top check-targets flat-timing \
+  scan-shift top900 signoff-bank-900 signoff-top-900 check-targets-900 flat-timing-900 scan-shift-900 xcheck handoff
 SIGNOFF_FAILED = build/logs/signoff_failed.txt
+SIGNOFF_SKIPPED = build/logs/signoff_skipped.txt
 # The signoff-step-* targets are not phony, since make gives a phony target no pattern rule; no file has their names.
 .PHONY: signoff signoff-bank signoff-top signoff-bank-900 signoff-top-900 $(SIGNOFF_STEPS)
 
 signoff:
-	@mkdir -p build/logs && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
+	@mkdir -p build/logs && rm -f $(SIGNOFF_FAILED) $(SIGNOFF_SKIPPED) && touch $(SIGNOFF_FAILED) $(SIGNOFF_SKIPPED)
 	@$(MAKE) --no-print-directory -j2 $(addprefix signoff-step-,$(SIGNOFF_STEPS))
-	@failed="$$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; \
-	if [ -n "$$failed" ]; then echo "signoff steps failed: $$failed"; exit 1; fi; \
-	echo "signoff steps passed: $(SIGNOFF_STEPS)"
+	@failed="$$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; skipped="$$(tr '\n' ' ' < $(SIGNOFF_SKIPPED))"; \
+	[ -z "$$failed" ] || echo "signoff steps failed: $$failed"; \
+	[ -z "$$skipped" ] || echo "signoff steps skipped after a failed step: $$skipped"; \
+	[ -z "$$failed$$skipped" ] && echo "signoff steps passed: $(SIGNOFF_STEPS)"
 
 signoff-step-%:
-	@$(MAKE) --no-print-directory -j1 $* || echo $* >> $(SIGNOFF_FAILED)
+	@for step in $(patsubst signoff-step-%,%,$^); do \
+	  if grep -qx "$$step" $(SIGNOFF_FAILED) $(SIGNOFF_SKIPPED); then \
+	    echo "signoff step $* skipped: $$step did not pass"; echo "$*" >> $(SIGNOFF_SKIPPED); exit 0; \
+	  fi; \
+	done; \
+	$(MAKE) --no-print-directory -j1 $* || echo $* >> $(SIGNOFF_FAILED)
 
-signoff-step-signoff-top: signoff-step-top-eco signoff-step-signoff-bank
-signoff-step-signoff-bank-900: signoff-step-signoff-bank
-signoff-step-signoff-top-900: signoff-step-signoff-top signoff-step-signoff-bank-900
-signoff-step-check-targets signoff-step-flat-timing signoff-step-scan-shift: signoff-step-signoff-top
-signoff-step-check-targets-900 signoff-step-flat-timing-900 signoff-step-scan-shift-900: signoff-step-signoff-top-900
-signoff-step-handoff: $(addprefix signoff-step-,$(filter-out handoff,$(SIGNOFF_STEPS)))
+signoff-step-top-touchup: signoff-step-top-eco signoff-step-bank-views
+signoff-step-bank900-views: signoff-step-bank-views
+signoff-step-top900: signoff-step-top-touchup signoff-step-bank900-views
+signoff-step-signoff-bank: signoff-step-bank-views
+signoff-step-signoff-top signoff-step-check-targets signoff-step-flat-timing signoff-step-scan-shift: \
+  signoff-step-top-touchup signoff-step-bank-views
+signoff-step-signoff-bank-900: signoff-step-bank900-views
+signoff-step-signoff-top-900 signoff-step-check-targets-900 signoff-step-flat-timing-900 signoff-step-scan-shift-900: \
+  signoff-step-top900 signoff-step-bank900-views
+signoff-step-handoff: signoff-step-top-touchup signoff-step-top900
 
 # signoff exits 0 on an open verdict too, so a step passes only on its SIGNOFF PASS line. SIGNOFF_ARGS takes
 # --release or --record for the whole set.
@@ -225,6 +222,10 @@ SIGNOFF_ARGS ?=
 signoff_level = mkdir -p build/logs && signoff run signoff/$(1).toml -j $(NUM_CORES) $(SIGNOFF_ARGS) \
   > build/logs/signoff_$(1).log 2>&1; status=$$?; tail -n 30 build/logs/signoff_$(1).log; \
   [ $$status -eq 0 ] && grep -q '^SIGNOFF PASS' build/logs/signoff_$(1).log
+# $(call signoff_check,CONFIG,CHECKS,OUT) runs sign-off's CHECKS alone, each of which must pass.
+signoff_check = mkdir -p $(3) && signoff run signoff/$(1).toml --only $(2) --out $(3) > $(3).log 2>&1; \
+  status=$$?; grep -E '^(PASS|FAIL|ERROR|SIGNOFF)' $(3).log; \
+  [ $$status -eq 0 ] && [ $$(grep -cE '^PASS +($(subst $(comma),|,$(2))) ' $(3).log) -eq $(words $(subst $(comma), ,$(2))) ]
 
 # Each lane keeps to its share of the 15 cores: the bank's sign-off runs beside the top's flow, and the top's beside
 # the bank's 900 MHz rounds.

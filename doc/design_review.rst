@@ -282,6 +282,7 @@ names the run that shows the fix so far.
      - medium
      - The top is built on the bank's released views in ``views/ptr_bank``, committed with their generator line,
        and ``make signoff`` runs the bank's lane and the top's lane side by side. Only the touch-up, which writes the
-       top's GDS, waits for the bank's layout, and ``bank-release-check`` fails it when the bank's built views
-       differ from the release, because sign-off times the top on the built views.
-     - ``make release-views-case`` (in CI), and the check on the bank's rebuild in its run record
+       top's GDS, waits for the bank's layout. Sign-off's rebuilt check on the bank holds the release to the views
+       just built, and the touch-up runs it first, because sign-off times the top on the built views.
+     - sign-off's rebuilt check on the bank, seen to fail while the release was missing, and on the bank's
+       rebuild in its run record

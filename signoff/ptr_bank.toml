@@ -53,3 +53,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into four chains after synthesis"
+
+# RELEASED VIEWS
+# The top is built on the views committed in views/ptr_bank, so they must equal the ones this build writes.
+[[rebuilt]]
+committed = "views/ptr_bank/ptr_bank_*.lib"
+built = "build/ptr_bank/ptr_bank_*.lib"
+
+[[rebuilt]]
+committed = "views/ptr_bank/ptr_bank.lef"
+built = "build/ptr_bank/ptr_bank.lef"

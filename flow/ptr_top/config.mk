@@ -1,6 +1,6 @@
 export PROJECT_ROOT := $(realpath $(dir $(DESIGN_CONFIG))../..)
 TOP_FLOW = $(PROJECT_ROOT)/flow/ptr_top
-BANK_VIEWS ?= $(PROJECT_ROOT)/build/ptr_bank
+BANK_VIEWS ?= $(PROJECT_ROOT)/views/ptr_bank
 
 include $(PROJECT_ROOT)/flow/common/asap7.mk
 

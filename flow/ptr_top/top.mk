@@ -28,13 +28,16 @@ TOP_SDC = flow/ptr_top/flow.sdc constraints/ptr_top_func.sdc
 top-synth:
 	$(call keyed,$(TOP_WORK),synth,$(TOP_SETTINGS) $(TOP_SDC) $(TOP_RTL),\
 	  $(TOP_ORFS) do-yosys-canonicalize do-yosys)
-	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/synth.v
+	$(call copy_changed,$(TOP_RESULTS)/1_2_yosys.v,$(TOP_WORK)/synth.v)
 
 top-floorplan: top-synth
+	@for view in $(TOP_VIEWS); do \
+	  [ -f $$view ] || { echo "FAIL top: $$view is missing; make bank-release writes the bank's views"; exit 1; }; \
+	done
 	$(call keyed,$(TOP_WORK),floorplan,$(TOP_SETTINGS) $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc \
 	  flow/ptr_top/banks.tcl flow/common/bank_instances.tcl flow/ptr_top/spine.tcl flow/ptr_top/scan_swap.tcl flow/ptr_top/pdn.tcl $(TOP_VIEWS),\
 	  $(TOP_ORFS) do-1_synth do-floorplan)
-	cp $(TOP_RESULTS)/2_floorplan.odb $(TOP_WORK)/floorplan.odb
+	$(call copy_changed,$(TOP_RESULTS)/2_floorplan.odb,$(TOP_WORK)/floorplan.odb)
 
 top-global-place: top-floorplan
 	$(call keyed,$(TOP_WORK),global_place,$(TOP_SETTINGS) $(TOP_VIEWS) $(TOP_RESULTS)/2_floorplan.odb \
@@ -42,14 +45,14 @@ top-global-place: top-floorplan
 	  flow/ptr_top/bank_rows.tcl flow/ptr_top/place_gp_pre.tcl flow/ptr_top/place_gp_post.tcl \
 	  flow/ptr_top/channel_repeaters.tcl flow/ptr_top/bank_outputs.tcl flow/common/eco_split.tcl,\
 	  $(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
-	cp $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_WORK)/global_place.odb
+	$(call copy_changed,$(TOP_RESULTS)/3_3_place_gp.odb,$(TOP_WORK)/global_place.odb)
 
 top-place: top-global-place
 	$(call keyed,$(TOP_WORK),place,$(TOP_SETTINGS) $(TOP_VIEWS) $(TOP_RESULTS)/3_3_place_gp.odb flow/ptr_top/bank_rows.tcl \
 	  flow/ptr_top/place_dp_post.tcl,\
 	  $(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
-	cp $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/place.odb
-	cp $(TOP_RESULTS)/3_place.sdc $(TOP_WORK)/place.sdc
+	$(call copy_changed,$(TOP_RESULTS)/3_place.odb,$(TOP_WORK)/place.odb)
+	$(call copy_changed,$(TOP_RESULTS)/3_place.sdc,$(TOP_WORK)/place.sdc)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ptr_top/write_def.tcl \
 	  DEF_ODB=$(CURDIR)/$(TOP_WORK)/place.odb DEF_OUT=$(CURDIR)/$(TOP_WORK)/place.def
 
@@ -66,26 +69,26 @@ top-cts: top-place
 	  flow/ptr_top/cts.mk flow/ptr_top/cts.tcl flow/ptr_top/post_cts.tcl flow/ptr_top/clock_balance.tcl \
 	  flow/ptr_top/clock_arrivals.tcl flow/common/bank_instances.tcl,\
 	  $(TOP_ORFS) do-cts)
-	cp $(TOP_RESULTS)/4_cts.odb $(TOP_WORK)/cts.odb
+	$(call copy_changed,$(TOP_RESULTS)/4_cts.odb,$(TOP_WORK)/cts.odb)
 
 # Global routing stops here so that its overflow and slack can be judged before the long detailed route.
 top-global-route: top-cts
 	$(call keyed,$(TOP_WORK),global_route,$(TOP_SETTINGS) $(TOP_VIEWS) $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc \
 	  flow/ptr_top/route.mk flow/ptr_top/global_route.tcl,\
 	  $(TOP_ORFS) do-5_1_grt)
-	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_WORK)/global_route.odb
+	$(call copy_changed,$(TOP_RESULTS)/5_1_grt.odb,$(TOP_WORK)/global_route.odb)
 
 top-route: top-global-route
 	$(call keyed,$(TOP_WORK),route,$(TOP_SETTINGS) $(TOP_VIEWS) $(TOP_RESULTS)/5_1_grt.odb flow/ptr_top/route.mk,\
 	  $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
-	cp $(TOP_RESULTS)/5_route.odb $(TOP_WORK)/route.odb
+	$(call copy_changed,$(TOP_RESULTS)/5_route.odb,$(TOP_WORK)/route.odb)
 
 # Extraction and the final report. Only the touch-up writes a GDS, so the stages before it need no bank layout.
 top-final: top-route
 	$(call keyed,$(TOP_WORK),final,$(TOP_SETTINGS) $(TOP_VIEWS) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc \
 	  flow/ptr_top/route.mk flow/ptr_top/upper_rc.tcl,\
 	  $(TOP_ORFS) do-finish)
-	for kind in odb spef v; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_WORK)/route.$$kind || exit 1; done
+	$(foreach kind,odb spef v,$(call copy_changed,$(TOP_RESULTS)/6_final.$(kind),$(TOP_WORK)/route.$(kind)) &&) true
 
 # Repairs on the routed database, as an ECO round of a variant of its own. Only the touch-up below writes the final
 # database, so that a sign-off reading it is never handed the round's result midway.

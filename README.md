@@ -129,8 +129,8 @@ replace the 870 MHz ones in `build/checks` and `build/sims`. A missing input fai
 
     bash .ci/run
 
-It runs the model's self-test, the flat SPEF stitch, the views' port limits and the release check of the views on
-their test cases, then two lanes side by side: on the top, `signoff run --only
+It runs the model's self-test, the flat SPEF stitch and the views' port limits on their test cases, then two lanes
+side by side: on the top, `signoff run --only
 lock,design,bench,coverage,mutants`, synthesis, `signoff run --early` and `lock,design` of the 900 MHz top
 configuration; on the bank, the flow through placement with its constraint gate, `signoff run --early`, the floorplan
 check and the same sign-off groups, and `lock,design` of the 900 MHz bank configuration. It exits 0 only when every
@@ -153,18 +153,17 @@ step it calls passes.
 
 `make signoff` builds both levels of both revisions to GDS, the 900 MHz ones by their ECO rounds, and runs
 `signoff` on the four configurations (`ptr_bank`, `ptr_top`, `ptr_bank_eco` and `ptr_top_eco` in `signoff/`). It then
-runs the own checks of each revision, `xcheck` once, and `make handoff`. Every step runs even when an earlier one
-fails, and the target fails at the end, naming the steps that failed. Note that `signoff` also exits 0 on SIGNOFF
-OPEN, so the verdict line of each run is read as well.
+runs the own checks of each revision, `xcheck` once, and `make handoff`. The steps run two at a time, each once the
+builds it reads are done, and a step whose prerequisite failed is skipped. The target fails at the end, naming the
+steps that failed or were skipped. Note that `signoff` also exits 0 on SIGNOFF OPEN, so the verdict line of each run
+is read as well.
 
 The top is implemented on the bank's released views in `views/ptr_bank` (LEF and Liberty at the slow, typical and
 fast corners), which `make bank-release` writes from the bank's build, each file with a first line that names its
-generator. The top's build therefore runs beside the bank's: `make signoff` runs two lanes at once, the bank's build
-and sign-off, and the top's build up to its ECO round; the top's touch-up, which writes its GDS with the bank's
-layout, then waits for the bank. Before it, `make bank-release-check` compares the bank's built views with the
-release line by line and fails on any difference, because sign-off times the top on the built views. When the bank
-changes, `make bank-release` and a rebuild of the top from its floorplan follow. `make release-views-case` shows the
-check failing on a changed line, a missing generator line and a missing file.
+generator. The top's build therefore runs beside the bank's, and only its touch-up, which writes the GDS with the
+bank's layout, waits for the bank. Sign-off of the bank holds the release to the views just built (`[[rebuilt]]` in
+`signoff/ptr_bank.toml`), and the touch-up runs that check first, because sign-off times the top on the built views.
+When the bank changes, `make bank-release` and a rebuild of the top from its floorplan follow.
 
 The bank runs at 8 threads and the top at 7 (`NUM_CORES`), and each stage is redone only when the content of its
 inputs changes. `build/` holds every result and is never committed.
