@@ -1,4 +1,4 @@
-.PHONY: scan-shift scan-shift-900 scan-shift-broken xcheck xcheck-broken
+.PHONY: scan-shift scan-shift-900 scan-shift-broken xcheck xcheck-broken xcheck-broken-run
 
 SIM_WORK = build/sims
 SIM900_WORK = $(SIM_WORK)/900
@@ -17,13 +17,13 @@ scan-shift scan-shift-900:
 	TMPDIR=/tmp python3 scripts/scan_shift.py --bank $(SCAN$(REVISION)_BANK_NETLIST) --top $(SCAN$(REVISION)_TOP_NETLIST) \
 	  --work $(SIM$(REVISION)_WORK)/scan --threads 2
 
-# Expected to fail. The copy ties the scan enable of one bank flop low, which breaks one chain of the bank and of
-# every top chain through that chain.
+# The copy ties the scan enable of one bank flop low, which breaks one chain of the bank and of every top chain
+# through that chain. The target passes when the shift fails on it.
 scan-shift-broken:
 	mkdir -p $(SIM_WORK)/scan_broken
 	sed -f tests/cases/scan_enable_stuck.sed $(SCAN_BANK_NETLIST) > $(SIM_WORK)/scan_broken/ptr_bank.v
 	! cmp -s $(SCAN_BANK_NETLIST) $(SIM_WORK)/scan_broken/ptr_bank.v
-	TMPDIR=/tmp python3 scripts/scan_shift.py --bank $(SIM_WORK)/scan_broken/ptr_bank.v --top $(SCAN_TOP_NETLIST) \
+	! TMPDIR=/tmp python3 scripts/scan_shift.py --bank $(SIM_WORK)/scan_broken/ptr_bank.v --top $(SCAN_TOP_NETLIST) \
 	  --work $(SIM_WORK)/scan_broken --threads 2
 
 # FOUR-STATE RUN AFTER RESET
@@ -46,8 +46,11 @@ endef
 xcheck:
 	$(call xcheck_run,$(SIM_WORK)/xcheck,$(XCHECK_RTL))
 
-# Expected to fail. The copy of the top leaves dec1_valid undriven.
+# The copy of the top leaves dec1_valid undriven. The target passes when the run fails on it.
 xcheck-broken:
+	! $(MAKE) --no-print-directory xcheck-broken-run
+
+xcheck-broken-run:
 	mkdir -p $(SIM_WORK)/xcheck_broken
 	sed -f tests/cases/xcheck_undriven_valid.sed rtl/ptr_top.sv > $(SIM_WORK)/xcheck_broken/ptr_top.sv
 	! cmp -s rtl/ptr_top.sv $(SIM_WORK)/xcheck_broken/ptr_top.sv

@@ -3,6 +3,9 @@ import os
 import re
 import sys
 
+if len(sys.argv) != 2 or sys.argv[1].startswith("-"):
+    sys.exit("usage: check_floorplan.py PLACED_ODB")
+
 try:
     import odb
 except ImportError:
@@ -213,8 +216,6 @@ def check_chains(block, failures):
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: check_floorplan.py PLACED_ODB")
     database = odb.read_db(odb.dbDatabase.create(), sys.argv[1])
     if database is None:
         sys.exit(f"cannot read {sys.argv[1]}")

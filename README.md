@@ -118,7 +118,8 @@ The project's own checks stand beside sign-off and measure only what sign-off do
 | Four-state reset run | `xcheck` | no control output of the top is unknown after reset, in Icarus with a little traffic, on the RTL that both revisions share |
 | Bank current in the top's IR | `top-ir-banks` | the top's static IR with each bank's current spread over its M5 pins and 2 mW for each SRAM, beside sign-off's, which puts a bank's whole current on one node |
 
-Each was seen to fail on a bad input (`scan-shift-broken`, `xcheck-broken`, and the inputs named in the scripts).
+Each was seen to fail on a bad input. `make scan-shift-broken` and `make xcheck-broken` pass when their check fails on
+a broken copy, and the other scripts name the inputs they were seen to fail on.
 A check has one recipe for both revisions. The target without a number reads the 870 MHz final databases,
 extractions and netlists, and the one ending in `-900` reads those of `build/ptr_bank_900` and `build/ptr_top_900`,
 the bank's 900 MHz views, the modes and SDC files of the 900 MHz sign-off configurations, and for flat timing the
