@@ -52,3 +52,5 @@ about 200 ps, and the SRAM clock pins arrive up to 80 ps after the register mean
 been measured yet.
 
 Not run: routing, extraction, sign-off timing.
+
+runs/ptr_bank_place.png shows the bank of this run.

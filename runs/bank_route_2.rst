@@ -89,3 +89,5 @@ The slew misses sit on the leaves of the scan-enable tree, which the flow sizes 
 The next round should give the flow's design repair a slew margin (``SLEW_MARGIN``) or repair the tree on the routed
 database. Hold inside the bank is only 3.3 ps, less than the 4 to 6 ps that flat timing has been seen to lose
 against a block timed alone, and flat timing has not been run yet.
+
+runs/ptr_bank_route.png shows the bank of this run.

@@ -216,3 +216,6 @@ What stays open
   buffers included, until the reroute. The trim and the setup and hold repairs after it work on those stale figures,
   which is one reason why hold at FF came out at +0.36 ps from a 3 ps margin. A trial that measured the bank input
   slew again after splits saw the count rise for the same reason.
+
+runs/ptr_top_eco_2.png shows the whole die after touch-up B, and runs/ptr_top_eco_2_channel.png the north mouth
+of the center channel with its repeaters.

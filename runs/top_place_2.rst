@@ -44,3 +44,5 @@ check off the ingress entry select.
 The fast view of the bank shows a clock-to-output of -0.38 ps on ``credit_lane0`` (hold report of this run), which
 cannot be right for a register output behind a 147 ps tree. The views are not trusted for hold until that is
 understood. Not run: clock tree, routing, static IR.
+
+runs/ptr_top_place.png shows this placement.

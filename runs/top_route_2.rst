@@ -197,3 +197,5 @@ endpoints of each group, and every one listed is a top register on those paths. 
 shift mode passes everywhere, banks included.
 The SRAM delays come from typical-only views, so these are estimates. 2,753 drivers had no parasitics, none of
 them with loads.
+
+runs/ptr_top_route.png shows the routed top of this run.
