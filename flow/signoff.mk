@@ -70,7 +70,7 @@ check-targets check-targets-900:
 # FLAT TIMING
 # Each corner and mode has an sta session of its own, because a mode's port delays cannot be taken back once
 # read, and the slow and fast views are never loaded together. The sessions run one after another, since one
-# takes about 19 GB with estimated parasitics.
+# takes about 19 GB.
 FLAT_CORNERS ?= slow:SS fast:FF
 FLAT_MODES ?= func shift
 FLAT_SDC_DIR ?= $(HANDOFF_WORK)/870/ptr_top

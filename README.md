@@ -144,7 +144,7 @@ step it calls passes.
     make bank-release   # bank: its views copied into views/ptr_bank, the release that the top is built on
     make top-eco        # top: synthesis to routing, final report and the ECO round on the released bank views
     make top-touchup    # top: slew and hold repair on the ECO round's extraction, the final database and GDS
-    make bank900        # bank, 900 MHz: ECO rounds on the routed 870 MHz bank, and bank900-views for the top
+    make bank900-views  # bank, 900 MHz: ECO rounds on the routed 870 MHz bank, then its views for the top
     make top900         # top, 900 MHz: ECO round on the routed 870 MHz top, against the bank's 900 MHz views
     make handoff        # GDS, LEF, Liberty, netlist, SPEF and SDC of each level and revision
     make top-picture    # top: layout picture of the final database
