@@ -501,16 +501,23 @@ Every bank input is registered at the bank's pins and every output comes straigh
 path is a single wire between two registers. We give the top the larger share because it holds the longer wire and the
 fanout of the broadcast.
 
-* Inputs start at the repeater registers at the spine center. The farthest bank pins are 131 um along the spine from
-  the center (banks 0, 3, 4 and 7, pins at the middle of their spine edge) plus up to 30 um across it, about 160 um.
+* Inputs start at the repeater registers at the spine center, x = 413.248 / 2 = 206.6 um. Banks 0, 3, 4 and 7 are
+  the farthest. Bank 0 spans x = 5 to 98.3 um, so its middle is at 5 + 93.312 / 2 = 51.7 um, 155.0 um from the
+  center. Its pins may stand from 18.7 to 74.6 um along its edge (see `Bank outline`_), which puts the farthest pin
+  at x = 5 + 18.7 = 23.7 um, 182.9 um from the center. A pin row of the least width (38.2 um) centered on the bank
+  would end at 174 um, but the pin placer may use the whole stretch. The pins face the spine 30 um from its center
+  line, so the farthest bank pin is about 183 + 30 = 213 um from the repeaters. Banks 3, 4 and 7 are the same by
+  symmetry.
 * Outputs start at the result, credit and status flops. The execute pipelines stand beside the limit RAMs, about
-  100 um inside the bank from its pins, so the farthest result travels about 100 + 160 = 260 um to the join input.
+  100 um inside the bank from its pins, so the farthest result travels about 100 + 213 = 313 um to the join input.
 * Both budgets are 60% of the ``clk`` period outside the bank, 689.7 ps at 870 MHz. The bank keeps 459.8 ps, or
   425.3 ps after uncertainty, for a pin-to-register or register-to-pin path.
 
-The wire delays below use the per-layer resistance and capacitance of the ASAP7 platform and are the unbuffered
-Elmore delay (0.5 RC for a single segment). They show that none of these wires is close to its share, so the bank's
-critical paths are its own execute cycle and forwarding loop.
+The wire delays below use the per-layer resistance and capacitance of the ASAP7 platform (M4 20.3 ohm and
+0.189 fF per um, M6 11.9 ohm and 0.176 fF per um) and are the unbuffered Elmore delay, 0.5 RC for a single segment.
+On the two-segment wire the M4 part also charges the M6 part, 2.03 x (18.9 / 2 + 37.5) + 2.53 x 37.5 / 2 = 143 ps.
+Even that wire, the longest and unbuffered, takes only about a fifth of the 689.6 ps share, so the bank's critical
+paths are its own execute cycle and forwarding loop.
 
 .. list-table::
    :header-rows: 1
@@ -523,11 +530,11 @@ critical paths are its own execute cycle and forwarding loop.
      - C
      - Delay
    * - center to farthest bank pin
-     - 160 um
+     - 213 um
      - M6
-     - 1.9 kohm
-     - 28 fF
-     - 27 ps
+     - 2.5 kohm
+     - 37.5 fF
+     - 47 ps
    * - execute flop to bank pin
      - 100 um
      - M4
@@ -535,11 +542,11 @@ critical paths are its own execute cycle and forwarding loop.
      - 19 fF
      - 19 ps
    * - execute flop to join input, unbuffered
-     - 260 um
+     - 313 um
      - M4 and M6
-     - 3.9 kohm
-     - 47 fF
-     - 103 ps
+     - 4.6 kohm
+     - 56.4 fF
+     - 143 ps
    * - west end to center
      - 170 um
      - M6
@@ -576,8 +583,10 @@ are 16.72 um wide at the RAM, which leaves 93.312 - 2 x 16.72 = 59.9 um between 
 inward. Queues, matrix and pending table sit at the pin edge, and the two execute pipelines in the middle beside the
 limit RAMs. The bank routes M1 to M5.
 
-The pins are on M5 near the middle of the spine edge, which is the south edge of the master. The 398 pins
-(288 inputs, 110 outputs) at every second M5 track (0.096 um) take 38 um of the 93.3 um edge.
+The pins are on M5 at the spine edge, which is the south edge of the master, between the two limit RAMs. The pin
+placer may use the edge from 2 um east of the west RAM to 2 um west of the east one, 18.7 to 74.6 um from the bank's
+west edge (``flow/ptr_bank/pins.tcl``). The 398 pins (288 inputs, 110 outputs) at every second M5 track (0.096 um)
+need 38.2 um of that 55.9 um stretch.
 
 Top outline and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~
