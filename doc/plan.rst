@@ -51,8 +51,9 @@ for each, and these are the planned sizes.
 * Top: about 36,000 cells of its own (run record "Top placement on stand-in bank views"), of which the join unit takes
   about 20,500. Each of the 16 sub-bank result ports can write any of the 64 reorder entries (32 per lane), so every
   entry of the result store has a 16-way write select.
-* Routed, with scan, clock trees and repair buffers, the bank has 41,103 cells (run record "Bank ECO round, third
-  version") and the top 42,361 (run record "Top route 2 (first GDS of the top)").
+* Routed, with scan, clock trees and repair buffers, the 870 MHz bank has 41,103 cells and the top 43,909 of its own,
+  taps, fill and decaps left out. These are the counts before the edits in the round checks of the run records
+  "Bank 900 MHz, ECO round 1" and "Top 900 MHz, ECO round 1".
 
 Slots and storage
 -----------------
@@ -293,7 +294,8 @@ top-to-bank inputs (scan inputs aside). Left alone, a bank tree of about 200 ps 
 nearly all of them.
 
 * The bank's insertion delay at its port registers is held to about 200 ps at the slow corner. The routed bank
-  (93.312 x 181.44 um) measures 174.1 to 189.7 ps (runs/bank_eco_3.rst). The bank's Liberty view carries it.
+  (93.312 x 181.44 um) measured 174.0 to 189.7 ps at its 388 port registers, mean 182.2 ps, before its ECO round
+  (run record "Bank route 2 (GDS, sign-off and a timing ECO)"). The top's clock flow takes 174.1 to 189.7 ps.
 * The top's tree balances every top register, the west-edge port registers included, to the bank port registers within
   30 ps. The top's own registers are therefore clocked about 200 ps after the bank clock pins.
 * With 30 ps of skew and 8 ps of hold uncertainty, a hold path needs at least about 38 ps plus the capture flop's hold
@@ -477,9 +479,12 @@ AXI4-Lite and status ports on the south edge.
    * - ECO instances per master and round
      - at most 3%
      -
-     - about 1,230 bank, 1,270 top
+     - 1,085 bank, 1,075 top
 
-The ECO figures take 3% of the routed cell counts, taps and fill left out (41,103 in the bank and 42,361 at the top).
+The ECO round check (``scripts/eco_round_check.tcl``) counts the cells that a round touches against the master's
+synthesized cells, which are fewer than the routed ones. Its lines in the run records "Bank 900 MHz, ECO round 1" and
+"Top 900 MHz, ECO round 1" give 36,198 synthesized cells in the bank and 35,860 at the top, so 3% allows 1,085 and
+1,075 cells.
 
 The 65% delays come from the session engine, which finishes its parse in the cycle it hands an order over and launches
 each decision in the cycle it arrives. That leaves 35% of the period inside the top for the order and decision ports,
@@ -595,15 +600,17 @@ Top outline and channels
 * Height: 2 x 181.44 + 60 (spine) + 2 x 4 (north and south borders) = 430.88 um.
 * Die area: 413.248 x 430.88 = 0.178 mm2, of which the banks take 8 x 16,930.5 = 135,444 um2 (76%).
 
-The channels between banks in a row are plain and 10 um wide, within the specification's 12 um. They carry the top's
+The channels between banks in a row are plain and 10 um wide, within the specification's 12 um. The flow places
+each bank on the site grid of the top's rows (``flow/ptr_top/banks.tcl``), so a channel is not exactly 10 um, and
+check-targets measured 9.984 um (run record "Top route 2 (first GDS of the top)"). The channels carry the top's
 M5 straps and rails. The center channel, between banks 1 and 2 and between banks 5 and 6, also carries the execution
 report and AXI wires to the spine center. The spine's height is set by its wires and not by its cells.
 
-On the routed top before its ECO round (run record "Top route 2 (first GDS of the top)"), ``make check-targets``
-finds 41,945 of the top's 42,361 cells in the spine, 5,748 um2 in 23,944 um2 of spine rows. The spine's own
-utilization is therefore 24.0%, which leaves room for the sizing and buffers of the 900 MHz ECO rounds. The other 416
-cells are repeaters and tie cells in the channels and edge strips. The 79.6% that the same check reports for the whole
-core counts the eight banks as macros.
+After the top's ECO round, ``make check-targets`` reads a spine utilization of 24.2% of the 23,943.7 um2 of rows
+between the bank rows, on the round's extracted database and again after its touch-up (run record "Top ECO 1 (the
+rebuilt top's ECO round)"). That leaves room for the sizing and buffers of the 900 MHz ECO rounds. No run record
+gives the figure for touch-up B of the run record "Top ECO 2". The 79.6% that the same check reported for the whole
+core before the ECO round (run record "Top route 2 (first GDS of the top)") counts the eight banks as macros.
 
 The order and decision ports with the lane ingress and decision registers are at the west end of the spine. The
 repeaters, join unit and AXI slave are at the center. The execution-report pins are on the north edge above the center
@@ -687,8 +694,8 @@ Grid
 * Top: M1 and M2 rails and M5 straps in the spine and channels for the top's own cells, then M6, M7, M8 and M9 over
   everything, joined to the bank straps by V5.
 * Bumps: VDD and VSS alternate on M9 at about 35 um, so the bumps of one rail are 35 x 1.41 = 49.5 um apart. They are
-  placed over the channels as well as over the banks, and the top's ``power.sources`` lists the strap points under each
-  bump pad.
+  placed over the channels as well as over the banks. ``flow/ptr_top/power_sources.toml``, which sign-off reads as
+  the top's ``power.sources``, lists the strap points under each bump pad.
 
 IR-drop split
 ~~~~~~~~~~~~~
@@ -707,8 +714,9 @@ the top, whose path from the bumps through M9 down to the bank straps is the lon
 * The bank path is therefore well inside its 1.89 mV. The strap segments between V5 vias and the macros' own rails are
   not in this estimate, and the measured 1.48 mV includes them.
 * Top: 8 x 40.8 mA of banks plus 15 mA for the top's own cells (9.7 mW of logic in the top's sign-off run before its
-  ECO round) is 342 mA. The die holds about 10 x 12 bump sites, 60 for each rail, so each VDD bump carries about
-  5.7 mA. The top's 13.86 mV then allows an effective 2.4 ohm from a bump to the farthest strap it feeds.
+  ECO round) is 342 mA. The bump plan has 11 columns and 11 rows of pads, 60 for VDD and 61 for VSS, so each VDD
+  bump carries about 5.7 mA. The top's 13.86 mV then allows an effective 2.4 ohm from a bump to the farthest strap
+  it feeds.
 * Every channel has a macro column on each side, about 2 x 10 mW in a stripe under 45 um wide, which is why bumps are
   placed over the channels too.
 
@@ -724,15 +732,21 @@ grid and clock tree frozen. They use sizing, Vt swaps, buffering and legal moves
 each master per round, and each round is proved equivalent to the frozen RTL. A bank ECO changes the master and so all
 eight copies.
 
-To leave that room, the 870 MHz closure repairs setup to about 40 ps of slack where this is cheap, keeps SLVT under
-15% and leaves whitespace near the critical paths (broadcast, return and forwarding loop).
+To leave room, the 870 MHz closure keeps SLVT under 15% and leaves whitespace near the critical paths (broadcast,
+return and forwarding loop). Its ECO rounds repair setup with a 20 ps margin (``BANK_ECO_SETUP_MARGIN`` in the
+Makefile, ``TOP_ECO_SETUP_MARGIN`` in ``flow/ptr_top/top.mk``). The 870 MHz sign-off runs read +10.1 ps in the bank
+and +13.0 ps at the top (``runs/signoff.csv``, run records "Bank ECO round, third version" and "Top ECO 2"), so the
+900 MHz rounds must gain about 27 ps in the bank and 24 ps at the top. SLVT stood at 9.72% of the bank's cells and
+5.19% of the top's before their first 900 MHz rounds (run records "Bank 900 MHz, ECO round 1" and "Top 900 MHz, ECO
+round 1").
 
 Verification
 ------------
 
-The specification and a Python reference model come before the RTL. Two small Murphi models run before the join and
-pipeline RTL, one of the join protocol with its pending-entry grants and command handshake, and one of a sub-bank
-pipeline cycle by cycle with its forwarding, fills and releases. They are described in :doc:`models`.
+The specification and a Python reference model come before the RTL. Three small Murphi models in ``model/`` run
+before the join and pipeline RTL: one of the join protocol with its pending-entry grants, one of the command
+handshake between ``clk`` and ``axi_clk`` under each reset, and one of a sub-bank pipeline cycle by cycle with its
+forwarding, fills and releases. They are described in :doc:`models`.
 
 The top testbench is self-checking and written from the specification by someone other than the RTL's author. The
 banks are tested where they stand, by the top's testbench. Its runs report these figures against the rates under
