@@ -100,13 +100,13 @@ Clocks
 deliver them from one source with their phase kept. Inside the block, ``axi_clk`` is balanced to ``clk`` at the
 registers that cross between them.
 
-The bank's insertion delay at its port registers is about 200 ps at the slow corner and is carried by its Liberty view
-(min and max clock tree path, listed under `Bank port budgets`_). The top balances its own registers to the bank port
-registers within 30 ps. Port budgets count from the mean clock arrival at the port registers, so the chip sees the
-block's insertion delay as clock latency only. The top's Liberty view carries its own insertion delay inside its setup,
-hold and clock-to-output arcs. Its clock tree path figures for ``clk`` read a minimum above the maximum for a rising
-edge at the slow corner (379.8 and 266.9 ps in the view of the top_route_2 database, 471.0 and 336.1 ps in that of the
-rebuilt top after its ECO round), so they must not be used to balance the chip's clock.
+The bank's insertion delay at its port registers is held to about 200 ps at the slow corner, and its figures are given
+under `Bank port budgets`_. The top balances its own registers to the bank port registers within 30 ps. Port budgets
+count from the mean clock arrival at the port registers, so the chip sees the block's insertion delay as clock latency
+only. The top's Liberty view carries its own insertion delay inside its setup, hold and clock-to-output arcs. Its clock
+tree path figures for ``clk`` read a minimum above the maximum for a rising edge at the slow corner (379.8 and 266.9 ps
+in the view of the top_route_2 database, 471.0 and 336.1 ps in that of the rebuilt top after its ECO round), so they
+must not be used to balance the chip's clock.
 
 Pins
 ----
@@ -409,6 +409,14 @@ no timed path crosses in this mode.
      - 121.5 to 165.0
      - 102.8 to 139.1
 
+The minimum and maximum clock tree path of the Liberty view span every register of the bank. The top balances to the
+port registers alone, which lie in a narrower range. Its clock tree and touch-up take their insertion at the slow
+corner as 174.1 to 189.7 ps and aim at 182 ps, the middle of that range (``BANK_PORT_INSERTION`` in
+``flow/ptr_top/cts.mk``, ``TOP_TOUCHUP_BANK_PORT_INSERTION`` in ``flow/ptr_top/top.mk``). The bank's check-targets
+measures this range and fails when it differs from those settings. On the 870 MHz bank before its ECO round it read
+174.0 to 189.7 ps at the 388 port registers, mean 182.2 ps (run record "Bank route 2 (GDS, sign-off and a timing
+ECO)"). No run record gives it for the 900 MHz bank.
+
 Reset and bring-up
 ------------------
 
@@ -462,14 +470,19 @@ stage.
 Power and bumps
 ---------------
 
-The block has one supply pair, VDD and VSS, at 0.63 V at the slow corner. The IR figures below assume the bump plan of
-the top's ``power.sources`` list, and the chip must place its bumps there.
+The block has one supply pair, VDD and VSS, at 0.63 V at the slow corner. The IR figures below assume the bump plan
+in ``flow/ptr_top/power_sources.toml``, which sign-off reads as the top's ``power.sources`` list and
+``make top-power-sources`` writes from the floorplan. The chip must place its bumps there. Each entry of the list is
+one source point on an M9 strap of its rail under a bump pad, written as the layer and the x and y position in um
+(``["M9", 41.000, 69.460]``).
 
-* Pads of 16 x 16 um on M9, in columns at a third of the bank pitch (34.4 um) with one column over every channel, and
-  in rows 35 um apart about the spine center.
+* Pads of 16 x 16 um on M9, in 11 columns at a third of the bank pitch (34.4 um) with one column over every channel,
+  and in 11 rows 35 um apart about the spine center.
 * VDD and VSS alternate along both columns and rows, so each rail's nearest bumps lie on the diagonal, about 49 um
-  apart. There are 50 VDD and 53 VSS pads.
-* Each pad feeds the M9 straps at nine points under it, 6 um apart.
+  apart. There are 60 VDD and 61 VSS pads.
+* Under each pad the list has three points 6 um apart along every M9 strap of the pad's rail that the pad covers. The
+  straps of one rail are 6 um apart, so a pad covers two or three of them and has six or nine points, 456 for VDD and
+  483 for VSS in all.
 
 .. list-table::
    :header-rows: 1
@@ -486,10 +499,11 @@ the top's ``power.sources`` list, and the chip must place its bumps there.
      - eight banks at 40.8 mA and about 15 mA for the top's own cells
    * - static IR drop, bank
      - 0.21% (limit 0.3%)
-     - bank sign-off
+     - bank sign-off (run record "Bank rebuild 1 (make from an empty build folder)")
    * - static IR drop, top
      - 1.69% VDD, 1.46% VSS (limit 2.2%)
-     - top sign-off on the rebuilt top before its ECO round
+     - top sign-off on the rebuilt top before its ECO round (run record "Top route 4 (rebuilt top to GDS, before its
+       ECO round)")
 
 The specification's 2.5% per rail is shared between the levels, because their drops add, and it counts from the bump
 pads. Any drop in the package and the chip's bump connections comes on top of it.
