@@ -44,7 +44,7 @@ fixes. The runs named are those of the top testbench and of the flow.
    * - R4
      - As reported, the west-edge outputs would miss their 65% budget by 20 ps behind a 300 ps tree. This does not
        stand, because port budgets count from the mean clock arrival. What stands is that no latency budget was set,
-       leaving about 200 ps of skew on the 2,368 top-to-bank inputs.
+       leaving about 200 ps of skew on every registered top-to-bank input.
      - medium
      - The bank's insertion delay at its port registers is held to about 200 ps at the slow corner, and the top
        balances its registers to the bank port registers within 30 ps. ``axi_clk`` is balanced to ``clk`` at the

@@ -87,7 +87,7 @@ Clocks
      - core clock
    * - ``axi_clk``
      - ``axi_clk``
-     - 2298.9 ps
+     - 2298.8 ps
      - 2222.2 ps
      - half of ``clk``, synchronous, rising edges aligned with every other ``clk`` rising edge
    * - ``scan_clk``
@@ -171,8 +171,8 @@ The outside delay is the part of the period that the chip uses, for inputs and f
      - 5 ns
      - 5 ns
 
-The share left inside the top, after the setup uncertainty of 3% of the period, is 367.8 ps (355.6 ps at 900 MHz) for
-the order and decision ports, 597.7 ps (577.8 ps) for the reports and 1080.4 ps (1044.4 ps) for the AXI and status
+The share left inside the top, after the setup uncertainty of 3% of the period, is 367.8 ps (355.5 ps at 900 MHz) for
+the order and decision ports, 597.7 ps (577.7 ps) for the reports and 1080.4 ps (1044.4 ps) for the AXI and status
 ports. Each of these ports meets a register next to its pins.
 
 ``rst_n`` and ``axi_rst_n`` are asynchronous. Their paths to the synchronizers are bounded at 1.0 ns and have no hold
@@ -521,7 +521,7 @@ session engine is approved for its own speed-up. The following stay as they are 
 
 What changes:
 
-* ``clk`` goes from 1149.4 to 1111.1 ps and ``axi_clk`` from 2298.9 to 2222.2 ps. Every port delay keeps its share of
+* ``clk`` goes from 1149.4 to 1111.1 ps and ``axi_clk`` from 2298.8 to 2222.2 ps. Every port delay keeps its share of
   the period, and the setup uncertainty stays 3% of the period.
 * Cells are resized, swapped to another threshold voltage, buffered or moved, on at most 3% of the instances of each
   master in a round. The netlist, GDS, Liberty and SPEF of each level therefore differ between the revisions, and the

@@ -289,9 +289,9 @@ Clock latency budget
 ~~~~~~~~~~~~~~~~~~~~
 
 Sign-off counts port budgets from the mean clock arrival at the registers, so insertion delay does not consume them.
-What needs a budget is the skew between the top's registers and the bank's port registers on the 8 x 282 = 2,256
-top-to-bank inputs (scan inputs aside). Left alone, a bank tree of about 200 ps against unbalanced top registers would put hold repair on
-nearly all of them.
+What needs a budget is the skew between the top's registers and the bank's port registers on every registered
+top-to-bank input (see `Bank outline`_). Left alone, a bank tree of about 200 ps against unbalanced top registers
+would put hold repair on nearly all of them.
 
 * The bank's insertion delay at its port registers is held to about 200 ps at the slow corner. The routed bank
   (93.312 x 181.44 um) measured 174.0 to 189.7 ps at its 388 port registers, mean 182.2 ps, before its ECO round
@@ -446,7 +446,7 @@ AXI4-Lite and status ports on the south edge.
      - 1111.1 ps
    * - ``axi_clk`` period
      - twice ``clk``
-     - 2298.9 ps
+     - 2298.8 ps
      - 2222.2 ps
    * - ``scan_clk`` period (shift)
      - 100 MHz
@@ -455,7 +455,7 @@ AXI4-Lite and status ports on the south edge.
    * - setup uncertainty, ``clk``
      - 3% of the period
      - 34.5 ps
-     - 33.3 ps
+     - 33.4 ps
    * - setup uncertainty, ``axi_clk``
      - 3% of the period
      - 69.0 ps
@@ -480,6 +480,9 @@ AXI4-Lite and status ports on the south edge.
      - at most 3%
      -
      - 1,085 bank, 1,075 top
+
+The constraints round 3% of the period up to the next 0.1 ps, which gives 33.4 ps for ``clk`` at 900 MHz. Sign-off's
+900 MHz limits hold 33.3 ps as the least setup uncertainty they accept.
 
 The ECO round check (``scripts/eco_round_check.tcl``) counts the cells that a round touches against the master's
 synthesized cells, which are fewer than the routed ones. Its lines in the run records "Bank 900 MHz, ECO round 1" and
@@ -515,7 +518,7 @@ fanout of the broadcast.
   symmetry.
 * Outputs start at the result, credit and status flops. The execute pipelines stand beside the limit RAMs, about
   100 um inside the bank from its pins, so the farthest result travels about 100 + 213 = 313 um to the join input.
-* Both budgets are 60% of the ``clk`` period outside the bank, 689.7 ps at 870 MHz. The bank keeps 459.8 ps, or
+* Both budgets are 60% of the ``clk`` period outside the bank, 689.6 ps at 870 MHz. The bank keeps 459.8 ps, or
   425.3 ps after uncertainty, for a pin-to-register or register-to-pin path.
 
 The wire delays below use the per-layer resistance and capacitance of the ASAP7 platform (M4 20.3 ohm and
@@ -590,8 +593,9 @@ limit RAMs. The bank routes M1 to M5.
 
 The pins are on M5 at the spine edge, which is the south edge of the master, between the two limit RAMs. The pin
 placer may use the edge from 2 um east of the west RAM to 2 um west of the east one, 18.7 to 74.6 um from the bank's
-west edge (``flow/ptr_bank/pins.tcl``). The 398 pins (288 inputs, 110 outputs) at every second M5 track (0.096 um)
-need 38.2 um of that 55.9 um stretch.
+west edge (``flow/ptr_bank/pins.tcl``). The bank has 398 pins, 288 inputs and 110 outputs. The inputs are ``clk``,
+the five scan inputs (``scan_en``, ``scan_in[3:0]``) and 282 inputs that are registered at the pins, and four of the
+outputs are ``scan_out[3:0]``. At every second M5 track (0.096 um) the pins need 38.2 um of the 55.9 um stretch.
 
 Top outline and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -726,7 +730,7 @@ estimate here differ, the run counts.
 900 MHz revision
 ----------------
 
-The period shrinks from 1149.4 ps to 1111.1 ps, 38.3 ps, and the setup uncertainty from 34.5 ps to 33.3 ps, so every
+The period shrinks from 1149.4 ps to 1111.1 ps, 38.3 ps, and the setup uncertainty from 34.5 ps to 33.4 ps, so every
 path must gain about 37 ps. The ECO rounds work on the routed 870 MHz databases with logic, pins, SRAM placement, power
 grid and clock tree frozen. They use sizing, Vt swaps, buffering and legal moves, touch at most 3% of the instances of
 each master per round, and each round is proved equivalent to the frozen RTL. A bank ECO changes the master and so all
