@@ -167,7 +167,9 @@ names the run that shows the fix so far.
    * - T6
      - Two shift-mode endpoints (``credit_exe`` QN to SI) missed hold by 0.014 ps after extraction.
      - low
-     - The top's ECO repairs hold with a 10 ps margin, which covers the 6 ps by which flat timing reads hold worse.
+     - The top's ECO round repairs hold with a 10 ps margin. The touch-up keeps 6 ps, because flat timing read the
+       order inputs' hold 0.7 ps worse than sign-off and the touch-up's edits are timed on the old extraction until
+       the reroute.
      - slack after the ECO round: -0.84 ps at three order-port endpoints, where the repair stopped on its estimates
        (RSZ-0064); +4.4 ps after the touch-up stage, which repairs on the round's extraction (runs/top_eco_1.rst)
    * - T7
@@ -235,7 +237,7 @@ names the run that shows the fix so far.
      - The top's touch-up reads copies of the views with the library's 320 ps on every input, so its slew repair
        takes those nets. check-targets measures every bank input pin, and flat timing judges slew on the joined
        nets. The views themselves should carry the limit when the top is next built from its floorplan, so that
-       sign-off judges it too.
+       sign-off judges it too. Superseded by T17, whose views carry the port limits in place of these copies.
      - check-targets fails on the touch-up without it (332 pins) (runs/top_eco_2.rst)
    * - T15
      - The touch-up's setup repair stopped with EST-0104 (inconsistent parasitics state) after the clock trim had
