@@ -330,7 +330,7 @@ takes the size from BUFx2 to BUFx6f that brings the tap's mean arrival closest t
 tree is built, from the estimated arrivals (``flow/ptr_top/clock_balance.tcl``).
 
 * A ``clk`` tap aims at the mean bank clock pin plus 182 ps, the middle of the bank port registers' insertion
-  (174.1 to 189.7 ps at the slow corner, measured on the bank's routed database).
+  (174.1 to 189.7 ps at the slow corner, as the top's flow takes it under `Clock latency budget`_).
 * An ``axi_clk`` tap aims at the mean arrival of the ``clk`` registers that cross to or from ``axi_clk``.
 * Arrivals are compared without the OCV derates, because the bank's insertion is a nominal figure.
 
