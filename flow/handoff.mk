@@ -35,7 +35,7 @@ TOP_900_GDS ?= build/ptr_top_900/final.gds
 TOP_900_FUNC_SDC ?= constraints/ptr_top_func_900.sdc
 TOP_900_SHIFT_SDC ?= constraints/ptr_top_shift.sdc
 
-handoff: handoff-bank-870 handoff-top-870 handoff-bank-900 handoff-top-900
+handoff: handoff-bank-870 handoff-top-870 handoff-bank-900 handoff-top-900 handoff-port-budgets
 
 # $(call handoff_level,LEVEL,REVISION,SOURCES,BANK_LIB) writes the views of one level. BANK_LIB, with {corner} in
 # its name, is given for the top, whose timing model is written with the bank's view of that corner loaded.
@@ -88,9 +88,9 @@ handoff-top-900: handoff-bank-900
 # PORT BUDGETS
 # The tables of the integration notes, from the bank's SDCs, its views and the flat-timing boundary reports.
 BUDGET_BOUNDARY_870 ?= build/checks/flat/boundary_slow_func.txt build/checks/flat/boundary_fast_func.txt
-BUDGET_BOUNDARY_900 ?=
+BUDGET_BOUNDARY_900 ?= build/checks/900/flat/boundary_slow_func.txt build/checks/900/flat/boundary_fast_func.txt
 
-handoff-port-budgets: handoff-bank-870
+handoff-port-budgets: handoff-bank-870 handoff-bank-900
 	python3 scripts/port_budgets.py --sdc-870 $(BANK_870_FUNC_SDC) --sdc-900 $(BANK_900_FUNC_SDC) \
 	  --lib-870 '$(HANDOFF_WORK)/870/ptr_bank/ptr_bank_{corner}.lib' \
 	  --lib-900 '$(HANDOFF_WORK)/900/ptr_bank/ptr_bank_{corner}.lib' \

@@ -174,9 +174,7 @@ def main():
         found = {corner: pattern.replace("{corner}", corner) for corner in CORNERS}
         found = {corner: path for corner, path in found.items() if os.path.isfile(path)}
         if "slow" not in found:
-            if revision == "870":
-                sys.exit(f"{pattern.replace('{corner}', 'slow')}: the slow view of the bank cannot be read")
-            continue
+            sys.exit(f"{pattern.replace('{corner}', 'slow')}: the slow view of the bank cannot be read")
         views[revision] = {corner: liberty_ports(path) for corner, path in found.items()}
     ports = views["870"]["slow"][0]
 
