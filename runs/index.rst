@@ -308,6 +308,16 @@ estimates.
      - 0
      - DRC and LVS pass
      - 36,198 cells synthesized
+   * - bank_rebuild_3
+     - 8bd3301 / 09c92ae
+     - bank
+     - GDS, released views, whole sign-off run
+     - +10.1 (sign-off, SS func)
+     - 0
+     - +9.6 (sign-off, FF)
+     - 0
+     - DRC and LVS pass
+     - 36,198 cells synthesized, 41,103 routed
    * - top_rebuild_1
      - 8bd3301 / 4887177
      - top
