@@ -21,7 +21,7 @@ Sign-off gives the figures of bank_rebuild_1 and bank_rebuild_2 to the femtoseco
 unchanged. The rebuilt check, new here, holds the released views to the ones just built::
 
     PASS  rebuilt      4 of 4 items passed, 1 s
-    figures: ... synth_cells=36198 die_area_um2=16931 ... power_mw=69.081 period_ns=1.1494 setup_slack_ns=0.010081 hold_slack_ns=0.009614 ...
+    figures: bench_orders_per_cycle=2 bench_same_slot_legs_per_cycle=1 bench_uncontended_latency_cycles=10 synth_cells=36198 die_area_um2=16931 core_area_um2=16830 cell_area_um2=5344.2 wire_length_um=3.4065e+05 power_mw=69.081 period_ns=1.1494 setup_slack_ns=0.010081 hold_slack_ns=0.009614 timed_endpoints=20040 exceptions=2 excepted_endpoints=0
     SIGNOFF PASS ptr_bank: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 The gate-level bench ran the tests added for the mutants (design review T18) on the routed netlist for the first

@@ -15,48 +15,46 @@ are in `runs/`.
 
 ## Targets and measured results
 
-Both levels of both revisions have given SIGNOFF PASS, at the commits named in the table, but neither revision is
-closed. Flat timing across the hierarchy failed on the signed-off 870 MHz top (119bcbc): 133 pins over their slew
-limit at SS, on nets that bank outputs drive and just inside bank inputs, and hold 0.4 ps short at two order inputs.
-The cause was that the bank's views carried none of its port budgets (doc/design_review.rst, T17). The views now
-give each output the load that the bank's own sign-off allowed and each input the slew that its own wire leaves
-room for, and the top is being built again from its floorplan on them, with a buffer in front of each bank output pin and
-more hold margin in its touch-up. Its placement shows no capacitance or slew miss (runs/top_rebuild_1.rst). Until
-that top and the 900 MHz rounds on it are signed off again, the top's figures below belong to the commits named.
+Neither revision is signed off at this commit. The bank partition at 870 MHz is: it was rebuilt by `make` from an
+empty build folder, repeats its earlier builds to the femtosecond, and gives SIGNOFF PASS with its views released in
+`views/ptr_bank` (runs/bank_rebuild_3.rst). The top at 870 MHz gave SIGNOFF PASS at 119bcbc, but flat timing across
+the hierarchy failed there (133 pins over their slew limit at SS, on nets that bank outputs drive and just inside
+bank inputs, and hold 0.4 ps short at two order inputs), because the bank's views carried none of its port budgets
+(design review T17). The top is being built again from its floorplan on the released views, which carry those
+budgets, with a buffer at the spine edge in front of each bank output pin that has more than one load or a far one.
+The 900 MHz figures below rest on the earlier top and bank databases. One `make signoff` from a clean checkout has
+not been run end to end.
 
-The bank was rebuilt by `make` from an empty build folder at the current scripts and gives SIGNOFF PASS with the
-figures of its earlier builds to the femtosecond (runs/bank_rebuild_2.rst), so the 900 MHz rounds start from the
-same database. One `make signoff` from a clean checkout has not been run end to end. Figures that rest on the SRAM
-macros' typical-only views, or on parasitics estimated before extraction, are estimates. Open items stand in
-`signoff/pending`.
+Figures that rest on the SRAM macros' typical-only views, or on parasitics estimated before extraction, are
+estimates. Open items stand in `signoff/pending`.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Orders per cycle, legs in different sub-banks | 2.0 | 2.000 | sign-off bench on the top, top_eco_2, touch-up B, 119bcbc | met in RTL simulation |
-| Same-slot legs per cycle | 1.0 | 1.000 | sign-off bench on the top, top_eco_2, touch-up B, 119bcbc | met in RTL simulation |
-| Latency, order in to decision out, uncontended | at most 13 cycles | 10 | sign-off bench on the top, top_eco_2, touch-up B, 119bcbc | met in RTL simulation |
-| Core clock, bank, 870 MHz | 1.1494 ns | setup +10.1 ps in sign-off (SS, both modes) | runs/bank_rebuild_2.rst, 0a4178d; runs/bank_rebuild_1.rst, 7a853dc | met (estimate: SRAM views are typical only) |
-| Hold, bank | 0 ps | +9.6 ps in sign-off (FF) | runs/bank_rebuild_2.rst, 0a4178d | met |
-| Core clock, top, 870 MHz | 1.1494 ns | setup +13.0 ps in sign-off after the touch-up (SIGNOFF PASS) | runs/top_eco_2.rst, touch-up B, 119bcbc | met |
-| Hold, top | 0 ps | +0.36 ps in sign-off at FF; flat timing -0.4 ps at 2 order inputs | runs/top_eco_2.rst, touch-up B, 119bcbc | met in sign-off, open in flat timing |
-| Slew, top | 0.32 ns | 0 misses in sign-off; 0 of 2,296 bank input pins over 320 ps (worst 306.8 ps); flat timing 133 pins at SS, up to 668.6 ps on nets from bank outputs | runs/top_eco_2.rst, touch-up B, 119bcbc | met in sign-off, open in flat timing |
-| Core clock, bank, 900 MHz | 1.1111 ns | setup +0.5 ps in sign-off after round 4 (-4.5 ps after round 2); hold +9.6 ps; SIGNOFF PASS | runs/bank_900_round_4.rst, 26a7c3a | met (estimate: SRAM views are typical only) |
-| 900 MHz ECO rounds, bank | at most 3% of instances a round, SLVT at most 28% | round 1 2.72%, round 2 0.48%, round 4 0.01%; SLVT 12.21% | runs/bank_900_round_1.rst, runs/bank_900_round_2.rst, runs/bank_900_round_4.rst, 26a7c3a | met |
-| Core clock, top, 900 MHz | 1.1111 ns | setup +13.4 ps, hold +0.33 ps in sign-off after round 1 (-0.09 ps before it); SIGNOFF PASS | runs/top_900_round_1.rst, 91da29e | met in sign-off; flat timing not run |
-| 900 MHz ECO rounds, top | at most 3% of instances a round, SLVT at most 28% | round 1 0.17% (60 cells); SLVT 5.32% | runs/top_900_round_1.rst, 91da29e | met |
-| Cells per partition | 26,000 planned | 36,198 synthesized, 41,103 routed | runs/bank_eco_3.rst, 24560b0 | corrected plan: about 36,000 |
-| Cells at the top | 18,000 planned | 35,860 own logic cells synthesized, 43,909 routed after the touch-up | check-targets on top_eco_2, touch-up B, 119bcbc | corrected plan: about 36,000 |
-| Partition utilization | 52% | 53.5% (cells and macros in the core, without taps and fill) | check-targets on bank_rebuild_1, 7a853dc | met (52% +/- 3 points) |
-| Spine utilization at the top | no target | 24.5% (cells over the spine's rows, without taps and fill) | check-targets on top_eco_2, touch-up B, 119bcbc | room for the 900 MHz ECO |
-| SLVT share per level | at most 28% | bank 9.7% of cells, top 5.2% | check-targets on bank_rebuild_1, 7a853dc, and top_eco_2, touch-up B, 119bcbc | met |
-| Channels between partitions | at most 12 um | 9.984 um; the two center channels hold 267 and 280 repeaters and one other cell | check-targets on top_eco_2, touch-up B, 119bcbc | met |
-| Bank insertion at port registers | about 200 ps, slow | 174.1 to 189.7 ps, mean 182.3 ps | check-targets on bank_rebuild_1, 7a853dc | met |
-| Top registers against bank port registers | within 30 ps | 24.2 ps on the extracted top (47.8 ps before the threshold trim) | check-targets on top_eco_2, touch-up B, 119bcbc | met |
-| `axi_clk` against `clk` at the crossing registers | balanced (30 ps) | 27.7 ps on the extracted top (35.1 ps before the threshold trim) | check-targets on top_eco_2, touch-up B, 119bcbc | met |
-| Static IR drop | 2.2% top, 0.3% bank (2.5% per rail) | bank 0.21%; top passes in sign-off after the touch-up (1.69% VDD and 1.46% VSS before the ECO round) | runs/bank_rebuild_1.rst, 7a853dc; runs/top_eco_2.rst, 119bcbc | met at both levels |
-| Flat timing across the hierarchy | no miss | setup passes (+10.1 ps SS); hold -0.4 ps at 2 order inputs at FF; 133 slew misses at SS (42 at FF) | flat-timing (script of dde6d19) on top_eco_2, touch-up B, 119bcbc | open (doc/design_review.rst, T12 and T16 fixed, T14) |
-| Coverage | 90% lines and branches | passes in sign-off on both levels | sign-off coverage on bank_rebuild_1, 7a853dc, and top_eco_2, touch-up B, 119bcbc | met |
-| Mutants | 26 of 30, 14 of 20 in control | pass in sign-off on both levels | sign-off mutants on bank_rebuild_1, 7a853dc, and top_eco_2, touch-up B, 119bcbc | met |
+| Orders per cycle, legs in different sub-banks | 2.0 | 2.000 | sign-off bench on the bank, runs/bank_rebuild_3.rst, 09c92ae | met in RTL simulation |
+| Same-slot legs per cycle | 1.0 | 1.000 | sign-off bench on the bank, runs/bank_rebuild_3.rst, 09c92ae | met in RTL simulation |
+| Latency, order in to decision out, uncontended | at most 13 cycles | 10 | sign-off bench on the bank, runs/bank_rebuild_3.rst, 09c92ae | met in RTL simulation |
+| Core clock, bank, 870 MHz | 1.1494 ns | setup +10.1 ps in sign-off (SS, both modes) | runs/bank_rebuild_3.rst, 09c92ae | met (estimate: SRAM views are typical only) |
+| Hold, bank | 0 ps | +9.6 ps in sign-off (FF) | runs/bank_rebuild_3.rst, 09c92ae | met |
+| Core clock, top, 870 MHz | 1.1494 ns | setup +13.0 ps in sign-off after the touch-up (SIGNOFF PASS) | runs/top_eco_2.rst, touch-up B, 119bcbc | met there, top being rebuilt |
+| Hold, top | 0 ps | +0.36 ps in sign-off at FF; flat timing -0.4 ps at 2 order inputs | runs/top_eco_2.rst, touch-up B, 119bcbc | open in flat timing, top being rebuilt |
+| Slew, top | 0.32 ns | 0 misses in sign-off; flat timing 133 pins at SS, up to 668.6 ps on nets from bank outputs | runs/top_eco_2.rst, touch-up B, 119bcbc | open in flat timing (T17), top being rebuilt |
+| Core clock, bank, 900 MHz | 1.1111 ns | setup +0.5 ps, hold +9.6 ps in sign-off after round 4 (SIGNOFF PASS) | runs/bank_900_round_4.rst, 26a7c3a | met on the earlier bank database (estimate: SRAM views are typical only) |
+| 900 MHz ECO rounds, bank | at most 3% of instances a round, SLVT at most 28% | round 1 2.72%, round 2 0.48%, round 4 0.01% | runs/bank_900_round_1.rst, runs/bank_900_round_2.rst, runs/bank_900_round_4.rst | met |
+| Core clock, top, 900 MHz | 1.1111 ns | setup +13.4 ps, hold +0.33 ps in sign-off after round 1 (SIGNOFF PASS) | runs/top_900_round_1.rst, 91da29e | met in sign-off on the earlier top; flat timing, check-targets and scan shift not run |
+| 900 MHz ECO rounds, top | at most 3% of instances a round, SLVT at most 28% | round 1 0.17% of 35,860 synthesized cells; SLVT 5.32% | runs/top_900_round_1.rst, 91da29e | met |
+| Cells per partition | 26,000 planned | 36,198 synthesized, 41,103 routed | runs/bank_rebuild_3.rst, 09c92ae | corrected plan: about 36,000 |
+| Cells at the top | 18,000 planned | 35,860 synthesized, 43,909 after the touch-up | round check of runs/top_900_round_1.rst, 91da29e | corrected plan: about 36,000 |
+| Partition utilization | 52% | 53.5% (cells and macros in the core, without taps and fill) | check-targets in runs/bank_rebuild_3.rst, 09c92ae | met (52% +/- 3 points) |
+| Spine utilization at the top | no target | 24.2% (cells over the spine's rows, without taps and fill) | check-targets in runs/top_eco_1.rst | room for the 900 MHz ECO |
+| SLVT share per level | at most 28% | bank 9.7% of cells, top 5.19% | check-targets in runs/bank_rebuild_3.rst, 09c92ae; round check of runs/top_900_round_1.rst, 91da29e | met |
+| Channels between partitions | at most 12 um | 9.984 um | check-targets in runs/top_route_2.rst | met |
+| Bank insertion at port registers | about 200 ps, slow | 174.1 to 189.7 ps, mean 182.3 ps | check-targets in runs/bank_rebuild_3.rst, 09c92ae | met |
+| Top registers against bank port registers | within 30 ps | 24.2 ps on the extracted top (47.9 ps before the threshold trim) | check-targets in runs/top_eco_2.rst, touch-up B, 119bcbc | met there, top being rebuilt |
+| `axi_clk` against `clk` at the crossing registers | balanced (30 ps) | 27.7 ps on the extracted top (35.7 ps before the threshold trim) | check-targets in runs/top_eco_2.rst, touch-up B, 119bcbc | met there, top being rebuilt |
+| Static IR drop | 2.2% top, 0.3% bank (2.5% per rail) | bank passes in sign-off (0.21% in runs/bank_rebuild_1.rst); top passes in sign-off after the touch-up | runs/bank_rebuild_3.rst, 09c92ae; runs/top_eco_2.rst, 119bcbc | met at both levels at the typical corner, where sign-off judges it |
+| Flat timing across the hierarchy | no miss | setup passes (+10.1 ps SS); hold -0.4 ps at 2 order inputs at FF; 133 slew misses at SS (42 at FF) | flat-timing in runs/top_eco_2.rst, touch-up B, 119bcbc | open (T17), top being rebuilt |
+| Coverage | 90% lines and branches | passes in sign-off | sign-off coverage in runs/bank_rebuild_3.rst, 09c92ae, and runs/top_eco_2.rst, 119bcbc | met |
+| Mutants | 26 of 30, 14 of 20 in control | pass in sign-off | sign-off mutants in runs/bank_rebuild_3.rst, 09c92ae, and runs/top_eco_2.rst, 119bcbc | met |
 
 `PENDING_SPREADS` is 12 (runs/bank_synthesis_sizing.rst).
 
@@ -83,23 +81,27 @@ Outline at the freeze:
 ## Closed and open
 
 - Closed: specification, review table, reference and Murphi models (`make model`), RTL at full size, constraints of
-  both levels and modes, and the bank partition at 870 MHz: GDS, a whole sign-off run with SIGNOFF PASS in both modes
-  at every corner, its own target checks, and two rebuilds by `make` from an empty build folder that equal it
-  (runs/bank_rebuild_1.rst, runs/bank_rebuild_2.rst). Its views now carry its port limits.
-- Top at 870 MHz: a whole sign-off run gave SIGNOFF PASS after its ECO round and touch-up (runs/top_eco_2.rst,
-  119bcbc), with check-targets and scan shift passing on the same database. Flat timing on the joined nets failed
-  there (T17), so the top is being built again on the bank's views with port limits and is not signed off at the
-  current commit.
-- 900 MHz: the bank's rounds 1, 2 and 4 took setup from -27.1 ps to +0.5 ps within the 3% limit and gave SIGNOFF PASS
-  (runs/bank_900_round_4.rst), and the top's round 1 (0.17%) gave SIGNOFF PASS at +13.4 ps (runs/top_900_round_1.rst).
-  Both rest on databases that are being built again. Flat timing, check-targets and scan shift have targets for this
-  revision (`check-targets-900`, `flat-timing-900`, `scan-shift-900`) but have not been run on it.
-- Testbench: a review run of the mutants check with another draw (`--seed 2`) caught 24 of 30 on each level, under
-  the 85% bar, where the default draw passed (doc/design_review.rst, T18). The bench now reaches the states behind
-  the survivors, and bench, coverage and mutants pass with the default draw on both levels at this commit; the runs
-  with `--seed 2` and `--seed 3` passed on the bench before its last commit. Where the specification leaves the
-  order of a report and an order taken at the same edge free, the model takes the report first, as the design does.
-- Hand-off: `make handoff` writes the views of both levels and revisions; the 900 MHz top's set has not been built yet.
+  both levels and modes, and the bank partition at 870 MHz. Its GDS, a whole sign-off run with SIGNOFF PASS in both
+  modes at every corner, its own target checks and its released views come from one `make` run from an empty build
+  folder, which repeats its two earlier rebuilds (runs/bank_rebuild_3.rst, 09c92ae).
+- Top at 870 MHz: open. A whole sign-off run gave SIGNOFF PASS after its ECO round and touch-up (runs/top_eco_2.rst,
+  119bcbc), with check-targets and scan shift passing on the same database, but flat timing on the joined nets failed
+  there (T17). The top is being built again from its floorplan on the released bank views.
+- 900 MHz: open. The bank's rounds 1, 2 and 4 took setup from -27.1 ps to +0.5 ps within the 3% limit and gave
+  SIGNOFF PASS (runs/bank_900_round_4.rst), and the top's round 1 (0.17%) gave SIGNOFF PASS at +13.4 ps
+  (runs/top_900_round_1.rst). Both rest on earlier databases. The rounds run again on the rebuilt bank. Flat
+  timing, check-targets and scan shift have targets for this revision but have not been run on it.
+- Testbench: a run of the mutants check with another draw (`--seed 2`) caught 24 of 30 on each level, under the 85%
+  bar, where the default draw passed (design review T18). The bench now reaches the states behind the survivors. At
+  e9739d9, bench, coverage and mutants pass with the default draw on both levels in sign-off, and the runs with
+  `--seed 2` and `--seed 3` passed on the same bench (7177a7f) on both levels. The gate-level bench passes on the
+  rebuilt bank (runs/bank_rebuild_3.rst). The specification leaves free the order of a report and an order on one
+  slot taken within a few cycles of each other, but the bench's model applies them in acceptance order with the
+  report first at a shared edge, as the design does, so a design that chose the other order would fail the bench.
+- Hand-off: `make handoff` writes the views of both levels and revisions and the port budget tables. The 900 MHz
+  top's set has not been built yet.
+- Static IR is judged by sign-off at the typical corner (0.7 V), its default. The requirements give their targets at
+  SS and 0.63 V, and the drop there has not been measured.
 - Every item that sign-off judges and that fails stands in `signoff/pending` with its figure.
 
 ## Tools
