@@ -274,8 +274,8 @@ names the run that shows the fix so far.
        stamps over two wraps, fills each report queue from every start entry, and toggles every row and report bit.
        Where the specification leaves the order of a report and an order taken at the same edge free, the model now
        takes the report first, as the design does, so a design that chose the other order would fail the bench.
-     - mutants with the default draw on both levels; with ``--seed 2`` and ``--seed 3`` on both levels on the bench
-       as it stood before its last commit, which added report-queue cases
+     - mutants with the default draw and with ``--seed 2`` and ``--seed 3`` on both levels at the bench of
+       ``7177a7f`` (bank 29, 30 and 28 of 30, top 28, 30 and 29 of 30, control 18 to 20 of 20)
    * - T19
      - The top waited for the bank's whole build, because every top stage keyed on the views that the bank's
        build writes last. A rebuild from an empty build folder therefore took the bank's flow and ECO round and then
