@@ -17,7 +17,7 @@ fixes. The runs named are those of the top testbench and of the flow.
      - Test or run
    * - R1
      - Lane 0 has an older leg queued for a sub-bank. Both lanes then send a buy of 100 on one slot with room for 100.
-       The issue weight counted from the queue head, so lane 1's leg issued first and passed.
+       Because the issue weight counted from the queue head, lane 1's leg issued first and passed.
      - high
      - The weight counts cycles since entry into the bank. Every queue is first in, first out, so the oldest request
        is always a head, and same-cycle arrivals go lane 0 first with a backlog too.
@@ -27,7 +27,8 @@ fixes. The runs named are those of the top testbench and of the flow.
        but was answered ``OKAY``. A core reset alone could replay or drop a command, and core-side transfers were
        taken while the core was in reset.
      - high
-     - Either domain's synchronized reset clears both halves. Core-side transfers wait until the core reset ends. A
+     - Either domain's synchronized reset clears both halves, except that after an AXI reset the core half waits for
+       and drops the response of a command already in a bank. Core-side transfers wait until the core reset ends. A
        command cut by a core reset ends with ``SLVERR`` (see S6 for the AXI reset). The minimum reset length includes
        one ``axi_clk`` period.
      - testbench runs reset_core and reset_axi, with a reset in each cycle of a slot command and an access in the
@@ -143,10 +144,10 @@ names the run that shows the fix so far.
      - medium
      - The rewired bank scan inputs (T2) broke the check's pairing of registers. With the chains joined in the RTL,
        every register pairs on a placed top. The ``entry_done`` registers were proved equal on the floorplan
-       netlist and matched in a lockstep simulation, so no RTL change was made. The spreads run now drives both
+       netlist and matched in a lockstep simulation, and we made no RTL change. The spreads run now drives both
        lanes to their last reorder entries and wraps. Mapping the register arrays word by word in synthesis kept
        every element name, but it moved wide AND-OR write multiplexers into the spine center, where detailed
-       routing stopped converging (1,103 violations after eight iterations), so that change was taken back.
+       routing stopped converging (1,103 violations after eight iterations), and we took that change back.
      - rtl on the routed top (runs/top_route_4.rst), testbench run spreads
    * - T4
      - The buffer at each north and south pin drove the whole 180 um channel wire to the spine. Global route read
@@ -155,23 +156,24 @@ names the run that shows the fix so far.
      - high
      - A BUFx6f every 80 um at most along each channel wire from global placement, held by dont_touch nets. The
        estimate takes the extracted M4 and M6 capacitance, and the global-route repair keeps 30 ps of setup margin.
-     - slack and electrical on the routed top before its ECO round: setup +17.0 ps, 38 slew misses up to 0.394 ns
-       (runs/top_route_4.rst); after it +6.8 ps and 16 slew misses, and after the touch-up +5.4 ps and 13 slew
-       misses up to 0.348 ns, 11 of them on one net inside the spine (runs/top_eco_1.rst)
+     - slack and electrical on the routed top, with setup +17.0 ps and 38 slew misses up to 0.394 ns before its ECO
+       round (runs/top_route_4.rst). After the round they read +6.8 ps and 16 slew misses, and after the touch-up
+       +5.4 ps and 13 slew misses up to 0.348 ns, 11 of them on one net inside the spine (runs/top_eco_1.rst)
    * - T5
      - Three west-edge pins sat one track from M6 straps and broke M6 spacing.
      - low
      - The pin placer keeps two tracks (0.128 um on M6) clear of every strap end.
-     - routing on the routed top, 0 router violations (runs/top_route_4.rst); drc, lvs and routing pass after the
-       ECO round (runs/top_eco_1.rst)
+     - routing on the routed top, with 0 router violations (runs/top_route_4.rst). The drc, lvs and routing checks
+       pass after the ECO round (runs/top_eco_1.rst)
    * - T6
      - Two shift-mode endpoints (``credit_exe`` QN to SI) missed hold by 0.014 ps after extraction.
      - low
      - The top's ECO round repairs hold with a 10 ps margin. The touch-up keeps 6 ps, because flat timing read the
        order inputs' hold 0.7 ps worse than sign-off and the touch-up's edits are timed on the old extraction until
        the reroute.
-     - slack after the ECO round: -0.84 ps at three order-port endpoints, where the repair stopped on its estimates
-       (RSZ-0064); +4.4 ps after the touch-up stage, which repairs on the round's extraction (runs/top_eco_1.rst)
+     - slack, which read -0.84 ps after the ECO round at three order-port endpoints, where the repair stopped on its
+       estimates (RSZ-0064). It read +4.4 ps after the touch-up stage, which repairs on the round's extraction
+       (runs/top_eco_1.rst)
    * - T7
      - Static IR read 2.48% on VDD and 2.26% on VSS against 2.2%. Zeroing one layer's resistance at a time showed
        M7 as the main cause, because each bank's current is drawn through the M6 and M7 straps over its middle.
@@ -186,8 +188,8 @@ names the run that shows the fix so far.
      - medium
      - The top's tree is laid out from the floorplan (trunks to the spine center and binary trees of equal hops to
        the bank columns and register taps), and the ECO trims early leaves on the extracted clock.
-     - check-targets at global route (runs/top_route_3.rst); on the extracted top after the ECO round 47.8 ps and
-       35.8 ps (T10, runs/top_eco_1.rst); after the touch-up with the threshold trim 24.1 ps and 27.6 ps
+     - check-targets at global route (runs/top_route_3.rst). On the extracted top it read 47.8 ps and 35.8 ps after
+       the ECO round (T10, runs/top_eco_1.rst), and 24.1 ps and 27.6 ps after the touch-up with the threshold trim
        (runs/top_eco_2.rst)
    * - T9
      - The bank's third ECO round was finished by hand, and the top was built on a copy of views from an unkept bank
@@ -204,7 +206,7 @@ names the run that shows the fix so far.
      - The trim by delay buffers is off (``TOP_ECO_CLOCK_TRIM = 0``). The touch-up trims instead by SLVT twins of
        the late clock cells (42 leaf, branch and bank-tree buffers), which keep footprint, pins and wires, and a
        threshold-swap setup repair takes back the order inputs that the earlier leaves leave short.
-     - runs/top_eco_1.rst; runs/top_eco_2.rst
+     - runs/top_eco_1.rst and runs/top_eco_2.rst
    * - T11
      - Flat timing read the order ports' hold at -15.2 ps where sign-off read -0.8 ps, because in the flat netlist
        the mean clock arrival that the port delays count from also took in every bank register.
@@ -215,13 +217,14 @@ names the run that shows the fix so far.
    * - T12
      - Flat timing loses the top's part of each net that crosses a bank boundary. A bank's ``scan_out[3]`` wire
        (25 fF, 53 ps at FF inside the bank, 10.8 fF more at the top) reads as no wire at all between the bank's
-       output buffer and the top register, so boundary paths read short: hold pessimistic, setup optimistic.
+       output buffer and the top register. Boundary paths therefore read short, which makes hold pessimistic and
+       setup optimistic.
      - high
      - scripts/spef_stitch.py joins the top's and the bank's part of each such net into one network of one SPEF
        for the whole design, which flat timing reads once. The three boundary paths read +130.7, +98.3 and +41.4
        ps of hold at FF on the joined nets.
-     - flat-timing on the touch-up copy of top_eco_1: fast hold from -12.6 ps to +3.7 ps (func) and +9.3 ps
-       (shift) (runs/top_eco_2.rst)
+     - flat-timing on the touch-up copy of top_eco_1, where fast hold went from -12.6 ps to +3.7 ps (func) and
+       +9.3 ps (shift) (runs/top_eco_2.rst)
    * - T13
      - CI printed "9 passed, 0 failed" and exited 1, because its verdict still counted eight steps after the 900 MHz
        step was added.
@@ -263,7 +266,7 @@ names the run that shows the fix so far.
        slew at the pin at which every cell behind it stays within 320 ps on the bank's extracted wire. The resizer
        counts only the load behind a driver against the limit, so the top puts a buffer in front of each bank output
        pin after global placement. The touch-up's edited copies of the views go.
-     - ``make port-limits-case``; the top rebuilt on such views is recorded in its run
+     - ``make port-limits-case``. The top rebuilt on such views is recorded in its run
    * - T18
      - The mutants check passed with sign-off's default draw on both levels, but another draw (``--seed 2``) caught
        24 of 30 on each, under the 85% bar. The survivors sat in states that the tests seldom reached: the high

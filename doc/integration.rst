@@ -31,7 +31,7 @@ The files of one set are in ``build/handoff/REVISION/LEVEL``.
      - timing model, one corner written per session
    * - Verilog netlist
      - ``LEVEL.v``
-     - final netlist after scan insertion and the ECO round; the top's instantiates ``ptr_bank``
+     - final netlist after scan insertion and the ECO round. The top's netlist instantiates ``ptr_bank``
    * - SPEF
      - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
      - a bank's SPEF is read with ``-path`` of each instance
@@ -39,12 +39,12 @@ The files of one set are in ``build/handoff/REVISION/LEVEL``.
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - one file per mode
 
-Each Liberty view is written in a session with one corner loaded and from an SDC that creates the clocks and nothing
-else. With several corners loaded the fast view would get the slow clock-to-output and hide hold misses, and a driving
-cell on the clock port adds its delay to every arc. The top's view is a timing model of the whole top with the bank's
-hand-off view of the same corner and revision loaded. The views carry no derates, which the chip applies. Every port of
-both levels meets a register next to it, so no arc passes an SRAM, whose typical-only view is timed with a 10% derate
-inside each level.
+We write each Liberty view in a session with one corner loaded and from an SDC that creates the clocks and nothing else.
+With several corners loaded the fast view would get the slow clock-to-output and hide hold misses. A driving cell on the
+clock port would add its delay to every arc. The top's view is a timing model of the whole top with the bank's hand-off
+view of the same corner and revision loaded. The views carry no derates, which the chip applies. No arc passes an
+SRAM, because every port of both levels meets a register next to it. An SRAM's typical-only view is timed with a 10%
+derate inside each level.
 
 Each view also carries the limits of its ports. An output's maximum capacitance is the load of the level's output
 budget, and an input's maximum transition is the largest slew at the pin, in 10 ps steps up to the library's 320 ps,
@@ -58,9 +58,9 @@ the SPEF is read with.
 
 The SDC of each mode is written by the timer from the committed constraints on the routed database at the slow
 corner. The committed files count port delays from the clock register whose arrival lies nearest the mean of all
-registers, which only the routed database can name, and the written files name that register's clock pin as the
-reference pin. They therefore need no project script. Sign-off reads the committed files at each corner, and at the
-fast corner it may name another register near the mean. The written files keep no comments, so the reason for each
+registers, and only the routed database can name that register. The written files name its clock pin as the reference
+pin, so they need no project script. Sign-off reads the committed files at each corner, and at the
+fast corner it may name another register near the mean. The written files keep no comments. The reason for each
 exception is found in the committed constraints.
 
 The bank's LEF is a rectangle of 93.312 x 181.44 um that blocks M1 to M5. Its signal pins are on M5 near the middle of
@@ -104,9 +104,9 @@ The bank's insertion delay at its port registers is held to about 200 ps at the 
 under `Bank port budgets`_. The top balances its own registers to the bank port registers within 30 ps. Port budgets
 count from the mean clock arrival at the port registers, so the chip sees the block's insertion delay as clock latency
 only. The top's Liberty view carries its own insertion delay inside its setup, hold and clock-to-output arcs. Its clock
-tree path figures for ``clk`` read a minimum above the maximum for a rising edge at the slow corner (379.8 and 266.9 ps
-in the view of the top_route_2 database, 471.0 and 336.1 ps in that of the rebuilt top after its ECO round), so they
-must not be used to balance the chip's clock.
+tree path figures for ``clk`` read a minimum above the maximum for a rising edge at the slow corner. The view of the
+top_route_2 database reads 379.8 and 266.9 ps, and that of the rebuilt top after its ECO round 471.0 and 336.1 ps.
+These figures must not be used to balance the chip's clock.
 
 Pins
 ----
@@ -171,9 +171,13 @@ The outside delay is the part of the period that the chip uses, for inputs and f
      - 5 ns
      - 5 ns
 
-The share left inside the top, after the setup uncertainty of 3% of the period, is 367.8 ps (355.5 ps at 900 MHz) for
-the order and decision ports, 597.7 ps (577.7 ps) for the reports and 1080.4 ps (1044.4 ps) for the AXI and status
-ports. Each of these ports meets a register next to its pins.
+The share left inside the top after the setup uncertainty of 3% of the period is as follows:
+
+* 367.8 ps (355.5 ps at 900 MHz) for the order and decision ports
+* 597.7 ps (577.7 ps) for the reports
+* 1080.4 ps (1044.4 ps) for the AXI and status ports
+
+Each of these ports meets a register next to its pins.
 
 ``rst_n`` and ``axi_rst_n`` are asynchronous. Their paths to the synchronizers are bounded at 1.0 ns and have no hold
 check. ``scan_en`` is held at 0 in ``func``.
@@ -183,25 +187,25 @@ Bank port budgets
 
 Every bank input is registered at the bank's pins and every output comes straight from a flop, so each path across the
 bank's edge runs from a top register to a bank register or back. The bank's SDC gives the top 60% of the ``clk`` period
-on each side, as derived in :doc:`plan` (section "Port budgets"). The slack is measured by flat timing, with both final
+on each side, as derived in :doc:`plan` (section "Port budgets"). We measure the slack by flat timing, with both final
 netlists linked and every SPEF read, through each bank pin over the eight copies. It is taken without clock
-reconvergence credit, so where the bank and top trees share a trunk it reads lower than a path report by the trunk's
-spread between late and early delay. On the rebuilt top after its ECO round that is 24.3 ps at the slow corner, for
-setup and hold alike. The 870 MHz slacks below come from flat timing on the top after its touch-up (runs/top_eco_2.rst),
-with each net across a bank pin read as one network. After ``make flat-timing``, ``make handoff-port-budgets`` prints
-the tables again into ``build/handoff/port_budgets.rst``.
+reconvergence credit. Where the bank and top trees share a trunk, it therefore reads lower than a path report by the
+trunk's spread between late and early delay. On the rebuilt top after its ECO round that is 24.3 ps at the slow corner,
+for setup and hold alike. The 870 MHz slacks below come from flat timing on the top after its touch-up
+(runs/top_eco_2.rst), with each net across a bank pin read as one network. After ``make flat-timing``,
+``make handoff-port-budgets`` prints the tables again into ``build/handoff/port_budgets.rst``.
 
 The bank's own sign-off drives each input from a BUFx2 and loads each output with 5 fF. Its views carry these
-budgets as port limits (see Views), and the top meets each output's 5 fF with a buffer next to the bank pin. On the
-top built before the views carried the limits, flat timing read up to 669 ps at
-the first top cell on 123 nets that bank outputs drive over 60 to 75 um of top wire, and up to 373 ps at ten input
-buffers just inside bank pins.
+budgets as port limits (see `Views`_), and the top meets each output's 5 fF with a buffer next to the bank pin. On
+the top built before the views carried the limits, flat timing read slews up to 669 ps at the first top cell on 123
+nets that bank outputs drive over 60 to 75 um of top wire. It read up to 373 ps at ten input buffers just inside bank
+pins.
 
 The tables below are generated by ``scripts/port_budgets.py`` from the bank's functional constraints
 (``constraints/ptr_bank_func.sdc``, ``constraints/ptr_bank_func_900.sdc``), its Liberty views and the boundary reports
-of flat timing (870 MHz: slow func, fast func). A delay is the part of the ``clk`` period that the top uses outside the
-bank. A slack is the worst over the eight bank copies and every bit of the group, in ps, and "no path" marks a port that
-no timed path crosses in this mode.
+of flat timing (slow func and fast func at 870 MHz). A delay is the part of the ``clk`` period that the top uses outside
+the bank. A slack is the worst over the eight bank copies and every bit of the group, in ps, and "no path" marks a port
+that no timed path crosses in this mode.
 
 .. list-table:: Bank inputs
    :header-rows: 1
@@ -432,7 +436,7 @@ At power-up software brings the engine into service as follows:
 #. Clear ``ALARM``.
 #. Write 0 to ``CONTROL`` to clear kill. Orders taken after the write response are checked against the loaded slots.
 
-The kill switch is set by either reset, so the engine rejects every order with ``KILLED`` until step 5. After a core
+Because either reset sets the kill switch, the engine rejects every order with ``KILLED`` until step 5. After a core
 reset alone the positions are invalid and software repeats steps 2 to 5. After an AXI reset alone the core keeps its
 state, and software only clears kill again. Outstanding AXI transactions are dropped by an AXI reset, so
 the AXI master must be reset with the slave.
@@ -461,9 +465,9 @@ scan output of each bank then lies at most 17 um from its segment's column, and 
 Each segment runs east to west, so it ends near the scan pins on the west edge. The split follows the first
 placement, and the placement that follows moves some flops across the middle of the spine.
 
-Each bank chain holds 1,131 or 1,132 flops and each top segment 697 or 698, so a top chain is 5,222 or 5,223 flops
-long and a load takes about 52 us at 100 MHz. The scan shift simulation measures these lengths on the netlists.
-SDFH has only an inverting output, so a chain may invert its data, and the pattern tool must take each chain's
+Each bank chain holds 1,131 or 1,132 flops and each top segment 697 or 698. A top chain is therefore 5,222 or 5,223
+flops long and a load takes about 52 us at 100 MHz. The scan shift simulation measures these lengths on the netlists.
+SDFH has only an inverting output. A chain may therefore invert its data, and the pattern tool must take each chain's
 polarity from the netlist. The reset synchronizers are in the chains, but no chain ends on a synchronizer's first
 stage.
 
@@ -476,8 +480,8 @@ in ``flow/ptr_top/power_sources.toml``, which sign-off reads as the top's ``powe
 one source point on an M9 strap of its rail under a bump pad, written as the layer and the x and y position in um
 (``["M9", 41.000, 69.460]``).
 
-* Pads of 16 x 16 um on M9, in 11 columns at a third of the bank pitch (34.4 um) with one column over every channel,
-  and in 11 rows 35 um apart about the spine center.
+* The pads are 16 x 16 um on M9. They stand in 11 columns at a third of the bank pitch (34.4 um), with one column
+  over every channel, and in 11 rows 35 um apart about the spine center.
 * VDD and VSS alternate along both columns and rows, so each rail's nearest bumps lie on the diagonal, about 49 um
   apart. There are 60 VDD and 61 VSS pads.
 * Under each pad the list has three points 6 um apart along every M9 strap of the pad's rail that the pad covers. The

@@ -4,8 +4,8 @@ santolina-ptr interface
 The engine takes orders on two lanes from the session engine and answers each with one 32-bit decision on the
 matching decision stream. Execution reports from the drop-copy handler move quantity from working to filled, or
 cancel it. Software loads limits and positions, reads slots, sets the kill switch and reads counters through an
-AXI4-Lite slave. Everything visible at the ports and registers of ``ptr_top`` is specified here, followed by the ports
-of the bank partition ``ptr_bank``. Field layouts and codes are those of ``rtl/ptr_pkg.sv``.
+AXI4-Lite slave. We specify here what is visible at the ports and registers of ``ptr_top`` and at the ports of the
+bank partition ``ptr_bank``. Field layouts and codes are those of ``rtl/ptr_pkg.sv``.
 
 Top ports
 ---------
@@ -296,9 +296,9 @@ short S, net N) and passes with its quantity q when all three of its conditions 
      - FS - FL + WS + q <= N
      - FL - FS + WB <= N
 
-The sums are exact integers. With 32-bit fields they reach 2^33 + 2^20 - 3, so a 34-bit signed adder would wrap on
-slots loaded near full scale and let such a leg pass. Any width is allowed that gives the exact outcome, for example
-35-bit signed sums.
+The sums are exact integers. With 32-bit fields they reach 2^33 + 2^20 - 3. A 34-bit signed adder would therefore
+wrap on slots loaded near full scale and let such a leg pass. Any width that gives the exact outcome is allowed, for
+example 35-bit signed sums.
 
 The reason of a failing leg is the first that applies of ``PARITY`` (8), ``SIDE_LIMIT`` (6) and ``NET_LIMIT`` (7).
 ``NET_LIMIT`` covers both net checks. A passing leg adds q to its working field (WB for a buy, WS for a sell). A failing
@@ -366,7 +366,8 @@ independent of each other.
 Rate and latency
 ~~~~~~~~~~~~~~~~
 
-* With legs in different sub-banks, each lane takes one order per cycle, so two orders per cycle are sustained.
+* With legs in different sub-banks, each lane takes one order per cycle. Two orders per cycle are therefore
+  sustained.
 * A sub-bank executes one leg per cycle, back-to-back legs on one slot included.
 * An order without contention is decided within 13 cycles, counted as in :ref:`latency`.
 * ``ordN_ready`` falls when the lane's skid buffer is full. That happens when an order waits in the top, either for a
@@ -398,8 +399,9 @@ Execution reports
      - reserved
      - must be zero (``EXE_RESERVED``)
 
-A report whose kind is neither 1 nor 2, whose quantity is 0 or which has a reserved bit set is taken and dropped. It
-sets ``ALARM[2]`` and counts in counter 5. Every other report counts in counter 4 and goes to its slot.
+A well-formed report counts in counter 4 and goes to its slot. A report whose kind is neither 1 nor 2, whose quantity
+is 0 or which has a reserved bit set is malformed. It is taken and dropped, sets ``ALARM[2]`` and counts in
+counter 5.
 
 * A fill of q on the buy side subtracts q from WB and adds q to FL. On the sell side it subtracts q from WS and adds q
   to FS.
@@ -686,7 +688,7 @@ Minimum length
 ~~~~~~~~~~~~~~
 
 The clocks must run during a reset. ``rst_n`` must be low for at least 9 ``clk`` cycles and ``axi_rst_n`` for at least
-4 ``axi_clk`` cycles (8 ``clk`` cycles). The lengths are derived in the plan.
+4 ``axi_clk`` cycles (8 ``clk`` cycles). The lengths are derived in :doc:`plan`, section "Resets".
 
 Effects
 ~~~~~~~
@@ -717,8 +719,10 @@ Effects
      - Each acts as it does alone. Everything above is cleared or invalid, and no response is given for a transaction
        in progress.
 
-Either reset clears both halves of the command and counter handshake between ``clk`` and ``axi_clk``, so the next
-command after a reset of either domain runs exactly once.
+Either reset clears both halves of the command and counter handshake between ``clk`` and ``axi_clk``. After an AXI
+reset, a command that the core half has already passed to a bank is the exception. The core half waits for that bank's
+response, drops it, and takes no new request before it. The next command after a reset of either domain therefore
+runs exactly once.
 
 After a core reset, software must load the positions of every slot in use before it clears kill, and should load its
 limits again. Until kill is cleared every order is rejected ``KILLED``.
@@ -774,7 +778,7 @@ request arrives at the bank at the edge at which its pin register takes it. ``P`
    * - ``leg_valid``
      - in
      - 4
-     - one bit per leg slot: 0 lane 0 leg A, 1 lane 0 leg B, 2 lane 1 leg A, 3 lane 1 leg B
+     - one bit per leg slot (0 lane 0 leg A, 1 lane 0 leg B, 2 lane 1 leg A, 3 lane 1 leg B)
    * - ``leg_data``
      - in
      - 4 x 36
@@ -912,7 +916,7 @@ Bank request formats
    * -
      - ``check``
      - [5:4]
-     - failed check: 0 none, 1 side, 2 net, 3 parity
+     - failed check (0 none, 1 side, 2 net, 3 parity)
    * -
      - ``entry``
      - [3:0]
@@ -928,9 +932,9 @@ Spread legs and verdicts
 A spread leg holds its pending entry from its grant to its verdict, and its result names the entry. The top sends at
 most one verdict for an entry, and only for a passed leg.
 
-* Both legs passed: a commit for each leg's entry in its bank. The entry is freed.
-* One leg failed: a release for the passed leg's entry. The bank subtracts the quantity from the working field as a
-  service request and frees the entry when that request issues.
+* When both legs passed, the top sends a commit for each leg's entry in its bank. The entry is freed.
+* When one leg failed, the top sends a release for the passed leg's entry. The bank subtracts the quantity from the
+  working field as a service request and frees the entry when that request issues.
 * A failed leg frees its own entry at execute and gets no verdict.
 
 Maintenance

@@ -1,11 +1,15 @@
 Reference and protocol models
 =============================
 
-The engine is modelled at two levels. A Python reference model gives the outcome of every operation when
+We model the engine at two levels. A Python reference model gives the outcome of every operation when
 operations are applied one at a time, and it writes the case files that the top testbench replays. Three small
-Murphi models check the parts where requests overlap in time: the join of spread legs with the pending-entry
-grants, the command handshake between ``clk`` and ``axi_clk`` under each reset, and one sub-bank pipeline with
-its forwarding. All of them live in ``model/``.
+Murphi models check the parts where requests overlap in time:
+
+- the join of spread legs with the pending-entry grants
+- the command handshake between ``clk`` and ``axi_clk`` under each reset
+- one sub-bank pipeline with its forwarding
+
+All of them live in ``model/``.
 
 Python reference model
 ----------------------
@@ -26,7 +30,7 @@ implements:
 
 ``python3 model/ptr_model.py`` (or ``make -C model check``) runs its self-test. The test makes 29 directed
 checks whose outcomes were worked out by hand from the specification, and it exits non-zero on any mismatch.
-Two planted faults were tried in a scratch copy and both were caught: a side check written with ``<``
+We tried two planted faults in a scratch copy, and the test caught both. A side check written with ``<``
 instead of ``<=`` failed 2 cases, and a spread that always reported leg A as the failed leg failed 4.
 
 Decisions made while writing it:
@@ -115,11 +119,11 @@ Decisions made:
 - The result of an issued leg reaches the join in the same step, since its path is a fixed pipeline with
   no queue.
 
-What it leaves out: the core reset (one step that returns the model to its start state, which adds no
-state and would otherwise satisfy the deadlock check trivially), credits and queue depths, which the list
-bounds stand in for, and the kill switch. Both configurations keep one reorder entry per lane. With two
-entries per lane the state count passed 9 million without finishing inside the time limit, so the order of
-decisions within a lane is not checked here beyond the ring itself.
+The model leaves out the core reset (one step that returns the model to its start state, which adds no
+state and would otherwise satisfy the deadlock check trivially). It also leaves out credits and queue depths,
+which the list bounds stand in for, and the kill switch. Both configurations keep one reorder entry per lane. With two
+entries per lane the state count passed 9 million without finishing inside the time limit. The order of decisions
+within a lane is therefore not checked here beyond the ring itself.
 
 clk/axi_clk command handshake (``ptr_axi_handshake.m``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -142,8 +146,9 @@ Decisions made:
 - After an AXI reset the core half keeps waiting for a command that is already in the bank, drops that
   response, and takes no new request until then (second counterexample below).
 
-What it leaves out: counter reads, which use the same handshake but never reach the bank, the data
-registers, and the cycle timing of the crossing, which is replaced by free interleaving of the two halves.
+The model leaves out counter reads, which use the same handshake but never reach the bank, and the data
+registers. It also leaves out the cycle timing of the crossing, which is replaced by free interleaving of the
+two halves.
 
 Sub-bank pipeline (``ptr_pipeline.m``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -171,11 +176,10 @@ no write-back forward                         read-during-write data used, 5 cyc
 limit word written at write-back              pass differs from sequential execution, 4 cycles
 ============================================= ==========================================================
 
-What it leaves out: the request matrix (one request may arrive and issue each cycle, in any order, because
-the issue rule is checked in the join model), spread legs and their entries, position loads and slot reads,
-and parity. Fills are buy fills and releases are sell releases, and a cancel acts as a release. The first
-version with both sides for every operation and a two-deep queue passed 58 million states in five minutes,
-so it was cut to this.
+The model leaves out the request matrix (one request may arrive and issue each cycle, in any order, because the issue
+rule is checked in the join model). It also leaves out spread legs and their entries, position loads and slot reads, and
+parity. Fills are buy fills and releases are sell releases, and a cancel acts as a release. The first version with both
+sides for every operation and a two-deep queue passed 58 million states in five minutes, and we cut it down to this one.
 
 Counterexamples and testbench cases
 -----------------------------------

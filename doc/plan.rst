@@ -3,13 +3,13 @@ santolina-ptr plan
 
 santolina-ptr is the pre-trade position-limit engine of the risk gateway ASIC. For every order leg it checks the
 positions and limits of one trader-contract slot, reserves the working quantity of a leg that passes, and returns one
-decision per order, in order per lane. It is built in ASAP7 as a top level, ``ptr_top``, with eight hardened copies of
-one bank partition, ``ptr_bank``. The 870 MHz revision is signed off and shipped first. The 900 MHz revision is reached
-from the routed 870 MHz databases by timing ECO rounds.
+decision per order, in order per lane. We build it in ASAP7 as a top level, ``ptr_top``, with eight hardened copies
+of one bank partition, ``ptr_bank``. The 870 MHz revision is signed off and shipped first. The 900 MHz revision is
+reached from the routed 870 MHz databases by timing ECO rounds.
 
-The behaviour at the ports and registers is specified in :doc:`interface`, and what chip integration needs is in
-:doc:`integration`. Figures in this note that rest on an estimate are marked as such. They are set again from the cell
-counts of the first synthesis and from the run records.
+We mark every figure in this note that rests on an estimate, and we set such figures again from the cell counts of the
+first synthesis and from the run records. The behaviour at the ports and registers is specified in :doc:`interface`,
+and what chip integration needs is in :doc:`integration`.
 
 Levels and names
 ----------------
@@ -37,20 +37,20 @@ Levels and names
 Banks 0 to 3 form the north row and banks 4 to 7 the south row, each numbered from west to east. The south row is the
 same master placed mirrored about the X axis, so that the pins of every bank face the spine.
 
-The number of pending-spread entries in a bank is the parameter ``PENDING_SPREADS``. It is 12, the smallest count that
-keeps spreads at full rate (see `Pending-spread entries`_), and the specification accepts 8 to 32. It moves the size of
-the bank more than any other choice, by about 280 cells an entry in a trial synthesis (26,151 cells at 12 entries and
-27,258 at 16, run record "Bank trial synthesis: pending-spread entries").
+The number of pending-spread entries in a bank is the parameter ``PENDING_SPREADS``. We set it to 12, the smallest
+count that keeps spreads at full rate (see `Pending-spread entries`_). The specification accepts 8 to 32. The parameter
+moves the size of the bank more than any other choice, by about 280 cells an entry in a trial synthesis (26,151 cells at
+12 entries and 27,258 at 16, run record "Bank trial synthesis: pending-spread entries").
 
 The specification estimates 26,000 cells for a partition and 18,000 for the top. The first synthesis gave about 36,000
 for each, and these are the planned sizes.
 
-* Partition: 36,198 cells at 12 entries, 4,525 of them flip-flops (run record "Bank placement and clock tree, first
-  run"). The trial synthesis counted fewer because it mapped the registers to ``DFFHQx4``, while the flow maps them to
-  the scan-capable ``DFFHQN`` and keeps the LVT and SLVT adders apart.
-* Top: about 36,000 cells of its own (run record "Top placement on stand-in bank views"), of which the join unit takes
-  about 20,500. Each of the 16 sub-bank result ports can write any of the 64 reorder entries (32 per lane), so every
-  entry of the result store has a 16-way write select.
+* The partition has 36,198 cells at 12 entries, 4,525 of them flip-flops (run record
+  "Bank placement and clock tree, first run"). The trial synthesis counted fewer because it mapped the registers to
+  ``DFFHQx4``, while the flow maps them to the scan-capable ``DFFHQN`` and keeps the LVT and SLVT adders apart.
+* The top has about 36,000 cells of its own (run record "Top placement on stand-in bank views"), and the join unit takes
+  about 20,500 of them. Each of the 16 sub-bank result ports can write any of the 64 reorder entries (32 per lane), so
+  every entry of the result store has a 16-way write select.
 * Routed, with scan, clock trees and repair buffers, the 870 MHz bank has 41,103 cells and the top 43,909 of its own,
   taps, fill and decaps left out. These are the counts before the edits in the round checks of the run records
   "Bank 900 MHz, ECO round 1" and "Top 900 MHz, ECO round 1".
@@ -135,18 +135,19 @@ An order whose handshake is at edge 1 has its ``decN_valid`` high in the cycle a
 of 10 cycles, which is the largest latency of an uncontended order. The specification's bound under `Timing targets`_
 is measured the same way, from the handshake edge to the edge that first samples ``decN_valid`` high, and leaves three
 stages to spare.
+
 An order rejected at decode does not visit a bank, and its decision waits in the reorder buffer behind the earlier
 orders of its lane.
 
-An execution report is taken by the north ingress register at edge 1, passes the credit check and broadcast register
-at the spine center at edge 2 and reaches the bank input at edge 3.
+An execution report is taken by the north ingress register at edge 1. It passes the credit check and broadcast
+register at the spine center at edge 2 and reaches the bank input at edge 3.
 
 Throughput
 ~~~~~~~~~~
 
-Each lane takes one order per cycle, so the engine sustains two orders per cycle when their legs fall in different
-sub-banks. Each sub-bank issues one request per cycle, and back-to-back legs on one slot are included because of the
-forwarding described under `Bank partition`_.
+Each lane takes one order per cycle. The engine therefore sustains two orders per cycle when their legs fall in
+different sub-banks. Each sub-bank issues one request per cycle, and back-to-back legs on one slot are included because
+of the forwarding described under `Bank partition`_.
 
 Bank partition
 --------------
@@ -181,7 +182,7 @@ quantity of one spread leg.
 * A commit frees the entry. A release turns it into a service request, which subtracts the quantity from working and
   frees the entry when it issues.
 
-Every bank sees the broadcast in the same cycle, so arrival order is the same in all banks. The oldest unfinished
+Because every bank sees the broadcast in the same cycle, arrival order is the same in all banks. The oldest unfinished
 spread therefore always gets both its entries, and the table cannot deadlock.
 
 Sub-bank pipeline
@@ -202,20 +203,21 @@ and each queue pop returns one credit.
 Top
 ---
 
-* Ingress and decode at the west end of the spine: skid buffers, descriptor checks, kill switch, reorder allocation
-  (32 entries per lane) and a credit check for every leg. An order is broadcast only when all its legs have credits,
-  so both legs of a spread reach their banks in the same cycle.
-* Join unit at the spine center: a result store indexed by lane and reorder entry, written by all 16 sub-bank result
-  ports in the cycle they arrive. When the second leg of a spread arrives, the unit sets a commit bit for each passed
+* Ingress and decode at the west end of the spine hold the skid buffers, the descriptor checks, the kill switch, the
+  reorder allocation (32 entries per lane) and a credit check for every leg. An order is broadcast only when all its
+  legs have credits, so both legs of a spread reach their banks in the same cycle.
+* The join unit at the spine center has a result store indexed by lane and reorder entry. All 16 sub-bank result ports
+  write it in the cycle they arrive. When the second leg of a spread arrives, the unit sets a commit bit for each passed
   leg if both passed, or a release bit for the passed leg if the other failed, in the verdict mask of the leg's bank.
-  Each lane retires its head when it is complete, at most one decision per lane a cycle, and the west end adds the
-  tag and drives the decision register.
-* Execution-report ingress at the north edge. The center channel may hold repeaters for these wires and no other
+  Each lane retires its head when it is complete, at most one decision per lane a cycle, and the west end adds the tag
+  and drives the decision register.
+* The execution-report ingress is at the north edge. The center channel may hold repeaters for these wires and no other
   logic.
-* AXI4-Lite slave on ``axi_clk`` at the south edge of the spine center, with the control, status, slot command and
-  counter registers. Core-side registers are reached across the synchronous ``clk`` and ``axi_clk`` boundary by a
-  request and acknowledge handshake with no synchronizer. Either domain's synchronized reset clears both halves of the
-  handshake.
+* The AXI4-Lite slave runs on ``axi_clk`` at the south edge of the spine center and holds the control, status, slot
+  command and counter registers. Core-side registers are reached across the synchronous ``clk`` and ``axi_clk`` boundary
+  by a request and acknowledge handshake with no synchronizer. Either domain's synchronized reset clears both halves of
+  the handshake, with one exception. A command that the core half has already passed to a bank is waited for after an
+  AXI reset, and its response is dropped before the core half takes a new request.
 
 Sizing
 ------
@@ -256,9 +258,9 @@ Pending-spread entries
 A spread leg takes its entry at edge 5. The verdict registered at edge 9 reaches the bank input at edge 10, so the
 entry is held for edges 5 to 10 and can be granted again at edge 11.
 
-* Lifetime: 11 - 5 = 6 cycles.
-* Peak demand: two spread legs per bank per cycle, one per sub-bank.
-* Entries for the peak: 6 x 2 = 12.
+* An entry lives for 11 - 5 = 6 cycles.
+* The peak demand is two spread legs per bank per cycle, one per sub-bank.
+* The peak therefore needs 6 x 2 = 12 entries.
 * With ``PENDING_SPREADS`` below 12, spread legs issue at ``PENDING_SPREADS``/12 of the peak (8 entries give two
   thirds).
 * The 12 entries cover the six-cycle lifetime at the peak and no more. A verdict that contention delays by d cycles
@@ -278,9 +280,9 @@ Clocks, resets and scan
 Clocks
 ~~~~~~
 
-``clk`` is the core clock. ``axi_clk`` runs at half its frequency from a port of its own, synchronous, with its rising
-edges aligned with every other rising edge of ``clk``. In scan shift one clock, ``scan_clk`` at 10 ns, drives both
-clock ports.
+``clk`` is the core clock. ``axi_clk`` comes from a port of its own and runs synchronously at half that frequency. Its
+rising edges are aligned with every other rising edge of ``clk``. In scan shift one clock, ``scan_clk`` at 10 ns, drives
+both clock ports.
 
 Flops and clock buffers are LVT. SLVT is used where timing needs it, within 28% of the cells of each level, and we
 plan under 15% at 870 MHz to leave room for the ECO rounds.
@@ -288,10 +290,10 @@ plan under 15% at 870 MHz to leave room for the ECO rounds.
 Clock latency budget
 ~~~~~~~~~~~~~~~~~~~~
 
-Sign-off counts port budgets from the mean clock arrival at the registers, so insertion delay does not consume them.
-What needs a budget is the skew between the top's registers and the bank's port registers on every registered
-top-to-bank input (see `Bank outline`_). Left alone, a bank tree of about 200 ps against unbalanced top registers
-would put hold repair on nearly all of them.
+Insertion delay does not consume the port budgets, because sign-off counts them from the mean clock arrival at the
+registers. What needs a budget is the skew between the top's registers and the bank's port registers on every registered
+top-to-bank input (see `Bank outline`_). Left alone, a bank tree of about 200 ps against unbalanced top registers would
+put hold repair on nearly all of them.
 
 * The bank's insertion delay at its port registers is held to about 200 ps at the slow corner. The routed bank
   (93.312 x 181.44 um) measured 174.0 to 189.7 ps at its 388 port registers, mean 182.2 ps, before its ECO round
@@ -302,14 +304,14 @@ would put hold repair on nearly all of them.
   time. The spine wire to the nearest bank supplies most of it, so only the shortest paths get hold buffers.
 * ``axi_clk`` is balanced to ``clk`` at the registers that cross between them, within the same 30 ps.
 
-The clock tree is frozen for the 900 MHz revision, so this budget holds for both.
+This budget holds for both revisions, because the clock tree is frozen for the 900 MHz revision.
 
 Top clock tree
 ~~~~~~~~~~~~~~
 
-The top's tree is placed from the floorplan before the tree builder runs. The bank clock pins stand at 1/8, 3/8, 5/8
-and 7/8 of the die width (x = 51.5, 154.8, 258.1 and 361.4 um), on either side of the spine center line at
-y = 215.5 um. A binary tree from the spine center (x = 206.4 um) therefore reaches all four bank columns in three
+The top's tree is placed from the floorplan before the tree builder runs. The bank clock pins stand close to 1/8, 3/8, 5/8
+and 7/8 of the die width (x = 51.4, 154.7, 258.1 and 361.4 um), on either side of the spine center line at
+y = 215.5 um. A binary tree from the midpoint of the outer pins (x = 206.4 um) therefore reaches all four bank columns in three
 hops of 51.6 um, and we build every level of the top's tree from that hop.
 
 * Trunks. Each clock port on the west edge drives a chain of five buffers at hop spacing along the spine center line,
@@ -366,13 +368,13 @@ After routing, the ECO stage trims the tree on the extracted parasitics (``flow/
   clock input, with the same steps and sizes as the taps.
 * The ``axi_clk`` leaves aim at the mean of the crossing ``clk`` registers in the same way.
 
-No part of the tree is made faster, so a late leaf keeps its place and sets the others.
+No part of the tree is made faster. A late leaf therefore keeps its place and sets the others.
 
 Resets
 ~~~~~~
 
-``rst_n`` (core) and ``axi_rst_n`` (AXI) are asynchronous and active low at the top. The only scan flop, SDFH, has no
-asynchronous reset, so every register has a synchronous reset or none. Each raw reset is sampled by a
+``rst_n`` (core) and ``axi_rst_n`` (AXI) are asynchronous and active low at the top. Every register has a synchronous
+reset or none, because the only scan flop, SDFH, has no asynchronous reset. Each raw reset is sampled by a
 ``ptr_reset_sync``, with four flops for ``rst_n`` and three for ``axi_rst_n``. The last stage resets the logic and the
 stage before it (``early_rst_n``) resets the ready registers, so every ready output is low from the first edge at which
 the logic behind it is in reset. The first flop may be metastable and feeds only the second.
@@ -418,8 +420,8 @@ Scan
 ~~~~
 
 The design has full scan with clock gating. Each bank has four chains. Top chain k runs through the four chains of
-``u_bank{k}`` and then the top's own segment k, so the top has eight chains. The RTL joins the bank chains, and only
-the top's own flops are stitched after synthesis. ``scan_en`` is held at 0 in functional mode. Clock gates sit
+``u_bank{k}`` and then the top's own segment k. The top therefore has eight chains. The RTL joins the bank chains, and
+only the top's own flops are stitched after synthesis. ``scan_en`` is held at 0 in functional mode. Clock gates sit
 behind ``ptr_clock_gate`` (ICGx1 with its test enable on ``scan_en``), SRAMs behind ``ptr_position_ram`` and
 ``ptr_limit_ram``, and synchronizers behind ``ptr_reset_sync``. No chain ends on a synchronizer's first stage.
 
@@ -428,9 +430,11 @@ Timing targets
 
 Every figure is at SS, 0.63 V, 100 C with 5% OCV derates early and late (10% on the macros, whose views are
 typical-only), and hold is also checked at FF. The I/O delays are the part of the period used outside the level, and
-they keep their fractions of the period at 900 MHz. They are 65% of the ``clk`` period for the order lanes and
-decisions on the west edge, 45% for the execution reports on the north edge and 50% of the ``axi_clk`` period for the
-AXI4-Lite and status ports on the south edge.
+they keep their fractions of the period at 900 MHz:
+
+* 65% of the ``clk`` period for the order lanes and decisions on the west edge
+* 45% for the execution reports on the north edge
+* 50% of the ``axi_clk`` period for the AXI4-Lite and status ports on the south edge
 
 .. list-table::
    :header-rows: 1
@@ -505,8 +509,8 @@ ports meets a register next to its pins, so its inside share holds only a short 
 Bank ports
 ~~~~~~~~~~
 
-Every bank input is registered at the bank's pins and every output comes straight from a flop, so each top-to-bank
-path is a single wire between two registers. We give the top the larger share because it holds the longer wire and the
+Every bank input is registered at the bank's pins and every output comes straight from a flop. Each top-to-bank path is
+therefore a single wire between two registers. We give the top the larger share because it holds the longer wire and the
 fanout of the broadcast.
 
 * Inputs start at the repeater registers at the spine center, x = 413.248 / 2 = 206.6 um. Banks 0, 3, 4 and 7 are
@@ -521,11 +525,11 @@ fanout of the broadcast.
 * Both budgets are 60% of the ``clk`` period outside the bank, 689.6 ps at 870 MHz. The bank keeps 459.8 ps, or
   425.3 ps after uncertainty, for a pin-to-register or register-to-pin path.
 
-The wire delays below use the per-layer resistance and capacitance of the ASAP7 platform (M4 20.3 ohm and
-0.189 fF per um, M6 11.9 ohm and 0.176 fF per um) and are the unbuffered Elmore delay, 0.5 RC for a single segment.
-On the two-segment wire the M4 part also charges the M6 part, 2.03 x (18.9 / 2 + 37.5) + 2.53 x 37.5 / 2 = 143 ps.
-Even that wire, the longest and unbuffered, takes only about a fifth of the 689.6 ps share, so the bank's critical
-paths are its own execute cycle and forwarding loop.
+The wire delays below use the per-layer resistance and capacitance of the ASAP7 platform (M4 20.3 ohm and 0.189 fF per
+um, M6 11.9 ohm and 0.176 fF per um) and are the unbuffered Elmore delay, 0.5 RC for a single segment. On the
+two-segment wire the M4 part also charges the M6 part, which gives 2.03 x (18.9 / 2 + 37.5) + 2.53 x 37.5 / 2 = 143 ps.
+Even that wire, the longest and unbuffered, takes only about a fifth of the 689.6 ps share. The bank's critical paths
+are therefore its own execute cycle and forwarding loop.
 
 .. list-table::
    :header-rows: 1
@@ -575,16 +579,16 @@ Bank outline
 
 The height is set by the macro column and the width by the utilization target.
 
-* Macros: 8 x (8.36 x 33.6) + 2 x (16.72 x 42.0) = 2,247.2 + 1,404.5 = 3,651.7 um2.
-* Column: each sub-bank's macros stand in one column along a long edge, sub-bank 0 on the west and sub-bank 1 on the
-  east, in the order two register files, the limit RAM, two register files. That is 4 x 33.6 + 42.0 = 176.4 um, and
+* The macros take 8 x (8.36 x 33.6) + 2 x (16.72 x 42.0) = 2,247.2 + 1,404.5 = 3,651.7 um2.
+* Each sub-bank's macros stand in one column along a long edge, sub-bank 0 on the west and sub-bank 1 on the east, in
+  the order two register files, the limit RAM, two register files. The column is 4 x 33.6 + 42.0 = 176.4 um long, and
   181 um with about 1.2 um between neighbours.
-* Height: 181.44 um, which is 672 rows of 0.27 um. The core leaves two rows free at the north and south edges and is
-  180.36 um high.
-* Width: the outline was sized for 52% from an earlier synthesis of 37,263 cells (run record "Bank placement and clock
-  tree, first run"), which gave 93.312 um. The core of 93.312 x 180.36 = 16,829.8 um2 then holds
+* The height is 181.44 um, which is 672 rows of 0.27 um. The core leaves two rows free at the north and south edges
+  and is 180.36 um high.
+* The width was sized for 52% from an earlier synthesis of 37,263 cells (run record "Bank placement and clock tree,
+  first run"), which gave 93.312 um. The core of 93.312 x 180.36 = 16,829.8 um2 then holds
   0.52 x 16,829.8 - 3,651.7 = 5,100 um2 of cells at 52%.
-* Routed: 5,344.2 um2 of cells, so the utilization is (5,344.2 + 3,651.7) / 16,829.8 = 53.5%.
+* The routed bank has 5,344.2 um2 of cells, so its utilization is (5,344.2 + 3,651.7) / 16,829.8 = 53.5%.
 
 Utilization here counts cells and macros against the core area, without well taps, fill and decaps. The macro columns
 are 16.72 um wide at the RAM, which leaves 93.312 - 2 x 16.72 = 59.9 um between them for logic. Macro pins face
@@ -600,13 +604,13 @@ outputs are ``scan_out[3:0]``. At every second M5 track (0.096 um) the pins need
 Top outline and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Width: 4 x 93.312 + 3 x 10 (channels) + 2 x 5 (west and east borders) = 413.248 um.
-* Height: 2 x 181.44 + 60 (spine) + 2 x 4 (north and south borders) = 430.88 um.
-* Die area: 413.248 x 430.88 = 0.178 mm2, of which the banks take 8 x 16,930.5 = 135,444 um2 (76%).
+* The width is 4 x 93.312 + 3 x 10 (channels) + 2 x 5 (west and east borders) = 413.248 um.
+* The height is 2 x 181.44 + 60 (spine) + 2 x 4 (north and south borders) = 430.88 um.
+* The die area is 413.248 x 430.88 = 0.178 mm2, of which the banks take 8 x 16,930.5 = 135,444 um2 (76%).
 
 The channels between banks in a row are plain and 10 um wide, within the specification's 12 um. The flow places
-each bank on the site grid of the top's rows (``flow/ptr_top/banks.tcl``), so a channel is not exactly 10 um, and
-check-targets measured 9.984 um (run record "Top route 2 (first GDS of the top)"). The channels carry the top's
+each bank on the site grid of the top's rows (``flow/ptr_top/banks.tcl``), so a channel is not exactly 10 um.
+The check-targets step measured 9.984 um (run record "Top route 2 (first GDS of the top)"). The channels carry the top's
 M5 straps and rails. The center channel, between banks 1 and 2 and between banks 5 and 6, also carries the execution
 report and AXI wires to the spine center. The spine's height is set by its wires and not by its cells.
 
@@ -656,8 +660,8 @@ pass together. The widths are those of the bank ports at 12 pending entries.
      -
      - 1,036
 
-The spine offers 60 / 0.048 = 1,250 M4 tracks and 60 / 0.064 = 938 M6 tracks, 2,188 in all. About half is left for
-long wires after the supply straps and the local routing of the top's cells, so the 60 um spine just holds the 1,036
+The spine offers 60 / 0.048 = 1,250 M4 tracks and 60 / 0.064 = 938 M6 tracks, 2,188 in all. About half is left for long
+wires after the supply straps and the local routing of the top's cells. The 60 um spine therefore just holds the 1,036
 wires. If it congests, the M6 tracks over the banks' pin edges are the reserve. The maintenance response (66 bits from
 every bank) is the largest single group.
 
@@ -693,35 +697,35 @@ Power
 Grid
 ~~~~
 
-* Bank: M1 and M2 rails and M5 straps at about 3 um pitch, which reach the macros' M4 rails and are the bank's supply
-  pins.
-* Top: M1 and M2 rails and M5 straps in the spine and channels for the top's own cells, then M6, M7, M8 and M9 over
-  everything, joined to the bank straps by V5.
-* Bumps: VDD and VSS alternate on M9 at about 35 um, so the bumps of one rail are 35 x 1.41 = 49.5 um apart. They are
+* The bank has M1 and M2 rails and M5 straps at about 3 um pitch. The straps reach the macros' M4 rails and are the
+  bank's supply pins.
+* The top has M1 and M2 rails and M5 straps in the spine and channels for its own cells. Above them M6, M7, M8 and M9
+  run over everything and are joined to the bank straps by V5.
+* The VDD and VSS bumps alternate on M9 at about 35 um, so the bumps of one rail are 35 x 1.41 = 49.5 um apart. They are
   placed over the channels as well as over the banks. ``flow/ptr_top/power_sources.toml``, which sign-off reads as
   the top's ``power.sources``, lists the strap points under each bump pad.
 
 IR-drop split
 ~~~~~~~~~~~~~
 
-The drops of the two levels add, so the 2.5% per rail is shared between them. The bank gets 0.3% and the top 2.2%,
+The 2.5% per rail is shared between the two levels, because their drops add. The bank gets 0.3% and the top 2.2%,
 where we first split it 0.5% and 2.0%. The bank's own drop is small because its M5 straps are 3 um apart, and its
-sign-off run measured 0.21% (1.48 mV, run record "Bank ECO round, third version"). The bank therefore keeps 0.3%, and
+sign-off run measured 0.21% at the typical corner (run record "Bank rebuild 1 (make from an empty build folder)"). The bank therefore keeps 0.3%, and
 the top, whose path from the bumps through M9 down to the bank straps is the long one, gets the rest of the budget.
 
-* Budget per rail: 2.5% of 0.63 V = 15.75 mV. Bank 0.3% = 1.89 mV, top 2.2% = 13.86 mV.
-* Bank power: 10 macros x 2 mW = 20 mW, plus 5.7 mW of logic in the bank's workload run, 25.7 mW on 0.0169 mm2, or
-  1.5 W/mm2 and 40.8 mA at 0.63 V.
-* Bank rails: a cell is at most 1.5 um from a strap. A row rail carries 40.8 mA x 0.27 / 16,830 um2 = 0.65 uA/um, and
+* The budget per rail is 2.5% of 0.63 V = 15.75 mV. The bank's 0.3% is 1.89 mV and the top's 2.2% is 13.86 mV.
+* A bank draws 10 macros x 2 mW = 20 mW, plus 5.7 mW of logic in the bank's workload run. That is 25.7 mW on
+  0.0169 mm2, or 1.5 W/mm2 and 40.8 mA at 0.63 V.
+* In the bank a cell is at most 1.5 um from a strap. A row rail carries 40.8 mA x 0.27 / 16,830 um2 = 0.65 uA/um, and
   over a 3 um span fed from both ends at 46 ohm/um on M2 it drops 0.65 uA x 46 x 9 / 8 = 0.03 mV. The via stack from
   M1 to M5 (about 63 ohm for one cut) carries 3 um of row, 2.0 uA, for 0.12 mV.
 * The bank path is therefore well inside its 1.89 mV. The strap segments between V5 vias and the macros' own rails are
   not in this estimate, and the measured 1.48 mV includes them.
-* Top: 8 x 40.8 mA of banks plus 15 mA for the top's own cells (9.7 mW of logic in the top's sign-off run before its
-  ECO round) is 342 mA. The bump plan has 11 columns and 11 rows of pads, 60 for VDD and 61 for VSS, so each VDD
-  bump carries about 5.7 mA. The top's 13.86 mV then allows an effective 2.4 ohm from a bump to the farthest strap
+* The top carries 8 x 40.8 mA of banks plus 15 mA for its own cells (9.7 mW of logic in the top's sign-off run before
+  its ECO round), 342 mA in all. The bump plan has 11 columns and 11 rows of pads, 60 for VDD and 61 for VSS, so each
+  VDD bump carries about 5.7 mA. The top's 13.86 mV then allows an effective 2.4 ohm from a bump to the farthest strap
   it feeds.
-* Every channel has a macro column on each side, about 2 x 10 mW in a stripe under 45 um wide, which is why bumps are
+* Every channel has a macro column on each side, about 2 x 10 mW in a stripe under 45 um wide. This is why bumps are
   placed over the channels too.
 
 Static IR is run on one bank and on the top, with the macro currents where the macros are. Where a run and an
@@ -730,19 +734,19 @@ estimate here differ, the run counts.
 900 MHz revision
 ----------------
 
-The period shrinks from 1149.4 ps to 1111.1 ps, 38.3 ps, and the setup uncertainty from 34.5 ps to 33.4 ps, so every
-path must gain about 37 ps. The ECO rounds work on the routed 870 MHz databases with logic, pins, SRAM placement, power
-grid and clock tree frozen. They use sizing, Vt swaps, buffering and legal moves, touch at most 3% of the instances of
-each master per round, and each round is proved equivalent to the frozen RTL. A bank ECO changes the master and so all
-eight copies.
+The period shrinks by 38.3 ps, from 1149.4 ps to 1111.1 ps, and the setup uncertainty from 34.5 ps to 33.4 ps. Every
+path must therefore gain about 37 ps. The ECO rounds work on the routed 870 MHz databases with logic, pins, SRAM
+placement, power grid and clock tree frozen. They use sizing, Vt swaps, buffering and legal moves, touch at most 3% of
+the instances of each master per round, and each round is proved equivalent to the frozen RTL. A bank ECO changes the
+master and so all eight copies.
 
 To leave room, the 870 MHz closure keeps SLVT under 15% and leaves whitespace near the critical paths (broadcast,
 return and forwarding loop). Its ECO rounds repair setup with a 20 ps margin (``BANK_ECO_SETUP_MARGIN`` in the
 Makefile, ``TOP_ECO_SETUP_MARGIN`` in ``flow/ptr_top/top.mk``). The 870 MHz sign-off runs read +10.1 ps in the bank
-and +13.0 ps at the top (``runs/signoff.csv``, run records "Bank ECO round, third version" and "Top ECO 2"), so the
-900 MHz rounds must gain about 27 ps in the bank and 24 ps at the top. SLVT stood at 9.72% of the bank's cells and
-5.19% of the top's before their first 900 MHz rounds (run records "Bank 900 MHz, ECO round 1" and "Top 900 MHz, ECO
-round 1").
+and +13.0 ps at the top (``runs/signoff.csv``, run records "Bank ECO round, third version" and "Top ECO 2"). The
+900 MHz rounds must therefore gain about 27 ps in the bank and 24 ps at the top. SLVT stood at 9.72% of the bank's
+cells and 5.19% of the top's before their first 900 MHz rounds (run records "Bank 900 MHz, ECO round 1" and
+"Top 900 MHz, ECO round 1").
 
 Verification
 ------------
