@@ -143,11 +143,12 @@ names the run that shows the fix so far.
        different.
      - medium
      - The rewired bank scan inputs (T2) broke the check's pairing of registers. With the chains joined in the RTL,
-       every register pairs on a placed top. The ``entry_done`` registers were proved equal on the floorplan
-       netlist and matched in a lockstep simulation, and we made no RTL change. The spreads run now drives both
-       lanes to their last reorder entries and wraps. Mapping the register arrays word by word in synthesis kept
-       every element name, but it moved wide AND-OR write multiplexers into the spine center, where detailed
-       routing stopped converging (1,103 violations after eight iterations), and we took that change back.
+       every register pairs on a placed top, and the rtl check found none of 5,647 registers different there
+       (runs/top_route_3.rst). No run record shows a separate check of the ``entry_done`` registers, and we made no RTL
+       change. The spreads run now drives both lanes to their last reorder entries and wraps. Mapping the register
+       arrays word by word in synthesis kept every element name, but it moved wide AND-OR write multiplexers into the
+       spine center, where detailed routing stopped converging (1,103 violations after eight iterations), and we took
+       that change back.
      - rtl on the routed top (runs/top_route_4.rst), testbench run spreads
    * - T4
      - The buffer at each north and south pin drove the whole 180 um channel wire to the spine. Global route read
@@ -255,18 +256,19 @@ names the run that shows the fix so far.
      - In shift mode flat timing holds the case on the flops' SE pins and leaves the gates free.
      - flat-timing (runs/top_eco_2.rst)
    * - T17
-     - Flat timing on the signed-off top read 133 pins over their slew limit at SS. 123 are the first top cell on a
-       net that a bank output drives, where the bank's buffer, sized in its own sign-off for the 5 fF of its output
-       budget, drove 60 to 75 um of top wire (up to 668.6 ps). The other ten sit just inside bank inputs whose pins
-       the touch-up held under 320 ps, which left no room for the bank's own wire. The views carried neither budget,
-       so the top's repairs and sign-off could not keep to them.
+     - Flat timing on the top that gave SIGNOFF PASS at ``119bcbc`` read 133 pins over their slew limit at SS. 123 are
+       the first top cell on a net that a bank output drives, where the bank's buffer, sized in its own sign-off for the
+       5 fF of its output budget, drove 60 to 75 um of top wire (up to 668.6 ps). The other ten sit just inside bank
+       inputs whose pins the touch-up held under 320 ps, which left no room for the bank's own wire. The views carried
+       neither budget, so the top's repairs and sign-off could not keep to them.
      - high
      - Every view now carries its port limits. An output's maximum capacitance is its own capacitance in the
        model (the bank's wire behind the pin) and the 5 fF budget, and an input's maximum transition is the largest
        slew at the pin at which every cell behind it stays within 320 ps on the bank's extracted wire. The resizer
        counts only the load behind a driver against the limit, so the top puts a buffer in front of each bank output
        pin after global placement. The touch-up's edited copies of the views go.
-     - ``make port-limits-case``. The top rebuilt on such views is recorded in its run
+     - ``make port-limits-case``, and the top rebuilt on such views to global route, with no capacitance or slew
+       miss at placement (runs/top_rebuild_1.rst). Its detailed route and sign-off have not been run
    * - T18
      - The mutants check passed with sign-off's default draw on both levels, but another draw (``--seed 2``) caught
        24 of 30 on each, under the 85% bar. The survivors sat in states that the tests seldom reached: the high
@@ -285,9 +287,10 @@ names the run that shows the fix so far.
        the top's flow one after the other, and twice the build folder was lost before the top had reached its
        sign-off.
      - medium
-     - The top is built on the bank's released views in ``views/ptr_bank``, committed with their generator line,
-       and ``make signoff`` runs the bank's lane and the top's lane side by side. Only the touch-up, which writes the
-       top's GDS, waits for the bank's layout. Sign-off's rebuilt check on the bank holds the release to the views
-       just built, and the touch-up runs it first, because sign-off times the top on the built views.
+     - The top is built on the bank's released views in ``views/ptr_bank``, committed with a generator line in each
+       Liberty view (``views/README.md`` names the generator of the LEF), and ``make signoff`` runs the bank's lane and
+       the top's lane side by side. Only the touch-up, which writes the top's GDS, waits for the bank's layout.
+       Sign-off's rebuilt check on the bank holds the release to the views just built, and the touch-up runs it first,
+       because sign-off times the top on the built views.
      - sign-off's rebuilt check on the bank, seen to fail while the release was missing, and on the bank's
        rebuild in its run record

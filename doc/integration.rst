@@ -13,6 +13,10 @@ in the build, which are not committed. ``make handoff-bank-870``, ``handoff-top-
 ``handoff-top-900`` write one set each, and a set whose database or constraints are missing fails with their names.
 The files of one set are in ``build/handoff/REVISION/LEVEL``.
 
+The 900 MHz top's set has not been built yet (run record "Top 900 MHz, ECO round 1"). The bank's LEF and Liberty
+views at 870 MHz are committed in ``views/ptr_bank``, released from the bank of run record "Bank rebuild 3 (make from
+an empty build folder, released views)" at commit ``09c92ae``. No run record names the commits of the other sets.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 30 52
@@ -105,8 +109,8 @@ under `Bank port budgets`_. The top balances its own registers to the bank port 
 count from the mean clock arrival at the port registers, so the chip sees the block's insertion delay as clock latency
 only. The top's Liberty view carries its own insertion delay inside its setup, hold and clock-to-output arcs. Its clock
 tree path figures for ``clk`` read a minimum above the maximum for a rising edge at the slow corner. The view of the
-top_route_2 database reads 379.8 and 266.9 ps, and that of the rebuilt top after its ECO round 471.0 and 336.1 ps.
-These figures must not be used to balance the chip's clock.
+top_route_2 database reads 379.8 and 266.9 ps, and that of top_eco_1 (attempt 2, the ECO round of top_route_4) 471.0
+and 336.1 ps. No run record keeps these four figures. They must not be used to balance the chip's clock.
 
 Pins
 ----
@@ -190,10 +194,15 @@ bank's edge runs from a top register to a bank register or back. The bank's SDC 
 on each side, as derived in :doc:`plan` (section "Port budgets"). We measure the slack by flat timing, with both final
 netlists linked and every SPEF read, through each bank pin over the eight copies. It is taken without clock
 reconvergence credit. Where the bank and top trees share a trunk, it therefore reads lower than a path report by the
-trunk's spread between late and early delay. On the rebuilt top after its ECO round that is 24.3 ps at the slow corner,
-for setup and hold alike. The 870 MHz slacks below come from flat timing on the top after its touch-up
-(runs/top_eco_2.rst), with each net across a bank pin read as one network. After ``make flat-timing``,
-``make handoff-port-budgets`` prints the tables again into ``build/handoff/port_budgets.rst``.
+trunk's spread between late and early delay. On top_eco_1 (attempt 2, the ECO round of top_route_4) that is 24.3 ps
+at the slow corner, for setup and hold alike, a figure that no run record keeps. The 870 MHz slacks below come from
+flat timing on touch-up B of run record "Top ECO 2" (``119bcbc``), with each net across a bank pin read as one
+network. That record keeps only the worst slacks, not the figures per port. The top of ``119bcbc`` was built before
+the views carried port limits, so these slacks will change with the rebuilt top. The 900 MHz slacks are not measured
+yet, because flat timing has not run at 900 MHz, and a "-" marks them. After ``make flat-timing`` and
+``make flat-timing-900``, ``make handoff-port-budgets`` prints the tables again into
+``build/handoff/port_budgets.rst``. Until then, ``make handoff-port-budgets BUDGET_BOUNDARY_900=`` prints them with the
+900 MHz slacks left out.
 
 The bank's own sign-off drives each input from a BUFx2 and loads each output with 5 fF. Its views carry these
 budgets as port limits (see `Views`_), and the top meets each output's 5 fF with a buffer next to the bank pin. On
@@ -417,9 +426,9 @@ The minimum and maximum clock tree path of the Liberty view span every register 
 port registers alone, which lie in a narrower range. Its clock tree and touch-up take their insertion at the slow
 corner as 174.1 to 189.7 ps and aim at 182 ps, the middle of that range (``BANK_PORT_INSERTION`` in
 ``flow/ptr_top/cts.mk``, ``TOP_TOUCHUP_BANK_PORT_INSERTION`` in ``flow/ptr_top/top.mk``). The bank's check-targets
-measures this range and fails when it differs from those settings. On the 870 MHz bank before its ECO round it read
-174.0 to 189.7 ps at the 388 port registers, mean 182.2 ps (run record "Bank route 2 (GDS, sign-off and a timing
-ECO)"). No run record gives it for the 900 MHz bank.
+measures this range and fails when it differs from those settings. On the released 870 MHz bank it read 174.1 to
+189.7 ps at the 388 port registers, mean 182.3 ps (run record "Bank rebuild 3 (make from an empty build folder,
+released views)"). No run record gives it for the 900 MHz bank.
 
 Reset and bring-up
 ------------------
@@ -474,11 +483,12 @@ stage.
 Power and bumps
 ---------------
 
-The block has one supply pair, VDD and VSS, at 0.63 V at the slow corner. The IR figures below assume the bump plan
-in ``flow/ptr_top/power_sources.toml``, which sign-off reads as the top's ``power.sources`` list and
-``make top-power-sources`` writes from the floorplan. The chip must place its bumps there. Each entry of the list is
-one source point on an M9 strap of its rail under a bump pad, written as the layer and the x and y position in um
-(``["M9", 41.000, 69.460]``).
+The block has one supply pair, VDD and VSS, at 0.63 V at the slow corner. Sign-off judges static IR at the typical
+corner (0.7 V), its default, so the IR figures below are at 0.7 V, and the drop at 0.63 V has not been measured yet.
+The IR figures assume the bump plan in ``flow/ptr_top/power_sources.toml``, which sign-off reads as the top's
+``power.sources`` list and ``make top-power-sources`` writes from the floorplan. The chip must place its bumps there.
+Each entry of the list is one source point on an M9 strap of its rail under a bump pad, written as the layer and the x
+and y position in um (``["M9", 41.000, 69.460]``).
 
 * The pads are 16 x 16 um on M9. They stand in 11 columns at a third of the bank pitch (34.4 um), with one column
   over every channel, and in 11 rows 35 um apart about the spine center.
@@ -502,12 +512,15 @@ one source point on an M9 strap of its rail under a bump pad, written as the lay
      - about 342 mA
      - eight banks at 40.8 mA and about 15 mA for the top's own cells
    * - static IR drop, bank
-     - 0.21% (limit 0.3%)
+     - 0.21% at 0.7 V (limit 0.3%)
      - bank sign-off (run record "Bank rebuild 1 (make from an empty build folder)")
    * - static IR drop, top
-     - 1.69% VDD, 1.46% VSS (limit 2.2%)
-     - top sign-off on the rebuilt top before its ECO round (run record "Top route 4 (rebuilt top to GDS, before its
+     - 1.69% VDD, 1.46% VSS at 0.7 V (limit 2.2%)
+     - top sign-off on top_route_4, before its ECO round (run record "Top route 4 (rebuilt top to GDS, before its
        ECO round)")
+
+The top's figure comes from the top_route_4 database. The sign-off run of touch-up B (run record "Top ECO 2") passed
+its IR check on the top after the ECO round and touch-up, but no run record keeps that figure.
 
 The specification's 2.5% per rail is shared between the levels, because their drops add, and it counts from the bump
 pads. Any drop in the package and the chip's bump connections comes on top of it.

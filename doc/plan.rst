@@ -295,9 +295,9 @@ registers. What needs a budget is the skew between the top's registers and the b
 top-to-bank input (see `Bank outline`_). Left alone, a bank tree of about 200 ps against unbalanced top registers would
 put hold repair on nearly all of them.
 
-* The bank's insertion delay at its port registers is held to about 200 ps at the slow corner. The routed bank
-  (93.312 x 181.44 um) measured 174.0 to 189.7 ps at its 388 port registers, mean 182.2 ps, before its ECO round
-  (run record "Bank route 2 (GDS, sign-off and a timing ECO)"). The top's clock flow takes 174.1 to 189.7 ps.
+* The bank's insertion delay at its port registers is held to about 200 ps at the slow corner. The released bank
+  (93.312 x 181.44 um) measured 174.1 to 189.7 ps at its 388 port registers, mean 182.3 ps (run record "Bank rebuild 3
+  (make from an empty build folder, released views)"), and the top's clock flow takes the same range.
 * The top's tree balances every top register, the west-edge port registers included, to the bank port registers within
   30 ps. The top's own registers are therefore clocked about 200 ps after the bank clock pins.
 * With 30 ps of skew and 8 ps of hold uncertainty, a hold path needs at least about 38 ps plus the capture flop's hold
@@ -337,7 +337,8 @@ tree is built, from the estimated arrivals (``flow/ptr_top/clock_balance.tcl``).
 * Arrivals are compared without the OCV derates, because the bank's insertion is a nominal figure.
 
 The placement estimate at the slow corner (``check-targets`` on the database after the tree and its timing repair)
-gives the following insertion delays, so the top registers are clocked about 490 ps after the clock port.
+gave the following insertion delays when the tree was first laid out, so the top registers are clocked about 490 ps
+after the clock port. No run record keeps these figures.
 
 .. list-table::
    :header-rows: 1
@@ -566,8 +567,7 @@ are therefore its own execute cycle and forwarding loop.
      - 30 fF
      - 30 ps
 
-The bank's budgets are an estimate until both levels are placed, and they must not be tightened at one level without
-the other.
+The bank's budgets must not be tightened at one level without the other.
 
 Floorplan
 ---------
@@ -710,17 +710,20 @@ IR-drop split
 
 The 2.5% per rail is shared between the two levels, because their drops add. The bank gets 0.3% and the top 2.2%,
 where we first split it 0.5% and 2.0%. The bank's own drop is small because its M5 straps are 3 um apart, and its
-sign-off run measured 0.21% at the typical corner (run record "Bank rebuild 1 (make from an empty build folder)"). The bank therefore keeps 0.3%, and
-the top, whose path from the bumps through M9 down to the bank straps is the long one, gets the rest of the budget.
+sign-off run measured 0.21% at the typical corner, 0.7 V (run record "Bank rebuild 1 (make from an empty build
+folder)"). The bank therefore keeps 0.3%, and the top, whose path from the bumps through M9 down to the bank straps is
+the long one, gets the rest of the budget.
 
 * The budget per rail is 2.5% of 0.63 V = 15.75 mV. The bank's 0.3% is 1.89 mV and the top's 2.2% is 13.86 mV.
+  Sign-off judges the drop at the typical corner (0.7 V), its default, and the drop at 0.63 V has not been measured
+  yet.
 * A bank draws 10 macros x 2 mW = 20 mW, plus 5.7 mW of logic in the bank's workload run. That is 25.7 mW on
   0.0169 mm2, or 1.5 W/mm2 and 40.8 mA at 0.63 V.
 * In the bank a cell is at most 1.5 um from a strap. A row rail carries 40.8 mA x 0.27 / 16,830 um2 = 0.65 uA/um, and
   over a 3 um span fed from both ends at 46 ohm/um on M2 it drops 0.65 uA x 46 x 9 / 8 = 0.03 mV. The via stack from
   M1 to M5 (about 63 ohm for one cut) carries 3 um of row, 2.0 uA, for 0.12 mV.
 * The bank path is therefore well inside its 1.89 mV. The strap segments between V5 vias and the macros' own rails are
-  not in this estimate, and the measured 1.48 mV includes them.
+  not in this estimate, and the measured 0.21% (at 0.7 V) includes them.
 * The top carries 8 x 40.8 mA of banks plus 15 mA for its own cells (9.7 mW of logic in the top's sign-off run before
   its ECO round), 342 mA in all. The bump plan has 11 columns and 11 rows of pads, 60 for VDD and 61 for VSS, so each
   VDD bump carries about 5.7 mA. The top's 13.86 mV then allows an effective 2.4 ohm from a bump to the farthest strap

@@ -4,7 +4,8 @@ Bank 900 MHz, ECO round 2
 Run: ``make bank900-round2`` at 8 threads on the database of round 1 (bank_900_round_1), which missed setup by
 9.5 ps on five maintenance read endpoints, then ``make bank900-views`` and a whole ``signoff run
 signoff/ptr_bank_eco.toml``. Setup is still short after this round, by 4.5 ps on two endpoints. A third round made
-it worse and was not kept (bank_900_round_3), so this is the last round and its database is the 900 MHz bank.
+it worse and was not kept (bank_900_round_3). Round 4 (bank_900_round_4) later started again from this round's
+database and supersedes it, so the 900 MHz bank is the database of round 4.
 
 Cause
 -----

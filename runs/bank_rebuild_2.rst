@@ -2,10 +2,10 @@ Bank rebuild 2 (make from an empty build folder, views with port limits)
 =======================================================================
 
 Run: ``make bank-views`` at 8 threads from an empty ``build/`` (the stages at ``fdc9140``, the views at ``0a4178d``),
-then ``make signoff-bank SIGNOFF_ARGS=--record``. RTL ``8bd3301`` with the two changes listed in the README. The
-make run that built the database was started before the views moved to ``flow/handoff/views.tcl``, so its last
-stage stopped on the old script, and ``make bank-views`` then wrote the views with every earlier stage reported
-unchanged.
+then ``make signoff-bank SIGNOFF_ARGS=--record``. RTL ``8bd3301`` with the two changes listed in the README (section
+"RTL freeze"). The make run that built the database was started before the views moved to ``flow/handoff/views.tcl``,
+so its last stage stopped on the old script, and ``make bank-views`` then wrote the views with every earlier stage
+reported unchanged.
 
 Result
 ------
@@ -38,7 +38,7 @@ gives the figures of bank_rebuild_1 to the femtosecond::
 Port limits in the views
 ------------------------
 
-Every view now carries the limits of the bank's ports (doc/design_review.rst, T17). At the slow corner 248 of the
+Every view now carries the limits of the bank's ports (design review, T17). At the slow corner 248 of the
 288 inputs take 310 ps, and 40 take less, down to 140 ps at ``maint_data[2]``, whose net runs far into the bank::
 
     input maint_data[2] max_transition 140

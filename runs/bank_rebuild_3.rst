@@ -3,8 +3,9 @@ Bank rebuild 3 (make from an empty build folder, released views)
 
 Run: ``make bank-views`` at 8 threads from an empty ``build/``, started at ``e9739d9`` (no input of a bank stage has
 changed since), then ``make bank-release`` and ``make signoff-bank SIGNOFF_ARGS=--record`` at ``09c92ae``. RTL
-``8bd3301`` with the two changes listed in the README. The stages are those of bank_rebuild_2, so this run shows
-again that the bank repeats exactly at 8 threads, and it is the first whose views are released for the top.
+``8bd3301`` with the two changes listed in the README (section "RTL freeze"). The stages are those of bank_rebuild_2,
+so this run shows again that the bank repeats exactly at 8 threads, and it is the first whose views are released for
+the top.
 
 Result
 ------

@@ -3,7 +3,8 @@ Runs
 
 Each row is one run that decided something. Slacks are at the slow corner (setup) and the fast corner (hold), in ps.
 Runs before routing use parasitics estimated from placement and the typical-only SRAM views, so their figures are
-estimates.
+estimates. Sign-off and flat timing also time the SRAMs on their typical-only views, so the slacks of the bank and of
+flat timing after routing are estimates as well.
 
 .. list-table::
    :header-rows: 1
@@ -291,7 +292,7 @@ estimates.
    * - top_900_round_1
      - 91da29e
      - top, 900 MHz
-     - ECO round 1 on the signed-off 870 MHz top, GDS; whole sign-off run: SIGNOFF PASS, recorded
+     - ECO round 1 on the 870 MHz top that gave SIGNOFF PASS at 119bcbc, GDS; whole sign-off run: SIGNOFF PASS, recorded
      - +13.4 (sign-off, SS func)
      - 0
      - +0.33 (sign-off, FF)

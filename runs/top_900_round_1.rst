@@ -1,8 +1,8 @@
 Top 900 MHz, ECO round 1
 ========================
 
-Run: ``make top900-round1`` and ``make top900`` at 7 threads, at ``91da29e``, on the signed-off 870 MHz top (touch-up B
-of top_eco_2) with the bank's 900 MHz views of round 4.
+Run: ``make top900-round1`` and ``make top900`` at 7 threads, at ``91da29e``, on the 870 MHz top that gave SIGNOFF
+PASS at ``119bcbc`` (touch-up B of top_eco_2) with the bank's 900 MHz views of round 4.
 
 Start
 -----
@@ -88,6 +88,6 @@ sign-off run beside it for ``levels``::
      - 5.32%
 
 Not run at 900 MHz: flat timing, check-targets, scan shift and the hand-off views of the top. Flat timing fails at
-870 MHz on the same database (slew at the bank outputs, hold at two order inputs, runs/top_eco_2.rst), and nothing
+870 MHz on the same database (slew at the bank outputs, hold at two order inputs, run record "Top ECO 2"), and nothing
 in this round changes those nets, so the 900 MHz revision is not closed either. Hold at FF stays as thin as at
 870 MHz.

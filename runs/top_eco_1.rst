@@ -128,7 +128,8 @@ Two faults of the flat script explain its fast-corner misses, and neither is a f
   bank's output buffer drives the top register's pin with no wire at all, while the bank alone reads 53 ps and 25 fF
   from that buffer to its ``scan_out[3]`` pin at FF, and the top's extraction holds 10.8 fF more beyond the pin. The
   two extractions are read as separate networks and are not joined at the bank pin, so every boundary path reads
-  short: hold pessimistic and setup optimistic. This is still open (doc/design_review.rst, T12).
+  short: hold pessimistic and setup optimistic. This was open at this run and is fixed by the joined SPEF of the
+  design review, T12 (run record "Top ECO 2").
 
 With the constraints as written on the routed database, the fast corner read::
 

@@ -1,9 +1,9 @@
 Top rebuild 1 (on the bank's views with port limits)
 ====================================================
 
-Run: ``make top-global-route`` at 7 threads on the views of runs/bank_rebuild_2.rst, flow commit ``4887177``, RTL
-``8bd3301`` with the two changes listed in the README. The stages before the floorplan were taken from an empty
-build folder. Figures at placement are on estimated parasitics with ideal clocks.
+Run: ``make top-global-route`` at 7 threads on the views of run record "Bank rebuild 2", flow commit ``4887177``, RTL
+``8bd3301`` with the two changes listed in the README (section "RTL freeze"). The stages before the floorplan were
+taken from an empty build folder. Figures at placement are on estimated parasitics with ideal clocks.
 
 Placement
 ---------
@@ -41,7 +41,7 @@ limit, and every load of a bank output lies within 10.4 um of its pin.
      - +45.2
      - +45.8
 
-The first two columns are the stopped runs of runs/bank_rebuild_2.rst. On the first views the resizer buffered
+The first two columns are the stopped runs of run record "Bank rebuild 2". On the first views the resizer buffered
 toward limits that no buffer could meet, and on the second it left the outputs alone.
 
 Global route

@@ -15,8 +15,8 @@ name = "shift"
 sdc = ["constraints/ptr_bank_shift.sdc"]
 
 # PORT BUDGETS
-# Inputs come from the spine-center repeaters and outputs go to the join registers, about 160 and 260 um away, so
-# the top keeps 60% of the period on each side (doc/plan.rst, port budgets).
+# Inputs come from the spine-center repeaters and outputs go to the join registers, about 213 and 313 um away, so
+# the top keeps 60% of the period on each side (the plan, section "Port budgets").
 [[timing.port]]
 name = "*"
 modes = ["func"]

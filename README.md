@@ -15,48 +15,50 @@ are in `runs/`.
 
 ## Targets and measured results
 
-Neither revision is signed off at this commit. The bank partition at 870 MHz is: it was rebuilt by `make` from an
-empty build folder, repeats its earlier builds to the femtosecond, and gives SIGNOFF PASS with its views released in
-`views/ptr_bank` (runs/bank_rebuild_3.rst). The top at 870 MHz gave SIGNOFF PASS at 119bcbc, but flat timing across
-the hierarchy failed there (133 pins over their slew limit at SS, on nets that bank outputs drive and just inside
-bank inputs, and hold 0.4 ps short at two order inputs), because the bank's views carried none of its port budgets
-(design review T17). The top is being built again from its floorplan on the released views, which carry those
-budgets, with a buffer at the spine edge in front of each bank output pin that has more than one load or a far one.
-The 900 MHz figures below rest on the earlier top and bank databases. One `make signoff` from a clean checkout has
-not been run end to end.
+Neither revision is signed off at this commit. Only the bank partition at 870 MHz is signed off. It was rebuilt by
+`make` from an empty build folder, repeats its earlier builds to the femtosecond, and gives SIGNOFF PASS with its
+views released in `views/ptr_bank` (runs/bank_rebuild_3.rst). The top at 870 MHz gave SIGNOFF PASS at 119bcbc, but
+flat timing across the hierarchy failed there (133 pins over their slew limit at SS, on nets that bank outputs drive
+and just inside bank inputs, and hold 0.4 ps short at two order inputs), because the bank's views carried none of its
+port budgets (design review T17). The top is to be built again from its floorplan on the released views, which carry
+those budgets, with a buffer at the spine edge in front of each bank output pin that has more than one load or a far
+one. The rebuild reached global route on the views of bank_rebuild_2 (runs/top_rebuild_1.rst, 4887177, +19.8 ps
+estimated), and it has not yet run on the released views or the current top flow. The 900 MHz figures below rest on
+the earlier top and bank databases. One `make signoff` from a clean checkout has not been run end to end.
 
 Figures that rest on the SRAM macros' typical-only views, or on parasitics estimated before extraction, are
 estimates. Open items stand in `signoff/pending`.
 
-| Target | Specification | Measured | Run, commit | State |
+| Item | Target | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Orders per cycle, legs in different sub-banks | 2.0 | 2.000 | sign-off bench on the bank, runs/bank_rebuild_3.rst, 09c92ae | met in RTL simulation |
-| Same-slot legs per cycle | 1.0 | 1.000 | sign-off bench on the bank, runs/bank_rebuild_3.rst, 09c92ae | met in RTL simulation |
-| Latency, order in to decision out, uncontended | at most 13 cycles | 10 | sign-off bench on the bank, runs/bank_rebuild_3.rst, 09c92ae | met in RTL simulation |
+| Orders per cycle, legs in different sub-banks | 2.0 | 2.000 | top testbench in the bank's sign-off, runs/bank_rebuild_3.rst, 09c92ae | met in RTL simulation |
+| Same-slot legs per cycle | 1.0 | 1.000 | top testbench in the bank's sign-off, runs/bank_rebuild_3.rst, 09c92ae | met in RTL simulation |
+| Latency, order in to decision out, uncontended | at most 13 cycles | 10 | top testbench in the bank's sign-off, runs/bank_rebuild_3.rst, 09c92ae | met in RTL simulation |
 | Core clock, bank, 870 MHz | 1.1494 ns | setup +10.1 ps in sign-off (SS, both modes) | runs/bank_rebuild_3.rst, 09c92ae | met (estimate: SRAM views are typical only) |
-| Hold, bank | 0 ps | +9.6 ps in sign-off (FF) | runs/bank_rebuild_3.rst, 09c92ae | met |
+| Hold, bank | 0 ps | +9.6 ps in sign-off (FF) | runs/bank_rebuild_3.rst, 09c92ae | met (estimate: SRAM views are typical only) |
 | Core clock, top, 870 MHz | 1.1494 ns | setup +13.0 ps in sign-off after the touch-up (SIGNOFF PASS) | runs/top_eco_2.rst, touch-up B, 119bcbc | met there, top being rebuilt |
-| Hold, top | 0 ps | +0.36 ps in sign-off at FF; flat timing -0.4 ps at 2 order inputs | runs/top_eco_2.rst, touch-up B, 119bcbc | open in flat timing, top being rebuilt |
-| Slew, top | 0.32 ns | 0 misses in sign-off; flat timing 133 pins at SS, up to 668.6 ps on nets from bank outputs | runs/top_eco_2.rst, touch-up B, 119bcbc | open in flat timing (T17), top being rebuilt |
+| Hold, top | 0 ps | +0.36 ps in sign-off at FF. Flat timing -0.4 ps at 2 order inputs | runs/top_eco_2.rst, touch-up B, 119bcbc | open in flat timing, top being rebuilt |
+| Slew, top | 0.32 ns (library) | 0 misses in sign-off. Flat timing 133 pins at SS, up to 668.6 ps on nets from bank outputs | runs/top_eco_2.rst, touch-up B, 119bcbc | open in flat timing (T17), top being rebuilt |
 | Core clock, bank, 900 MHz | 1.1111 ns | setup +0.5 ps, hold +9.6 ps in sign-off after round 4 (SIGNOFF PASS) | runs/bank_900_round_4.rst, 26a7c3a | met on the earlier bank database (estimate: SRAM views are typical only) |
-| 900 MHz ECO rounds, bank | at most 3% of instances a round, SLVT at most 28% | round 1 2.72%, round 2 0.48%, round 4 0.01% | runs/bank_900_round_1.rst, runs/bank_900_round_2.rst, runs/bank_900_round_4.rst | met |
-| Core clock, top, 900 MHz | 1.1111 ns | setup +13.4 ps, hold +0.33 ps in sign-off after round 1 (SIGNOFF PASS) | runs/top_900_round_1.rst, 91da29e | met in sign-off on the earlier top; flat timing, check-targets and scan shift not run |
-| 900 MHz ECO rounds, top | at most 3% of instances a round, SLVT at most 28% | round 1 0.17% of 35,860 synthesized cells; SLVT 5.32% | runs/top_900_round_1.rst, 91da29e | met |
+| 900 MHz ECO rounds, bank | at most 3% of instances a round, SLVT at most 28% | round 1 2.72%, round 2 0.48%, round 4 0.01% | runs/bank_900_round_1.rst and runs/bank_900_round_2.rst, working tree of 59c0459 (not reproducible as run), runs/bank_900_round_4.rst, 26a7c3a | met |
+| Core clock, top, 900 MHz | 1.1111 ns | setup +13.4 ps, hold +0.33 ps in sign-off after round 1 (SIGNOFF PASS) | runs/top_900_round_1.rst, 91da29e | met in sign-off on the earlier top. Flat timing, check-targets and scan shift not run |
+| 900 MHz ECO rounds, top | at most 3% of instances a round, SLVT at most 28% | round 1 0.17% of 35,860 synthesized cells, SLVT 5.32% | runs/top_900_round_1.rst, 91da29e | met |
 | Cells per partition | 26,000 planned | 36,198 synthesized, 41,103 routed | runs/bank_rebuild_3.rst, 09c92ae | corrected plan: about 36,000 |
 | Cells at the top | 18,000 planned | 35,860 synthesized, 43,909 after the touch-up | round check of runs/top_900_round_1.rst, 91da29e | corrected plan: about 36,000 |
 | Partition utilization | 52% | 53.5% (cells and macros in the core, without taps and fill) | check-targets in runs/bank_rebuild_3.rst, 09c92ae | met (52% +/- 3 points) |
-| Spine utilization at the top | no target | 24.2% (cells over the spine's rows, without taps and fill) | check-targets in runs/top_eco_1.rst | room for the 900 MHz ECO |
-| SLVT share per level | at most 28% | bank 9.7% of cells, top 5.19% | check-targets in runs/bank_rebuild_3.rst, 09c92ae; round check of runs/top_900_round_1.rst, 91da29e | met |
-| Channels between partitions | at most 12 um | 9.984 um | check-targets in runs/top_route_2.rst | met |
+| Spine utilization at the top | no target | 24.2% (cells over the spine's rows, without taps and fill) | check-targets in runs/top_eco_1.rst, attempt 2, 1d5fab0 | room for the 900 MHz ECO |
+| SLVT share per level | at most 28% | bank 9.7% of cells, top 5.19% | check-targets in runs/bank_rebuild_3.rst, 09c92ae, and round check of runs/top_900_round_1.rst, 91da29e | met |
+| Channels between partitions | at most 12 um | 9.984 um | check-targets in runs/top_route_2.rst, 2b53037 | met |
 | Bank insertion at port registers | about 200 ps, slow | 174.1 to 189.7 ps, mean 182.3 ps | check-targets in runs/bank_rebuild_3.rst, 09c92ae | met |
 | Top registers against bank port registers | within 30 ps | 24.2 ps on the extracted top (47.9 ps before the threshold trim) | check-targets in runs/top_eco_2.rst, touch-up B, 119bcbc | met there, top being rebuilt |
 | `axi_clk` against `clk` at the crossing registers | balanced (30 ps) | 27.7 ps on the extracted top (35.7 ps before the threshold trim) | check-targets in runs/top_eco_2.rst, touch-up B, 119bcbc | met there, top being rebuilt |
-| Static IR drop | 2.2% top, 0.3% bank (2.5% per rail) | bank passes in sign-off (0.21% in runs/bank_rebuild_1.rst); top passes in sign-off after the touch-up | runs/bank_rebuild_3.rst, 09c92ae; runs/top_eco_2.rst, 119bcbc | met at both levels at the typical corner, where sign-off judges it |
-| Flat timing across the hierarchy | no miss | setup passes (+10.1 ps SS); hold -0.4 ps at 2 order inputs at FF; 133 slew misses at SS (42 at FF) | flat-timing in runs/top_eco_2.rst, touch-up B, 119bcbc | open (T17), top being rebuilt |
-| Coverage | 90% lines and branches | passes in sign-off | sign-off coverage in runs/bank_rebuild_3.rst, 09c92ae, and runs/top_eco_2.rst, 119bcbc | met |
-| Mutants | 26 of 30, 14 of 20 in control | pass in sign-off | sign-off mutants in runs/bank_rebuild_3.rst, 09c92ae, and runs/top_eco_2.rst, 119bcbc | met |
+| Static IR drop | 2.2% top, 0.3% bank (2.5% per rail, at SS, 0.63 V) | bank 0.21% in sign-off, passing again in runs/bank_rebuild_3.rst. Top 1.69% VDD and 1.46% VSS in sign-off before its ECO round, passing after the touch-up with no figure kept in a record | runs/bank_rebuild_1.rst, 7a853dc, runs/top_route_4.rst, 3963b75, runs/top_eco_2.rst, 119bcbc | met at both levels at the typical corner (0.7 V), where sign-off judges it. Not measured at SS, 0.63 V |
+| Flat timing across the hierarchy | no miss | setup passes (+10.1 ps SS). Hold -0.4 ps at 2 order inputs at FF. 133 slew misses at SS (42 at FF) | flat-timing in runs/top_eco_2.rst, touch-up B, 119bcbc | open (T17), top being rebuilt (estimate: SRAM views are typical only) |
+| Coverage | 90% lines and branches (sign-off) | passes in sign-off | sign-off coverage in runs/bank_rebuild_3.rst, 09c92ae, and runs/top_eco_2.rst, 119bcbc | met |
+| Mutants | 26 of 30, 14 of 20 in control (sign-off) | bank 29, 30 and 28 of 30, top 28, 30 and 29 of 30, control 18 to 20 of 20 (three draws, bench of 7177a7f) | design review T18. Default draw in sign-off in runs/bank_rebuild_3.rst, 09c92ae, and runs/top_eco_2.rst, 119bcbc | met |
 
-`PENDING_SPREADS` is 12 (runs/bank_synthesis_sizing.rst).
+The three testbench figures come from the top's testbench (`ptr_tb`), which the bank's sign-off runs with `u_bank0` as
+the bank under test. `PENDING_SPREADS` is 12 (runs/bank_synthesis_sizing.rst).
 
 ## RTL freeze
 
@@ -66,7 +68,7 @@ two RTL changes since, each named in its commit:
 
 | Commit | Change | Reason |
 |---|---|---|
-| `66e6b35` | core reset synchronizer of four stages, the AXI ready gate on stage 2; core reset minimum 9 cycles | crossings report of top_route_2 |
+| `66e6b35` | core reset synchronizer of four stages, the AXI ready gate on stage 2. Core reset minimum 9 cycles | crossings report of top_route_2 |
 | `fc3d695` | `scan_in[k]` joined through the four chains of `u_bank{k}` in the top RTL | equivalence report of top_route_2 |
 
 Any other RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
@@ -86,16 +88,18 @@ Outline at the freeze:
   folder, which repeats its two earlier rebuilds (runs/bank_rebuild_3.rst, 09c92ae).
 - Top at 870 MHz: open. A whole sign-off run gave SIGNOFF PASS after its ECO round and touch-up (runs/top_eco_2.rst,
   119bcbc), with check-targets and scan shift passing on the same database, but flat timing on the joined nets failed
-  there (T17). The top is being built again from its floorplan on the released bank views.
+  there (T17). The top is to be built again from its floorplan on the released bank views. Its rebuild reached
+  global route on the views of bank_rebuild_2 (runs/top_rebuild_1.rst) and has not yet run on the released views.
 - 900 MHz: open. The bank's rounds 1, 2 and 4 took setup from -27.1 ps to +0.5 ps within the 3% limit and gave
   SIGNOFF PASS (runs/bank_900_round_4.rst), and the top's round 1 (0.17%) gave SIGNOFF PASS at +13.4 ps
   (runs/top_900_round_1.rst). Both rest on earlier databases. The rounds run again on the rebuilt bank. Flat
   timing, check-targets and scan shift have targets for this revision but have not been run on it.
 - Testbench: a run of the mutants check with another draw (`--seed 2`) caught 24 of 30 on each level, under the 85%
-  bar, where the default draw passed (design review T18). The bench now reaches the states behind the survivors. At
-  e9739d9, bench, coverage and mutants pass with the default draw on both levels in sign-off, and the runs with
-  `--seed 2` and `--seed 3` passed on the same bench (7177a7f) on both levels. The gate-level bench passes on the
-  rebuilt bank (runs/bank_rebuild_3.rst). The specification leaves free the order of a report and an order on one
+  bar, where the default draw passed (design review T18). The bench now reaches the states behind the survivors, and
+  T18 gives the counts of the default draw, `--seed 2` and `--seed 3` on both levels at the bench of 7177a7f. The
+  bank's sign-off on this bench passes bench, coverage, mutants and the gate-level bench (runs/bank_rebuild_3.rst).
+  No record keeps a sign-off run of the top on this bench. The top's last recorded one (runs/top_eco_2.rst, 119bcbc)
+  ran the bench from before T18. The specification leaves free the order of a report and an order on one
   slot taken within a few cycles of each other, but the bench's model applies them in acceptance order with the
   report first at a shared edge, as the design does, so a design that chose the other order would fail the bench.
 - Hand-off: `make handoff` writes the views of both levels and revisions and the port budget tables. The 900 MHz
@@ -162,11 +166,15 @@ steps that failed or were skipped. Note that `signoff` also exits 0 on SIGNOFF O
 is read as well.
 
 The top is implemented on the bank's released views in `views/ptr_bank` (LEF and Liberty at the slow, typical and
-fast corners), which `make bank-release` writes from the bank's build, each file with a first line that names its
-generator. The top's build therefore runs beside the bank's, and only its touch-up, which writes the GDS with the
-bank's layout, waits for the bank. Sign-off of the bank holds the release to the views just built (`[[rebuilt]]` in
-`signoff/ptr_bank.toml`), and the touch-up runs that check first, because sign-off times the top on the built views.
+fast corners), which `make bank-release` writes from the bank's build. The top's build therefore runs beside the
+bank's, and only its touch-up, which writes the GDS with the bank's layout, waits for the bank. The Liberty views have
+a first line that names their generator, and `views/README.md` names the generator of the LEF. Sign-off of the bank
+holds the release to the views just built (`[[rebuilt]]` in `signoff/ptr_bank.toml`), and the touch-up runs that check
+first, because sign-off times the top on the built views.
 When the bank changes, `make bank-release` and a rebuild of the top from its floorplan follow.
 
-The bank runs at 8 threads and the top at 7 (`NUM_CORES`), and each stage is redone only when the content of its
-inputs changes. `build/` holds every result and is never committed.
+The bank runs at 8 threads and the top at 7 (`NUM_CORES`). `make signoff` runs the two side by side, so it needs 15
+cores and the memory of two detailed routes at once (the top's touch-up route peaked at 18.8 GB in runs/top_eco_2.rst,
+and two bank routes beside the top's touch-up were killed for lack of memory in runs/bank_900_round_4.rst). Runs
+repeat exactly only at these thread counts, which must therefore not be changed. Each stage is redone only when the
+content of its inputs changes. `build/` holds every result and is never committed.
