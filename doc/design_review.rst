@@ -294,3 +294,21 @@ names the run that shows the fix so far.
        because sign-off times the top on the built views.
      - sign-off's rebuilt check on the bank, seen to fail while the release was missing, and on the bank's
        rebuild in its run record
+   * - T20
+     - Read from a clean checkout, the interface leaves free the order of a report and an order leg on one slot that
+       are taken within 3 cycles of each other, but the testbench's model applies them in acceptance order with the
+       report first at a shared edge. A design that chose the other order inside that window would fail the bench,
+       and a checker written from the interface would accept results that the bench rejects.
+     - medium
+     - None yet. The model would have to carry both outcomes through the window. The weakness is listed in the
+       README.
+     - none
+   * - T22
+     - Read from a clean checkout, the plan and the integration notes quoted the bank's insertion at its port
+       registers from a superseded run (174.0 to 189.7 ps, mean 182.2 ps), which check-targets rejects against the
+       top flow's settings, and the bank's sign-off configuration gave boundary wires of 160 and 260 um where the
+       plan derives 213 and 313 um. A figure also cited a run record that does not print it.
+     - low
+     - Each figure is quoted from the record that prints it (174.1 to 189.7 ps, mean 182.3 ps, from "Bank rebuild 3"),
+       and the configuration's comment follows the plan.
+     - reading of the documents against the run records
