@@ -329,3 +329,23 @@ flat timing after routing are estimates as well.
      - 0
      -
      - 0 capacitance and slew misses at placement; 716 bank output buffers
+   * - signoff_run_1, bank
+     - 8bd3301 / 6e326a2
+     - bank
+     - GDS, views equal to the release, whole sign-off run, IR at SS
+     - +10.1 (sign-off, SS func)
+     - 0
+     - +9.6 (sign-off, FF)
+     - 0
+     - DRC and LVS pass
+     - 36,198 cells synthesized, 41,103 routed
+   * - signoff_run_1, top
+     - 8bd3301 / 6e326a2
+     - top
+     - ECO round with 855 router markers left, touch-up
+     - -5.0 (final report), +6.0 (touch-up estimate)
+     -
+     - -6.6 (final report), -1.5 (touch-up on the extraction)
+     - 0
+     - 855 markers after the ECO round
+     - 35,868 cells synthesized
