@@ -1,24 +1,74 @@
 # DETAILED ROUTE WITH RETRY
-# The router can stop on a pin that it finds no access point for (DRT-1231), next to the changes. That pin's
-# instance's nets lose their wires as well, and the route runs again.
+# The router can stop on a pin that it finds no access point for (DRT-1231), next to the changes, and a route that
+# resumes from such a stop can keep its markers through every later iteration. The pin's instance's nets, or every
+# signal net at a marker, lose their wires, and the route runs again. Markers left after the last attempt fail the
+# stage.
+proc eco_marker_nets {block report} {
+  set nets {}
+  if {![file exists $report]} {
+    return $nets
+  }
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      continue
+    }
+    # The report gives names as the database holds them, brackets escaped, so they are split as plain text.
+    foreach source [split [string trim $sources] " "] {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets $name $net
+        }
+      }
+    }
+  }
+  close $file
+  return $nets
+}
+
+proc eco_marker_count {report} {
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+
 proc eco_detailed_route {block report} {
   for {set attempt 1} {1} {incr attempt} {
+    file delete -force $report
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]
     set output [utl::teeStringEnd]
-    if {!$failed} {
+
+    # no access point
+    if {$failed} {
+      if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+        error $message
+      }
+      set split [string last / $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        error "$message: no instance for $pin_name"
+      }
+      eco_destroy_wires [dict values [eco_touched_nets [list $inst]]]
+      utl::warn FLW 955 "No access point on $pin_name; its instance's nets are routed again."
+      continue
+    }
+
+    # markers left
+    if {![file exists $report]} {
+      error "the detailed route wrote no marker report ($report)"
+    }
+    set count [eco_marker_count $report]
+    if {$count == 0} {
       return
     }
-    if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
-      error $message
+    set nets [eco_marker_nets $block $report]
+    if {$attempt == 5 || [dict size $nets] == 0} {
+      error "the detailed route ends with $count markers ($report)"
     }
-    # The router prints the name as the database holds it, with its brackets escaped.
-    set split [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      error "$message: no instance for $pin_name"
-    }
-    eco_destroy_wires [dict values [eco_touched_nets [list $inst]]]
-    utl::warn FLW 955 "No access point on $pin_name; its instance's nets are routed again."
+    eco_destroy_wires [dict values $nets]
+    utl::warn FLW 998 "The detailed route ends with $count markers; [dict size $nets] nets at them are routed again."
   }
 }
