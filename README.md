@@ -16,15 +16,15 @@ are in `runs/`.
 ## Targets and measured results
 
 Neither revision is signed off at this commit. Only the bank partition at 870 MHz is signed off. It was rebuilt by
-`make` from an empty build folder, repeats its earlier builds to the femtosecond, and gives SIGNOFF PASS with its
-views released in `views/ptr_bank` (runs/bank_rebuild_3.rst). The top at 870 MHz gave SIGNOFF PASS at 119bcbc, but
-flat timing across the hierarchy failed there (133 pins over their slew limit at SS, on nets that bank outputs drive
-and just inside bank inputs, and hold 0.4 ps short at two order inputs), because the bank's views carried none of its
-port budgets (design review T17). The top is to be built again from its floorplan on the released views, which carry
-those budgets, with a buffer at the spine edge in front of each bank output pin that has more than one load or a far
-one. The rebuild reached global route on the views of bank_rebuild_2 (runs/top_rebuild_1.rst, 4887177, +19.8 ps
-estimated), and it has not yet run on the released views or the current top flow. The 900 MHz figures below rest on
-the earlier top and bank databases. One `make signoff` from a clean checkout has not been run end to end.
+`make` from an empty build folder four times, repeats its earlier builds to the femtosecond, and gives SIGNOFF PASS
+with its views released in `views/ptr_bank` (runs/bank_rebuild_3.rst, and the first `make signoff` from an empty
+build folder in runs/signoff_run_1.rst). The top at 870 MHz gave SIGNOFF PASS at 119bcbc, but flat timing across the
+hierarchy failed there (133 pins over their slew limit at SS, on nets that bank outputs drive and just inside bank
+inputs, and hold 0.4 ps short at two order inputs), because the bank's views carried none of its port budgets
+(design review T17). In the first `make signoff`, the top was built again on the released views, which carry those
+budgets, and routed clean, but the detailed route of its ECO round ended with 855 router markers after a retry on a
+pin without access point (runs/signoff_run_1.rst). The ECO route now routes the nets at markers again and fails on
+markers left. The 900 MHz figures below rest on the earlier top and bank databases.
 
 Figures that rest on the SRAM macros' typical-only views, or on parasitics estimated before extraction, are
 estimates. Open items stand in `signoff/pending`.
@@ -88,8 +88,9 @@ Outline at the freeze:
   folder, which repeats its two earlier rebuilds (runs/bank_rebuild_3.rst, 09c92ae).
 - Top at 870 MHz: open. A whole sign-off run gave SIGNOFF PASS after its ECO round and touch-up (runs/top_eco_2.rst,
   119bcbc), with check-targets and scan shift passing on the same database, but flat timing on the joined nets failed
-  there (T17). The top is to be built again from its floorplan on the released bank views. Its rebuild reached
-  global route on the views of bank_rebuild_2 (runs/top_rebuild_1.rst) and has not yet run on the released views.
+  there (T17). Built again on the released bank views in the first `make signoff`, the top routed clean (setup -5.0
+  ps and hold -6.6 ps in its final report), but its ECO round's route ended with 855 markers, and the touch-up's clock
+  trim left the top registers 33.5 ps from the bank port registers, over the plan's 30 ps (runs/signoff_run_1.rst).
 - 900 MHz: open. The bank's rounds 1, 2 and 4 took setup from -27.1 ps to +0.5 ps within the 3% limit and gave
   SIGNOFF PASS (runs/bank_900_round_4.rst), and the top's round 1 (0.17%) gave SIGNOFF PASS at +13.4 ps
   (runs/top_900_round_1.rst). Both rest on earlier databases. The rounds run again on the rebuilt bank. Flat
@@ -105,7 +106,8 @@ Outline at the freeze:
 - Hand-off: `make handoff` writes the views of both levels and revisions and the port budget tables. The 900 MHz
   top's set has not been built yet.
 - Static IR is judged by sign-off at the typical corner (0.7 V), its default. The requirements give their targets at
-  SS and 0.63 V, and the drop there has not been measured.
+  SS and 0.63 V. Sign-off's power and ir checks at SS read 0.24% (VDD) and 0.26% (VSS) on the bank against its 0.3%
+  (runs/signoff_run_1.rst). The top's drop at SS has not been measured.
 - Every item that sign-off judges and that fails stands in `signoff/pending` with its figure.
 
 ## Tools
