@@ -86,6 +86,24 @@ The touch-up's clock trim took the top registers' skew to the bank port register
 
 Its detailed route started from the round's 855 markers and read 1,836 after its first iteration.
 
+Cause of the hold buffers
+-------------------------
+
+The hold misses sit at the ingress registers of the order lanes, at the west end of the spine. On the routed
+database the clock reaches them late. At FF, the level-2 buffer of the ``clk_tap0_registers`` tree drives 17 leaf
+buffers (51.2 fF), and the wire to the farthest of them adds 34.1 ps at a slew of 103 ps, although that leaf buffer
+stands only 7.5 um from its driver::
+
+    17   51.23   14.49   19.58  306.70 ^ clkbuf_2_1__f_clk_tap0_registers_out/Y (BUFx24_ASAP7_75t_L)
+               103.31   34.12  340.83 ^ clkbuf_leaf_11_clk_tap0_registers_out/A (BUFx24_ASAP7_75t_L)
+
+On the global-route estimate the same pin read 120 ps and 39.7 ps, and the ingress register behind it was clocked
+81 ps after the mean arrival (321.8 ps) that the order inputs' delays refer to, so the inputs' minimum delay of 0
+left hold 8.4 ps short through about 85 ps of logic. The round's 201 hold buffers went there, beside the gated
+clocks of the decision and join entries, and the markers are at the same place. Clock nets route on M4 to M7
+(``MIN_CLK_ROUTING_LAYER``), so the delay comes from the net's shape and its 17 loads rather than from the lower
+layers. This tree and its fanout have not been changed yet.
+
 Fix
 ---
 
@@ -97,5 +115,7 @@ procedure. The reroute itself has not been run yet.
 Not run or not finished
 -----------------------
 
-When this record was written, the top's touch-up and the bank's 900 MHz rounds were running, and the top's sign-off,
-check-targets, flat timing, scan shift, the 900 MHz top, its checks and the hand-off had not started.
+When this record was written, the top's touch-up was running, and the top's sign-off, check-targets, flat timing,
+scan shift, the 900 MHz top, its checks and the hand-off had not started. The bank's 900 MHz rounds reached their
+views, and the ECO route's change, merged while they ran, made the sign-off step route round 1 again, because that
+stage keys on the script.
