@@ -303,6 +303,14 @@ names the run that shows the fix so far.
      - None yet. The model would have to carry both outcomes through the window. The weakness is listed in the
        README.
      - none
+   * - T21
+     - The requirements give the IR limit at SS, 0.63 V, but sign-off judges static IR at the typical corner, its
+       default, so the drops in the run records are at 0.7 V.
+     - medium
+     - The bank was judged by sign-off's power and ir checks with ``[power] corner = "SS"``, and meets its 0.3% there
+       (0.24% on VDD, 0.26% on VSS). The top has not been judged at SS yet, and the configurations still use the
+       default corner.
+     - sign-off's power and ir checks at SS on the bank in runs/signoff_run_1.rst
    * - T22
      - Read from a clean checkout, the plan and the integration notes quoted the bank's insertion at its port
        registers from a superseded run (174.0 to 189.7 ps, mean 182.2 ps), which check-targets rejects against the
@@ -312,3 +320,21 @@ names the run that shows the fix so far.
      - Each figure is quoted from the record that prints it (174.1 to 189.7 ps, mean 182.3 ps, from "Bank rebuild 3"),
        and the configuration's comment follows the plan.
      - reading of the documents against the run records
+   * - T23
+     - The top's ECO round, rebuilt from an empty build folder, stopped its detailed route on a pin with no access
+       point, and the retry, which started from the first attempt's wires, ended its 64 iterations with 855 markers
+       (clock nets against the rails at the west end of the spine). The stage wrote its database all the same, and
+       the touch-up started from it.
+     - high
+     - The ECO route reads the marker report after each attempt, routes the signal nets at the markers again, and
+       fails the stage on markers left after five attempts.
+     - runs/signoff_run_1.rst. The new route has been run once on the round's database only
+   * - T24
+     - On the routed top, one net of the ``clk_tap0_registers`` tree adds 34 ps of wire at a slew of 103 ps at FF,
+       so the ingress registers of the order lanes are clocked 81 ps after the mean arrival that the order inputs'
+       delays refer to. Their hold paths need about 200 hold buffers, which crowd the gated clocks at the west end
+       of the spine.
+     - high
+     - None yet. The tap trees' upper levels must be built to the floorplan, with bounded fanout and wire, so that
+       the west-end registers are clocked within the plan's 30 ps.
+     - runs/signoff_run_1.rst

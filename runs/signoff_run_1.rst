@@ -115,7 +115,14 @@ procedure. The reroute itself has not been run yet.
 Not run or not finished
 -----------------------
 
-When this record was written, the top's touch-up was running, and the top's sign-off, check-targets, flat timing,
-scan shift, the 900 MHz top, its checks and the hand-off had not started. The bank's 900 MHz rounds reached their
-views, and the ECO route's change, merged while they ran, made the sign-off step route round 1 again, because that
-stage keys on the script.
+The touch-up's route read 1,836, 544, 2,397 and 1,045 markers after its first four iterations, and we stopped it
+after 1 h 57 min, because it started from the round's markers with the old route and could not reach sign-off in the
+time left. ``make signoff`` therefore skipped the top's sign-off, check-targets, flat timing, scan shift, the 900 MHz
+top and the hand-off. The four-state reset run passed::
+
+    XCHECK PASS: 12 control outputs known in 851 cycles from edge 7, release at 9, 30 decisions
+
+The bank's 900 MHz rounds reached their views. The ECO route's change, merged while they ran, made the 900 MHz
+sign-off step route round 1 again, because that stage keys on the script, and that step had not ended when this
+record was written. The new route on the round's database (the 426 nets at its 855 markers routed again) was
+running as well.

@@ -23,8 +23,10 @@ hierarchy failed there (133 pins over their slew limit at SS, on nets that bank 
 inputs, and hold 0.4 ps short at two order inputs), because the bank's views carried none of its port budgets
 (design review T17). In the first `make signoff`, the top was built again on the released views, which carry those
 budgets, and routed clean, but the detailed route of its ECO round ended with 855 router markers after a retry on a
-pin without access point (runs/signoff_run_1.rst). The ECO route now routes the nets at markers again and fails on
-markers left. The 900 MHz figures below rest on the earlier top and bank databases.
+pin without access point (runs/signoff_run_1.rst). The touch-up was stopped, so the rebuilt top has no sign-off run.
+The ECO route now routes the nets at markers again and fails on markers left (design review T23). The markers sat
+where about 200 hold buffers went, because one net of the top's west tap tree clocks the ingress registers 81 ps
+after the order inputs' reference (T24), and that tree has not been changed yet. The 900 MHz figures below rest on the earlier top and bank databases.
 
 Figures that rest on the SRAM macros' typical-only views, or on parasitics estimated before extraction, are
 estimates. Open items stand in `signoff/pending`.
