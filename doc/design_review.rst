@@ -328,7 +328,8 @@ names the run that shows the fix so far.
      - high
      - The ECO route reads the marker report after each attempt, routes the signal nets at the markers again, and
        fails the stage on markers left after five attempts.
-     - runs/signoff_run_1.rst. The new route has been run once on the round's database only
+     - runs/signoff_run_1.rst. Run once on the round's database, where the first iteration still read 2,640
+       markers, so the cause is left to T24
    * - T24
      - On the routed top, one net of the ``clk_tap0_registers`` tree adds 34 ps of wire at a slew of 103 ps at FF,
        so the ingress registers of the order lanes are clocked 81 ps after the mean arrival that the order inputs'

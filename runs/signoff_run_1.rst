@@ -110,7 +110,7 @@ Fix
 The ECO route now reads the marker report after each attempt. The signal nets at the markers lose their wires and
 are routed again, up to five attempts, and markers left after the last one fail the stage (``flow/common/eco_route.tcl``).
 On the round's database, the report's 855 markers name 426 signal nets, each found in the database by the new
-procedure. The reroute itself has not been run yet.
+procedure.
 
 Not run or not finished
 -----------------------
@@ -124,5 +124,11 @@ top and the hand-off. The four-state reset run passed::
 
 The bank's 900 MHz rounds reached their views. The ECO route's change, merged while they ran, made the 900 MHz
 sign-off step route round 1 again, because that stage keys on the script, and that step had not ended when this
-record was written. The new route on the round's database (the 426 nets at its 855 markers routed again) was
-running as well.
+record was written.
+
+We then ran the new route's step on the round's database by hand, in a flow variant of its own: the 426 nets at the
+855 markers lost their wires and were routed again. Its first iteration ended with 2,640 markers, about as many as
+the round's own retry (2,630), and the run was stopped at the end of the session. Routing the nets at the markers
+again does not by itself clear them, which points at the crowding of hold buffers and gated clocks at the west end
+(design review T24) as the cause. The new route still turns such a result into a failed stage instead of a database
+with markers.
