@@ -128,7 +128,7 @@ record was written.
 
 We then ran the new route's step on the round's database by hand, in a flow variant of its own: the 426 nets at the
 855 markers lost their wires and were routed again. Its first iteration ended with 2,640 markers, about as many as
-the round's own retry (2,630), and the run was stopped at the end of the session. Routing the nets at the markers
+the round's own retry (2,630), and we stopped the run there. Routing the nets at the markers
 again does not by itself clear them, which points at the crowding of hold buffers and gated clocks at the west end
 (design review T24) as the cause. The new route still turns such a result into a failed stage instead of a database
 with markers.
