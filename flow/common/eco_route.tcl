@@ -3,16 +3,12 @@
 # resumes from such a stop can keep its markers through every later iteration. The pin's instance's nets, or every
 # signal net at a marker, lose their wires, and the route runs again. Markers left after the last attempt fail the
 # stage.
-proc eco_marker_nets {block report} {
-  set nets {}
-  if {![file exists $report]} {
-    return $nets
-  }
+proc eco_markers {block report} {
   set file [open $report]
-  foreach line [split [read $file] \n] {
-    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-      continue
-    }
+  set text [read $file]
+  close $file
+  set nets {}
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:\s*(.*)$} $text] {
     # The report gives names as the database holds them, brackets escaped, so they are split as plain text.
     foreach source [split [string trim $sources] " "] {
       if {[regexp {^net:(.+)$} $source -> name]} {
@@ -23,15 +19,7 @@ proc eco_marker_nets {block report} {
       }
     }
   }
-  close $file
-  return $nets
-}
-
-proc eco_marker_count {report} {
-  set file [open $report]
-  set count [regexp -all -line {^violation type:} [read $file]]
-  close $file
-  return $count
+  return [list [regexp -all -line {^violation type:} $text] $nets]
 }
 
 proc eco_detailed_route {block report} {
@@ -46,6 +34,7 @@ proc eco_detailed_route {block report} {
       if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
         error $message
       }
+      # The router prints the name as the database holds it, with its brackets escaped.
       set split [string last / $pin_name]
       set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
       if {$inst eq "NULL"} {
@@ -60,11 +49,10 @@ proc eco_detailed_route {block report} {
     if {![file exists $report]} {
       error "the detailed route wrote no marker report ($report)"
     }
-    set count [eco_marker_count $report]
+    lassign [eco_markers $block $report] count nets
     if {$count == 0} {
       return
     }
-    set nets [eco_marker_nets $block $report]
     if {$attempt == 5 || [dict size $nets] == 0} {
       error "the detailed route ends with $count markers ($report)"
     }
