@@ -54,7 +54,7 @@ estimates. Open items stand in `signoff/pending`.
 | Bank insertion at port registers | about 200 ps, slow | 174.1 to 189.7 ps, mean 182.3 ps | check-targets in runs/bank_rebuild_3.rst, 09c92ae | met |
 | Top registers against bank port registers | within 30 ps | 24.2 ps on the extracted top (47.9 ps before the threshold trim) | check-targets in runs/top_eco_2.rst, touch-up B, 119bcbc | met there, top being rebuilt |
 | `axi_clk` against `clk` at the crossing registers | balanced (30 ps) | 27.7 ps on the extracted top (35.7 ps before the threshold trim) | check-targets in runs/top_eco_2.rst, touch-up B, 119bcbc | met there, top being rebuilt |
-| Static IR drop | 2.2% top, 0.3% bank (2.5% per rail, at SS, 0.63 V) | bank 0.21% in sign-off, passing again in runs/bank_rebuild_3.rst. Top 1.69% VDD and 1.46% VSS in sign-off before its ECO round, passing after the touch-up with no figure kept in a record | runs/bank_rebuild_1.rst, 7a853dc, runs/top_route_4.rst, 3963b75, runs/top_eco_2.rst, 119bcbc | met at both levels at the typical corner (0.7 V), where sign-off judges it. Not measured at SS, 0.63 V |
+| Static IR drop | 2.2% top, 0.3% bank (2.5% per rail, at SS, 0.63 V) | bank 0.21% in sign-off, passing again in runs/bank_rebuild_3.rst. Top 1.69% VDD and 1.46% VSS in sign-off before its ECO round, passing after the touch-up with no figure kept in a record | runs/bank_rebuild_1.rst, 7a853dc, runs/top_route_4.rst, 3963b75, runs/top_eco_2.rst, 119bcbc | met at both levels at the typical corner (0.7 V), where sign-off judges it. At SS, 0.63 V, the bank reads 0.24% (VDD) and 0.26% (VSS) in sign-off's power and ir checks (runs/signoff_run_1.rst, 6e326a2). The top is not measured at SS |
 | Flat timing across the hierarchy | no miss | setup passes (+10.1 ps SS). Hold -0.4 ps at 2 order inputs at FF. 133 slew misses at SS (42 at FF) | flat-timing in runs/top_eco_2.rst, touch-up B, 119bcbc | open (T17), top being rebuilt (estimate: SRAM views are typical only) |
 | Coverage | 90% lines and branches (sign-off) | passes in sign-off | sign-off coverage in runs/bank_rebuild_3.rst, 09c92ae, and runs/top_eco_2.rst, 119bcbc | met |
 | Mutants | 26 of 30, 14 of 20 in control (sign-off) | bank 29, 30 and 28 of 30, top 28, 30 and 29 of 30, control 18 to 20 of 20 (three draws, bench of 7177a7f) | design review T18. Default draw in sign-off in runs/bank_rebuild_3.rst, 09c92ae, and runs/top_eco_2.rst, 119bcbc | met |
@@ -95,7 +95,8 @@ Outline at the freeze:
   trim left the top registers 33.5 ps from the bank port registers, over the plan's 30 ps (runs/signoff_run_1.rst).
 - 900 MHz: open. The bank's rounds 1, 2 and 4 took setup from -27.1 ps to +0.5 ps within the 3% limit and gave
   SIGNOFF PASS (runs/bank_900_round_4.rst), and the top's round 1 (0.17%) gave SIGNOFF PASS at +13.4 ps
-  (runs/top_900_round_1.rst). Both rest on earlier databases. The rounds run again on the rebuilt bank. Flat
+  (runs/top_900_round_1.rst). Both rest on earlier databases. In the first `make signoff` the bank's rounds ran
+  again on the rebuilt bank and reached their views, but its 900 MHz sign-off did not finish (runs/signoff_run_1.rst). Flat
   timing, check-targets and scan shift have targets for this revision but have not been run on it.
 - Testbench: a run of the mutants check with another draw (`--seed 2`) caught 24 of 30 on each level, under the 85%
   bar, where the default draw passed (design review T18). The bench now reaches the states behind the survivors, and
