@@ -29,3 +29,9 @@ export CLOCK_TRIM_TOLERANCE = 5
 export CLOCK_TRIM_WINDOW = 20
 export CLOCK_TRIM_CELLS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
   BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+# Largest tap of the register trees in cts.tcl: registers, or clock gates, whose own trees hang below them. The
+# gated registers sit a gate and a tree level deeper than the others, so their taps stay one to a column (at most
+# 64 gates): split in two or four, they were clocked up to 25 ps after the register taps, and the balance can only
+# delay a tap.
+export CLOCK_TAP_REGISTERS = 160
+export CLOCK_TAP_GATES = 64

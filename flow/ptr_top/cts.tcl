@@ -34,9 +34,61 @@ proc clock_h_tree {prefix input center_x spine_y hop} {
   return $feeds
 }
 
+# Splits a tap's sinks, each {iterm x y} in um, in two halves along the longer side of their bounding box.
+proc clock_halves {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $index $items]
+  set middle [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]]
+}
+
+proc clock_centroid {items} {
+  set x 0.0
+  set y 0.0
+  foreach item $items {
+    set x [expr {$x + [lindex $item 1]}]
+    set y [expr {$y + [lindex $item 2]}]
+  }
+  return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
+}
+
+# A binary tree of placed buffers from INPUT down to taps of equal depth. Each level halves the sinks of a node
+# along its longer side, and each buffer stands at the centroid of the sinks below it, so that no net of the tree
+# drives more than two loads or spans more than half its parent's region. The taps are named like
+# PREFIX_tapSUFFIX and the inner nodes like PREFIX_nodeSUFFIX. Returns the taps' output nets.
+proc clock_subtree {name suffix input items depth x y} {
+  global clock_cell
+  if {$depth == 0} {
+    set net [clock_buffer [format $name tap]$suffix $clock_cell $input $x $y]
+    foreach item $items {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    return [list $net]
+  }
+  set node [clock_buffer [format $name node]$suffix $clock_cell $input $x $y]
+  set nets {}
+  foreach half [clock_halves $items] bit {0 1} {
+    lassign [clock_centroid $half] half_x half_y
+    lappend nets {*}[clock_subtree $name ${suffix}_$bit $node $half [expr {$depth - 1}] $half_x $half_y]
+  }
+  return $nets
+}
+
 proc clock_is_gate {iterm} {
   return [string match ICG* [[[$iterm getInst] getMaster] getName]]
 }
+
+# CLOCK WIRE ESTIMATE
+# The common setting estimates clock wires on M5 (19 ohm/um), but the routed clock nets of the top also run on M2
+# to M4 to reach their pins: 242 clock nets of the top's routed database in the first make signoff, 8,220 um in
+# all, extracted at 48.8 ohm/um and 0.171 fF/um. The tree, its balance and the hold repair of this stage use the
+# extracted figures.
+set_wire_rc -clock -resistance 4.88e-2 -capacitance 1.71e-1
 
 # SETTINGS
 global clock_cell
@@ -104,12 +156,16 @@ foreach column {0 1 2 3} x $column_xs {
 }
 
 # REGISTER TREES
-# The register tree of each clock has the same hops as the bank tree. At each column one tap drives the registers
-# of that quarter of the spine and another its clock gates, and the tree builder makes the leaves below both. The
-# gated registers sit a gate and a tree level deeper, so the taps are delayed apart after the tree
-# (clock_balance.tcl), as are the columns, whose register counts differ by a factor of fifty. axi_clk has taps only
-# where it has registers: the AXI slave at the center and its reset synchronizer at the west edge.
+# The register tree of each clock has the same hops as the bank tree. At each column one tree drives the registers
+# of that quarter of the spine and another its clock gates. Each is a binary tree of placed buffers (clock_subtree)
+# down to taps of at most CLOCK_TAP_REGISTERS registers or CLOCK_TAP_GATES gates, and the tree builder makes the
+# leaves below each tap. With one tap for the 1,117 registers of the west quarter, the tree builder's second
+# level drove 17 leaf buffers over 93 um of wire, and the ingress registers there were clocked 40 ps later on the
+# extracted database than on the estimate (design review, T24). The gated registers sit a gate and a tree level
+# deeper, so the taps are delayed apart after the tree (clock_balance.tcl), as are the columns, whose register
+# counts differ by a factor of fifty. axi_clk has taps only where it has registers.
 set leaf_nets {}
+set tap_limits [dict create registers $::env(CLOCK_TAP_REGISTERS) gates $::env(CLOCK_TAP_GATES)]
 foreach port {clk axi_clk} {
   set name [string map {_clk {}} $port]
   set feeds [clock_h_tree ${name}_register [dict get $trunk_ends $port] $center_x $spine_y $hop]
@@ -124,12 +180,16 @@ foreach port {clk axi_clk} {
       if {![dict exists $sinks "$column $kind"]} {
         continue
       }
-      set net [clock_buffer ${name}_tap${column}_$kind $clock_cell [dict get $feeds $column] $x $spine_y]
+      set items {}
       foreach iterm [dict get $sinks "$column $kind"] {
-        $iterm disconnect
-        $iterm connect $net
+        lassign [$iterm getAvgXY] found sink_x sink_y
+        lappend items [list $iterm [expr {$sink_x / double($dbu)}] [expr {$sink_y / double($dbu)}]]
       }
-      lappend leaf_nets $net
+      set limit [dict get $tap_limits $kind]
+      set depth [expr {[llength $items] > $limit ? int(ceil(log([llength $items] / double($limit)) / log(2))) : 0}]
+      set taps [clock_subtree ${name}_%s${column}_$kind "" [dict get $feeds $column] $items $depth $x $spine_y]
+      utl::info FLW 943 "[llength $items] $kind on $port in column $column: [llength $taps] taps at depth $depth."
+      lappend leaf_nets {*}$taps
     }
   }
 }
