@@ -63,3 +63,9 @@ built = "build/ptr_bank/ptr_bank_*.lib"
 [[rebuilt]]
 committed = "views/ptr_bank/ptr_bank.lef"
 built = "build/ptr_bank/ptr_bank.lef"
+
+# POWER
+# The requirements give the IR limit at SS, 0.63 V, so power and drop are judged there rather than at sign-off's
+# default typical corner.
+[power]
+corner = "SS"

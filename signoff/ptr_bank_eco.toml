@@ -58,6 +58,9 @@ model = ["macros/fakeram_256x64.sv"]
 # The bench runs the core clock at the design's 870 MHz period unless told otherwise.
 [power]
 workload = "test=workload +period_ns=1.1111"
+# The requirements give the IR limit at SS, 0.63 V, so power and drop are judged there rather than at
+# sign-off's default typical corner.
+corner = "SS"
 
 # SCAN
 [[inserted]]

@@ -63,6 +63,9 @@ model = ["macros/fakeram_256x64.sv"]
 # (5.66 mW) and ten macros at 2 mW.
 [power]
 macro_mw.ptr_bank = 25.7
+# The requirements give the IR limit at SS, 0.63 V, so power and drop are judged there rather than at
+# sign-off's default typical corner.
+corner = "SS"
 
 # SCAN
 [[inserted]]

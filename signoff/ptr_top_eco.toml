@@ -74,6 +74,9 @@ model = ["macros/fakeram_256x64.sv"]
 [power]
 macro_mw.ptr_bank = 25.9
 workload = "test=workload +period_ns=1.1111"
+# The requirements give the IR limit at SS, 0.63 V, so power and drop are judged there rather than at
+# sign-off's default typical corner.
+corner = "SS"
 
 # SCAN
 [[inserted]]
