@@ -336,6 +336,27 @@ names the run that shows the fix so far.
        delays refer to. Their hold paths need about 200 hold buffers, which crowd the gated clocks at the west end
        of the spine.
      - high
-     - None yet. The tap trees' upper levels must be built to the floorplan, with bounded fanout and wire, so that
-       the west-end registers are clocked within the plan's 30 ps.
-     - runs/signoff_run_1.rst
+     - The register taps are split by bisection into binary trees of placed buffers, at most 160 registers a tap,
+       so that no upper net drives more than two loads. The tree stage estimates clock wires at the 48.8 ohm/um that
+       extraction gave for the routed clock nets (the common setting's M5 value, 19 ohm/um, put the west-end leaves
+       40 ps early on the estimate), and its hold repair uses the LVT delay cells (3,273 cells where BUFx2 alone
+       took 5,896, 1,698 of those in the west 25 um).
+     - runs/signoff_run_1.rst; runs/signoff_run_2.rst (global route: no overflow, setup and hold met with their
+       margins on the estimate, top registers 154.0 to 200.9 ps after the mean bank clock pin; the ECO round then
+       changed 50 cells where "Make signoff 1" changed 226). On the extraction the top registers lie 131.9 to
+       179.3 ps after the mean bank clock pin: the estimate of 48.8 ohm/um, an average that includes the
+       leaves' M2 and M3 wire, reads the register trees slower against the bank tree than extraction does, and
+       the skew to the bank port registers is left to the ECO's clock trim
+   * - T25
+     - The ECO route of the rebuilt top, with 50 cells changed and 98 nets rerouted, read 1,702 markers after its
+       first iteration and 1,015 after its second, mostly metal spacing on M1 and M2, then stopped on a pin without
+       access point; its retry read 2,752. The bank's round 4 of the 900 MHz rounds, which rerouted no net, read 173
+       spacing markers on M1 and M2 for three iterations. A router session on the routed top with nothing changed
+       and the clock nets' non-default rules (double spacing, 338 nets from the tree builder) cleared read none, so
+       the markers of T23 and these come from the rules being applied again to wires that the first route had
+       built, not from the crowding that T23 suspected.
+     - high
+     - The top's ECO round and touch-up clear the non-default rules before their route
+       (``flow/ptr_top/eco_rules.tcl``). Sign-off holds every net to the technology's spacing. The bank's rounds
+       keep the rules, because their routes end clean, and the change would rebuild the bank's ECO stage.
+     - runs/signoff_run_2.rst

@@ -319,11 +319,26 @@ hops of 51.6 um, and we build every level of the top's tree from that hop.
 * Bank tree. From the end of the ``clk`` trunk, a half buffer and a quarter buffer on each side feed one buffer per
   column, which drives the north and south bank clock pins 30 um away. Every bank pin is eight buffers and the same
   wire length from the clock port.
-* Register trees. A second tree of the same shape ends at two taps per column, one for the registers of that quarter
-  of the spine and one for its clock gates. ``axi_clk`` has the same tree, with taps only in the columns where it has
-  registers (the AXI slave at the center and its reset synchronizer at the west edge).
+* Register trees. A second tree of the same shape ends at one buffer per column for the registers of that quarter of
+  the spine and one for its clock gates. Below the registers' buffer, a binary tree of placed buffers halves the
+  registers along the longer side of their region at each level, with each buffer at the centroid of the registers
+  below it, down to taps of at most 160 registers: eight taps in columns 0 and 1 and four in column 2. The clock
+  gates keep one tap per column, because they sit a gate and a tree level deeper. ``axi_clk`` has the same tree,
+  with taps only where it has registers.
 * Leaves. The tree builder runs only below the taps and the clock gate outputs (``clock_tree_synthesis -clk_nets``).
   Every buffer of the trunks and trees is BUFx24 (LVT).
+
+With one tap for the 1,117 registers of the west quarter, the tree builder's own upper levels drove up to 17 leaf
+buffers over 93 um of wire, and on the extracted top the ingress registers of the order lanes were clocked about
+40 ps later than the estimate had them (design review, T24). The clock wires of this stage are also estimated at
+the 48.8 ohm/um and 0.171 fF/um that the extraction of the routed top gave for its clock nets, where the common
+setting takes M5 (19 ohm/um): the leaves reach their pins on M2 to M4.
+
+Most of the top's hold paths are scan shift paths (QN to SI between neighbouring flops on different leaves) and the
+order inputs, whose minimum delay is zero at the mean arrival while the OCV derates act on the whole insertion. The
+hold repair after the tree therefore uses the LVT delay cells (HB1xp67 to HB4xp67), which the platform bars from
+the other stages: with the split taps, it needed 3,273 cells where BUFx2 alone took 5,896 (run record "Make
+signoff 2").
 
 The taps cannot all be equal, because the columns hold very different loads. Column 0 has about 2,650 registers and
 column 3 has 57, and a gated register sits behind a gate and one more tree level than an ungated one. Each tap
@@ -336,9 +351,8 @@ tree is built, from the estimated arrivals (``flow/ptr_top/clock_balance.tcl``).
 * An ``axi_clk`` tap aims at the mean arrival of the ``clk`` registers that cross to or from ``axi_clk``.
 * Arrivals are compared without the OCV derates, because the bank's insertion is a nominal figure.
 
-The placement estimate at the slow corner (``check-targets`` on the database after the tree and its timing repair)
-gave the following insertion delays when the tree was first laid out, so the top registers are clocked about 490 ps
-after the clock port. No run record keeps these figures.
+The placement estimate at the slow corner, without derates, gave the following insertion delays after the balance
+in the tree stage of run record "Make signoff 2", so the top registers are clocked about 585 ps after the clock port.
 
 .. list-table::
    :header-rows: 1
@@ -349,16 +363,16 @@ after the clock port. No run record keeps these figures.
      - Arrival (ps)
    * - Bank clock pins
      - 8
-     - 315 to 317
-   * - Bank port registers (bank view)
+     - 399.5 to 404.1
+   * - Bank port registers (bank insertion 174.1 to 189.7 ps added)
      - 8 and the bank's tree
-     - 489 to 507
+     - 576 to 592
    * - Top registers on ``clk``
-     - 8, delay buffers and 2 to 4 leaf levels
-     - 482 to 509
+     - 8, up to 3 tap tree levels, delay buffers and the leaf levels
+     - 555.9 to 602.8
    * - Crossing registers on ``axi_clk``
-     - 8, delay buffers and 2 to 4 leaf levels
-     - 485 to 496
+     - 8, delay buffers and the leaf levels
+     - 573.0 to 590.1
 
 After routing, the ECO stage trims the tree on the extracted parasitics (``flow/ptr_top/clock_trim.tcl``).
 

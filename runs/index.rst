@@ -349,3 +349,23 @@ flat timing after routing are estimates as well.
      - 0
      - 855 markers after the ECO round
      - 35,868 cells synthesized
+   * - signoff_run_2, bank 900 MHz
+     - 8bd3301 / 0584512
+     - bank
+     - rounds 1, 2 and 4 on the rebuilt bank, whole 900 MHz sign-off run, again at SS power
+     - +0.5 (sign-off, SS)
+     - 0
+     - +9.6 (sign-off, FF)
+     - 0
+     - DRC and LVS pass
+     - 41,135 cells after round 4, SLVT 12.21%
+   * - signoff_run_2, top
+     - 8bd3301 / 93ddedb
+     - top
+     - new tap trees, ECO round and touch-up routed clean
+     - +30.2 (global route estimate), -3.71 (final report), +17.57 (touch-up final report)
+     - 0 (touch-up)
+     - met with margin (global route), 2 misses (final report), 0 (touch-up)
+     - 0
+     - 0 markers after the ECO round and the touch-up
+     - 35,868 cells synthesized

@@ -8,25 +8,30 @@ released, and a 32-bit decision returns in order per lane. Execution reports mov
 an AXI4-Lite slave loads limits, reads slots, holds the kill switch and reads the counters. The 870 MHz revision is
 signed off first, and the 900 MHz revision is to be reached by timing ECO rounds on the routed databases.
 
-![Top after its ECO round and touch-up (top_eco_2): eight banks around the spine, channel repeaters, fill left out](runs/ptr_top_eco_2.png)
+![Top after its ECO round and touch-up (runs/signoff_run_2.rst): eight banks around the spine, the spine's cells and pins, fill, decaps and taps left out](runs/ptr_top_signoff_2.png)
 
 The specification is in `doc/` (plan, interface, integration notes, design review, models). Runs and their records
 are in `runs/`.
 
 ## Targets and measured results
 
-Neither revision is signed off at this commit. Only the bank partition at 870 MHz is signed off. It was rebuilt by
-`make` from an empty build folder four times, repeats its earlier builds to the femtosecond, and gives SIGNOFF PASS
-with its views released in `views/ptr_bank` (runs/bank_rebuild_3.rst, and the first `make signoff` from an empty
-build folder in runs/signoff_run_1.rst). The top at 870 MHz gave SIGNOFF PASS at 119bcbc, but flat timing across the
-hierarchy failed there (133 pins over their slew limit at SS, on nets that bank outputs drive and just inside bank
-inputs, and hold 0.4 ps short at two order inputs), because the bank's views carried none of its port budgets
-(design review T17). In the first `make signoff`, the top was built again on the released views, which carry those
-budgets, and routed clean, but the detailed route of its ECO round ended with 855 router markers after a retry on a
-pin without access point (runs/signoff_run_1.rst). The touch-up was stopped, so the rebuilt top has no sign-off run.
-The ECO route now routes the nets at markers again and fails on markers left (design review T23). The markers sat
-where about 200 hold buffers went, because one net of the top's west tap tree clocks the ingress registers 81 ps
-after the order inputs' reference (T24), and that tree has not been changed yet. The 900 MHz figures below rest on the earlier top and bank databases.
+Neither revision is signed off as a whole at this commit. The bank partition is signed off at 870 MHz and at
+900 MHz. At 870 MHz it was rebuilt by `make` from an empty build folder four times, repeats its earlier builds to the
+femtosecond, and gives SIGNOFF PASS with its views released in `views/ptr_bank` (runs/bank_rebuild_3.rst,
+runs/signoff_run_1.rst). Sign-off now judges power and IR drop at SS, 0.63 V, where the requirements give the IR
+limit, and the bank passes there too (runs/signoff_run_2.rst). Its 900 MHz rounds ran again on the rebuilt bank and
+give SIGNOFF PASS at setup +0.5 ps and hold +9.6 ps (runs/signoff_run_2.rst).
+
+The top at 870 MHz was built again from its clock tree stage. The west quarter's register tap now hangs on a tree of
+placed buffers, the tree stage estimates clock wires at what extraction gave, and the hold repair after the tree uses
+delay cells (design review T24). The ECO route now clears the clock nets' non-default rules, which had made a new
+router session find spacing markers on the first route's own clock wires (T25, the cause of the markers of T23).
+The rebuilt top routed clean, its ECO round then routed clean in 20 minutes, and its touch-up routed clean with setup
++17.57 ps and no hold or slew miss in its final report. Its sign-off run had not ended when this was written. On the
+extracted clock the top registers lie 131.9 to 179.3 ps after the mean bank clock pin, earlier than the 182 ps the
+tree aimed at, so the touch-up's threshold trim leaves them 52.0 ps from the bank port registers, against the
+plan's 30 ps. The 900 MHz
+top figures below rest on the earlier top and bank databases.
 
 Figures that rest on the SRAM macros' typical-only views, or on parasitics estimated before extraction, are
 estimates. Open items stand in `signoff/pending`.
@@ -41,8 +46,8 @@ estimates. Open items stand in `signoff/pending`.
 | Core clock, top, 870 MHz | 1.1494 ns | setup +13.0 ps in sign-off after the touch-up (SIGNOFF PASS) | runs/top_eco_2.rst, touch-up B, 119bcbc | met there, top being rebuilt |
 | Hold, top | 0 ps | +0.36 ps in sign-off at FF. Flat timing -0.4 ps at 2 order inputs | runs/top_eco_2.rst, touch-up B, 119bcbc | open in flat timing, top being rebuilt |
 | Slew, top | 0.32 ns (library) | 0 misses in sign-off. Flat timing 133 pins at SS, up to 668.6 ps on nets from bank outputs | runs/top_eco_2.rst, touch-up B, 119bcbc | open in flat timing (T17), top being rebuilt |
-| Core clock, bank, 900 MHz | 1.1111 ns | setup +0.5 ps, hold +9.6 ps in sign-off after round 4 (SIGNOFF PASS) | runs/bank_900_round_4.rst, 26a7c3a | met on the earlier bank database (estimate: SRAM views are typical only) |
-| 900 MHz ECO rounds, bank | at most 3% of instances a round, SLVT at most 28% | round 1 2.72%, round 2 0.48%, round 4 0.01% | runs/bank_900_round_1.rst and runs/bank_900_round_2.rst, working tree of 59c0459 (not reproducible as run), runs/bank_900_round_4.rst, 26a7c3a | met |
+| Core clock, bank, 900 MHz | 1.1111 ns | setup +0.5 ps, hold +9.6 ps in sign-off after round 4 (SIGNOFF PASS) | make signoff-bank-900 in runs/signoff_run_2.rst, 0584512 | met on the rebuilt bank (estimate: SRAM views are typical only) |
+| 900 MHz ECO rounds, bank | at most 3% of instances a round, SLVT at most 28% | round 1 2.72%, round 2 0.48%, round 4 0.01%; SLVT 12.21% after round 4 | round checks in runs/signoff_run_2.rst, 0584512 | met |
 | Core clock, top, 900 MHz | 1.1111 ns | setup +13.4 ps, hold +0.33 ps in sign-off after round 1 (SIGNOFF PASS) | runs/top_900_round_1.rst, 91da29e | met in sign-off on the earlier top. Flat timing, check-targets and scan shift not run |
 | 900 MHz ECO rounds, top | at most 3% of instances a round, SLVT at most 28% | round 1 0.17% of 35,860 synthesized cells, SLVT 5.32% | runs/top_900_round_1.rst, 91da29e | met |
 | Cells per partition | 26,000 planned | 36,198 synthesized, 41,103 routed | runs/bank_rebuild_3.rst, 09c92ae | corrected plan: about 36,000 |
@@ -54,7 +59,7 @@ estimates. Open items stand in `signoff/pending`.
 | Bank insertion at port registers | about 200 ps, slow | 174.1 to 189.7 ps, mean 182.3 ps | check-targets in runs/bank_rebuild_3.rst, 09c92ae | met |
 | Top registers against bank port registers | within 30 ps | 24.2 ps on the extracted top (47.9 ps before the threshold trim) | check-targets in runs/top_eco_2.rst, touch-up B, 119bcbc | met there, top being rebuilt |
 | `axi_clk` against `clk` at the crossing registers | balanced (30 ps) | 27.7 ps on the extracted top (35.7 ps before the threshold trim) | check-targets in runs/top_eco_2.rst, touch-up B, 119bcbc | met there, top being rebuilt |
-| Static IR drop | 2.2% top, 0.3% bank (2.5% per rail, at SS, 0.63 V) | bank 0.21% in sign-off, passing again in runs/bank_rebuild_3.rst. Top 1.69% VDD and 1.46% VSS in sign-off before its ECO round, passing after the touch-up with no figure kept in a record | runs/bank_rebuild_1.rst, 7a853dc, runs/top_route_4.rst, 3963b75, runs/top_eco_2.rst, 119bcbc | met at both levels at the typical corner (0.7 V), where sign-off judges it. At SS, 0.63 V, the bank reads 0.24% (VDD) and 0.26% (VSS) in sign-off's power and ir checks (runs/signoff_run_1.rst, 6e326a2). The top is not measured at SS |
+| Static IR drop | 2.2% top, 0.3% bank (2.5% per rail, at SS, 0.63 V) | bank 0.24% (VDD) and 0.26% (VSS) at SS in sign-off. Top 2.09% (VDD) and 1.80% (VSS) at SS in sign-off's power and ir checks on the routed top before its ECO round | bank: make signoff-bank in runs/signoff_run_2.rst; top: runs/signoff_run_2.rst, both with the configurations of 1399bb8 | met at SS on the bank; top met at SS on the database before its ECO round |
 | Flat timing across the hierarchy | no miss | setup passes (+10.1 ps SS). Hold -0.4 ps at 2 order inputs at FF. 133 slew misses at SS (42 at FF) | flat-timing in runs/top_eco_2.rst, touch-up B, 119bcbc | open (T17), top being rebuilt (estimate: SRAM views are typical only) |
 | Coverage | 90% lines and branches (sign-off) | passes in sign-off | sign-off coverage in runs/bank_rebuild_3.rst, 09c92ae, and runs/top_eco_2.rst, 119bcbc | met |
 | Mutants | 26 of 30, 14 of 20 in control (sign-off) | bank 29, 30 and 28 of 30, top 28, 30 and 29 of 30, control 18 to 20 of 20 (three draws, bench of 7177a7f) | design review T18. Default draw in sign-off in runs/bank_rebuild_3.rst, 09c92ae, and runs/top_eco_2.rst, 119bcbc | met |
@@ -90,14 +95,17 @@ Outline at the freeze:
   folder, which repeats its two earlier rebuilds (runs/bank_rebuild_3.rst, 09c92ae).
 - Top at 870 MHz: open. A whole sign-off run gave SIGNOFF PASS after its ECO round and touch-up (runs/top_eco_2.rst,
   119bcbc), with check-targets and scan shift passing on the same database, but flat timing on the joined nets failed
-  there (T17). Built again on the released bank views in the first `make signoff`, the top routed clean (setup -5.0
-  ps and hold -6.6 ps in its final report), but its ECO round's route ended with 855 markers, and the touch-up's clock
-  trim left the top registers 33.5 ps from the bank port registers, over the plan's 30 ps (runs/signoff_run_1.rst).
-- 900 MHz: open. The bank's rounds 1, 2 and 4 took setup from -27.1 ps to +0.5 ps within the 3% limit and gave
-  SIGNOFF PASS (runs/bank_900_round_4.rst), and the top's round 1 (0.17%) gave SIGNOFF PASS at +13.4 ps
-  (runs/top_900_round_1.rst). Both rest on earlier databases. In the first `make signoff` the bank's rounds ran
-  again on the rebuilt bank and reached their views, but its 900 MHz sign-off did not finish (runs/signoff_run_1.rst). Flat
-  timing, check-targets and scan shift have targets for this revision but have not been run on it.
+  there (T17). Built again on the released bank views with the new tap trees (T24), the top routed clean, and its ECO
+  round, with the clock nets' non-default rules cleared before its route (T25), routed clean with no timing or slew
+  miss in its final report (runs/signoff_run_2.rst). The touch-up's threshold trim leaves the top registers 52.0 ps
+  from the bank port registers on the extraction, over the plan's 30 ps, because the extracted clock reaches the top
+  registers earlier than the tree stage's estimate had them. The ECO round's own clock trim on the extraction, off
+  since an earlier round left routing markers at its delay buffers, is being tried again now that those markers
+  have their cause (T25).
+- 900 MHz: open. The bank's rounds 1, 2 and 4 ran again on the rebuilt bank within the 3% limit and give SIGNOFF PASS
+  at setup +0.5 ps (runs/signoff_run_2.rst). The top's round 1 (0.17%) gave SIGNOFF PASS at +13.4 ps on the earlier
+  top (runs/top_900_round_1.rst) and has not run on the rebuilt one. Flat timing, check-targets and scan shift have
+  targets for this revision but have not been run on it.
 - Testbench: a run of the mutants check with another draw (`--seed 2`) caught 24 of 30 on each level, under the 85%
   bar, where the default draw passed (design review T18). The bench now reaches the states behind the survivors, and
   T18 gives the counts of the default draw, `--seed 2` and `--seed 3` on both levels at the bench of 7177a7f. The
@@ -108,9 +116,9 @@ Outline at the freeze:
   report first at a shared edge, as the design does, so a design that chose the other order would fail the bench.
 - Hand-off: `make handoff` writes the views of both levels and revisions and the port budget tables. The 900 MHz
   top's set has not been built yet.
-- Static IR is judged by sign-off at the typical corner (0.7 V), its default. The requirements give their targets at
-  SS and 0.63 V. Sign-off's power and ir checks at SS read 0.24% (VDD) and 0.26% (VSS) on the bank against its 0.3%
-  (runs/signoff_run_1.rst). The top's drop at SS has not been measured.
+- Static IR: the sign-off configurations judge power and drop at SS, 0.63 V, where the requirements give the limit
+  (1399bb8). Both bank configurations pass there (0.24% and 0.25% on VDD against 0.3%), and the routed top before
+  its ECO round reads 2.09% (VDD) and 1.80% (VSS) against 2.2% (runs/signoff_run_2.rst).
 - Every item that sign-off judges and that fails stands in `signoff/pending` with its figure.
 
 ## Tools
