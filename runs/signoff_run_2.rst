@@ -132,3 +132,61 @@ report on the new extraction::
     max slew violation count 0
     setup violation count 0
     hold violation count 0
+
+Top at 870 MHz: sign-off and the project's checks
+-------------------------------------------------
+
+``make signoff-top`` ran sign-off on the touch-up's database with the configurations of 1399bb8 (power and IR at
+SS). Every check that judges the design passed, and only the record check failed, because ``runs/signoff.csv``
+still holds the earlier top::
+
+    PASS  slack        30 of 30 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  ir           2 of 2 items passed          drop/VDD 2.0911 %, drop/VSS 1.8019 % (at most 2.2)
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed, 3372 s
+    FAIL  record       17 of 18 items passed
+            fail cell_area_um2: 6121, recorded as 5985.8 (within 120)
+    figures: ... cell_area_um2=6121 ... power_mw=216.33 period_ns=1.1494 setup_slack_ns=0.013525 hold_slack_ns=0.005176 ...
+    SIGNOFF FAIL ptr_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+The cell area grew by the delay cells of the hold repair after the tree and the tap trees' buffers. A sign-off run
+with ``--record`` on the same database was started to renew ``runs/signoff.csv``.
+
+``make scan-shift`` on the final netlists::
+
+    SCAN SHIFT PASS: chain lengths bank 1131/1131/1131/1132; top 5223/5223/5223/5223/5222/5223/5223/5223
+
+``make check-targets`` (the bank passes as before)::
+
+    ptr_top: spine utilization 25.1% of the 23943.7 um2 of rows between the bank rows
+    ptr_top: SLVT 2297 of 43067 cells (5.3%, the target's measure), 4.2% of the cell area
+    ptr_top: slow corner, 5325 top registers on clk: 450.4 to 490.8 ps, mean 476.9 ps
+    FAIL ptr_top: top registers against bank port registers skew by up to 49.5 ps, over 30 ps
+    ptr_top: largest skew between axi_clk and clk at the crossing registers 23.0 ps
+    ptr_top: slow corner, 2296 bank input pins: worst slew 246.6 ps at u_bank1/exe_data[18], 0 over 320 ps
+    check-targets ptr_top: FAIL
+
+``make flat-timing``::
+
+    flat slow func: setup WNS 10.1 ps, hold WNS 28.0 ps, 0 failing endpoints
+    FAIL flat slow func: 24 pins over their slew limit, up to 393.5 ps at _37166_/A2
+    flat fast func: setup WNS 145.2 ps, hold WNS 6.2 ps, 0 failing endpoints
+    FAIL flat fast func: 8 pins over their slew limit, up to 329.5 ps at bank_out_u_bank3_maint_resp_data_18_/A
+
+The shift mode gives the same slews and hold. ``_37166_/A2`` is ``maint_resp_data[82]``, bit 18 of ``u_bank1``'s
+maintenance response, which the bank drives from a BUFx2 output buffer. The flat report names only the worst pin,
+so the other 23 have not been listed. Slacks across the bank boundary rest on the SRAMs' typical-only views and are
+estimates.
+
+The ECO's clock trim, tried by hand
+-----------------------------------
+
+The skew comes from the extracted clock reaching the top registers earlier, against the bank pins, than the tree
+stage's estimate had them. The ECO round has a clock trim on the extraction (``clock_trim.tcl``), switched off since
+an earlier round left routing markers at its delay buffers. We ran the round by hand with ``ECO_CLOCK_TRIM=1`` in a
+variant of its own (``ecotrim``), on the same start database. The trim found all 608 clk leaves early and added
+1,058 delay buffers, and its estimate put the top registers 172.9 to 186.8 ps after the mean bank clock pin. The
+round then changed or added 1,169 cells and rerouted 1,447 nets. Its route stopped on a pin without access point
+(``g_lane[1].u_decision.g_entry[8].tag[9]`` SI) in its third iteration, and the retry kept 320 markers (169 of them
+shorts on M2) from its fifth iteration to its 64th, so we stopped it, and the trim stays off.

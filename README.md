@@ -26,12 +26,15 @@ The top at 870 MHz was built again from its clock tree stage. The west quarter's
 placed buffers, the tree stage estimates clock wires at what extraction gave, and the hold repair after the tree uses
 delay cells (design review T24). The ECO route now clears the clock nets' non-default rules, which had made a new
 router session find spacing markers on the first route's own clock wires (T25, the cause of the markers of T23).
-The rebuilt top routed clean, its ECO round then routed clean in 20 minutes, and its touch-up routed clean with setup
-+17.57 ps and no hold or slew miss in its final report. Its sign-off run had not ended when this was written. On the
-extracted clock the top registers lie 131.9 to 179.3 ps after the mean bank clock pin, earlier than the 182 ps the
-tree aimed at, so the touch-up's threshold trim leaves them 52.0 ps from the bank port registers, against the
-plan's 30 ps. The 900 MHz
-top figures below rest on the earlier top and bank databases.
+The rebuilt top routed clean, its ECO round and its touch-up routed clean, and its whole sign-off run passed all 29
+checks that judge the design, DRC and LVS on the final database included, at setup +13.5 ps and hold +5.2 ps. The
+run's verdict is SIGNOFF FAIL, because its record check compares the cell area (6,121 um2) with the earlier top's
+5,985.8 um2 in `runs/signoff.csv`; a run with `--record` was under way when this was written
+(runs/signoff_run_2.rst). On the same database, scan shift passes through all chains, flat timing meets setup and
+hold at both corners and modes but finds 24 pins over their slew limit at SS on the banks' maintenance response
+outputs, and check-targets finds the top registers up to 49.5 ps from the bank port registers, against the plan's
+30 ps, because the extracted clock reaches them earlier than the tree stage's estimate had them. The 900 MHz top
+figures below rest on the earlier top and bank databases.
 
 Figures that rest on the SRAM macros' typical-only views, or on parasitics estimated before extraction, are
 estimates. Open items stand in `signoff/pending`.
@@ -43,24 +46,24 @@ estimates. Open items stand in `signoff/pending`.
 | Latency, order in to decision out, uncontended | at most 13 cycles | 10 | top testbench in the bank's sign-off, runs/bank_rebuild_3.rst, 09c92ae | met in RTL simulation |
 | Core clock, bank, 870 MHz | 1.1494 ns | setup +10.1 ps in sign-off (SS, both modes) | runs/bank_rebuild_3.rst, 09c92ae | met (estimate: SRAM views are typical only) |
 | Hold, bank | 0 ps | +9.6 ps in sign-off (FF) | runs/bank_rebuild_3.rst, 09c92ae | met (estimate: SRAM views are typical only) |
-| Core clock, top, 870 MHz | 1.1494 ns | setup +13.0 ps in sign-off after the touch-up (SIGNOFF PASS) | runs/top_eco_2.rst, touch-up B, 119bcbc | met there, top being rebuilt |
-| Hold, top | 0 ps | +0.36 ps in sign-off at FF. Flat timing -0.4 ps at 2 order inputs | runs/top_eco_2.rst, touch-up B, 119bcbc | open in flat timing, top being rebuilt |
-| Slew, top | 0.32 ns (library) | 0 misses in sign-off. Flat timing 133 pins at SS, up to 668.6 ps on nets from bank outputs | runs/top_eco_2.rst, touch-up B, 119bcbc | open in flat timing (T17), top being rebuilt |
+| Core clock, top, 870 MHz | 1.1494 ns | setup +13.5 ps in sign-off (SS, exe_valid to the report ingress); all 29 judged checks pass, the record check fails on cell area against the earlier top | runs/signoff_run_2.rst, 1399bb8 | met in sign-off; verdict open until the --record run |
+| Hold, top | 0 ps | +5.2 ps in sign-off. Flat timing +6.2 ps at FF, +28.0 ps at SS | runs/signoff_run_2.rst, 1399bb8 | met |
+| Slew, top | 0.32 ns (library) | 0 misses in sign-off. Flat timing 24 pins at SS, up to 393.5 ps, and 8 at FF, on the banks' maintenance response outputs | runs/signoff_run_2.rst, 1399bb8 | open in flat timing |
 | Core clock, bank, 900 MHz | 1.1111 ns | setup +0.5 ps, hold +9.6 ps in sign-off after round 4 (SIGNOFF PASS) | make signoff-bank-900 in runs/signoff_run_2.rst, 0584512 | met on the rebuilt bank (estimate: SRAM views are typical only) |
 | 900 MHz ECO rounds, bank | at most 3% of instances a round, SLVT at most 28% | round 1 2.72%, round 2 0.48%, round 4 0.01%; SLVT 12.21% after round 4 | round checks in runs/signoff_run_2.rst, 0584512 | met |
 | Core clock, top, 900 MHz | 1.1111 ns | setup +13.4 ps, hold +0.33 ps in sign-off after round 1 (SIGNOFF PASS) | runs/top_900_round_1.rst, 91da29e | met in sign-off on the earlier top. Flat timing, check-targets and scan shift not run |
 | 900 MHz ECO rounds, top | at most 3% of instances a round, SLVT at most 28% | round 1 0.17% of 35,860 synthesized cells, SLVT 5.32% | runs/top_900_round_1.rst, 91da29e | met |
 | Cells per partition | 26,000 planned | 36,198 synthesized, 41,103 routed | runs/bank_rebuild_3.rst, 09c92ae | corrected plan: about 36,000 |
-| Cells at the top | 18,000 planned | 35,860 synthesized, 43,909 after the touch-up | round check of runs/top_900_round_1.rst, 91da29e | corrected plan: about 36,000 |
+| Cells at the top | 18,000 planned | 35,860 synthesized, 43,067 after the touch-up | sign-off and check-targets in runs/signoff_run_2.rst, 1399bb8 | corrected plan: about 36,000 |
 | Partition utilization | 52% | 53.5% (cells and macros in the core, without taps and fill) | check-targets in runs/bank_rebuild_3.rst, 09c92ae | met (52% +/- 3 points) |
-| Spine utilization at the top | no target | 24.2% (cells over the spine's rows, without taps and fill) | check-targets in runs/top_eco_1.rst, attempt 2, 1d5fab0 | room for the 900 MHz ECO |
-| SLVT share per level | at most 28% | bank 9.7% of cells, top 5.19% | check-targets in runs/bank_rebuild_3.rst, 09c92ae, and round check of runs/top_900_round_1.rst, 91da29e | met |
+| Spine utilization at the top | no target | 25.1% (cells over the spine's rows, without taps and fill) | check-targets in runs/signoff_run_2.rst, 1399bb8 | room for the 900 MHz ECO |
+| SLVT share per level | at most 28% | bank 9.7% of cells, top 5.3% | check-targets in runs/bank_rebuild_3.rst, 09c92ae, and runs/signoff_run_2.rst, 1399bb8 | met |
 | Channels between partitions | at most 12 um | 9.984 um | check-targets in runs/top_route_2.rst, 2b53037 | met |
 | Bank insertion at port registers | about 200 ps, slow | 174.1 to 189.7 ps, mean 182.3 ps | check-targets in runs/bank_rebuild_3.rst, 09c92ae | met |
-| Top registers against bank port registers | within 30 ps | 24.2 ps on the extracted top (47.9 ps before the threshold trim) | check-targets in runs/top_eco_2.rst, touch-up B, 119bcbc | met there, top being rebuilt |
-| `axi_clk` against `clk` at the crossing registers | balanced (30 ps) | 27.7 ps on the extracted top (35.7 ps before the threshold trim) | check-targets in runs/top_eco_2.rst, touch-up B, 119bcbc | met there, top being rebuilt |
-| Static IR drop | 2.2% top, 0.3% bank (2.5% per rail, at SS, 0.63 V) | bank 0.24% (VDD) and 0.26% (VSS) at SS in sign-off. Top 2.09% (VDD) and 1.80% (VSS) at SS in sign-off's power and ir checks on the routed top before its ECO round | bank: make signoff-bank in runs/signoff_run_2.rst; top: runs/signoff_run_2.rst, both with the configurations of 1399bb8 | met at SS on the bank; top met at SS on the database before its ECO round |
-| Flat timing across the hierarchy | no miss | setup passes (+10.1 ps SS). Hold -0.4 ps at 2 order inputs at FF. 133 slew misses at SS (42 at FF) | flat-timing in runs/top_eco_2.rst, touch-up B, 119bcbc | open (T17), top being rebuilt (estimate: SRAM views are typical only) |
+| Top registers against bank port registers | within 30 ps | 49.5 ps on the extracted top | check-targets in runs/signoff_run_2.rst, 1399bb8 | open |
+| `axi_clk` against `clk` at the crossing registers | balanced (30 ps) | 23.0 ps on the extracted top | check-targets in runs/signoff_run_2.rst, 1399bb8 | met |
+| Static IR drop | 2.2% top, 0.3% bank (2.5% per rail, at SS, 0.63 V) | bank 0.24% (VDD) and 0.26% (VSS) at SS in sign-off. Top 2.09% (VDD) and 1.80% (VSS) at SS in sign-off on the final top | make signoff-bank and the top's sign-off in runs/signoff_run_2.rst, 1399bb8 | met at SS on both levels |
+| Flat timing across the hierarchy | no miss | setup +10.1 ps (SS), hold +6.2 ps (FF), both modes. 24 slew misses at SS, 8 at FF | flat-timing in runs/signoff_run_2.rst, 1399bb8 | open (estimate: SRAM views are typical only) |
 | Coverage | 90% lines and branches (sign-off) | passes in sign-off | sign-off coverage in runs/bank_rebuild_3.rst, 09c92ae, and runs/top_eco_2.rst, 119bcbc | met |
 | Mutants | 26 of 30, 14 of 20 in control (sign-off) | bank 29, 30 and 28 of 30, top 28, 30 and 29 of 30, control 18 to 20 of 20 (three draws, bench of 7177a7f) | design review T18. Default draw in sign-off in runs/bank_rebuild_3.rst, 09c92ae, and runs/top_eco_2.rst, 119bcbc | met |
 
@@ -93,15 +96,14 @@ Outline at the freeze:
   both levels and modes, and the bank partition at 870 MHz. Its GDS, a whole sign-off run with SIGNOFF PASS in both
   modes at every corner, its own target checks and its released views come from one `make` run from an empty build
   folder, which repeats its two earlier rebuilds (runs/bank_rebuild_3.rst, 09c92ae).
-- Top at 870 MHz: open. A whole sign-off run gave SIGNOFF PASS after its ECO round and touch-up (runs/top_eco_2.rst,
-  119bcbc), with check-targets and scan shift passing on the same database, but flat timing on the joined nets failed
-  there (T17). Built again on the released bank views with the new tap trees (T24), the top routed clean, and its ECO
-  round, with the clock nets' non-default rules cleared before its route (T25), routed clean with no timing or slew
-  miss in its final report (runs/signoff_run_2.rst). The touch-up's threshold trim leaves the top registers 52.0 ps
-  from the bank port registers on the extraction, over the plan's 30 ps, because the extracted clock reaches the top
-  registers earlier than the tree stage's estimate had them. The ECO round's own clock trim on the extraction, off
-  since an earlier round left routing markers at its delay buffers, is being tried again now that those markers
-  have their cause (T25).
+- Top at 870 MHz: open. Built again on the released bank views with the new tap trees (T24) and the ECO route's
+  cleared rules (T25), the top routed clean through its ECO round and touch-up, and its whole sign-off run passed
+  every check that judges the design; only the record check failed, on the cell area against the earlier top's
+  figure (runs/signoff_run_2.rst). Scan shift passes. Flat timing finds slew misses on the banks' maintenance
+  response outputs (24 pins at SS), and check-targets finds the top registers 49.5 ps from the bank port registers,
+  over the plan's 30 ps. The ECO round's clock trim on the extraction, tried again now that the markers at its delay
+  buffers have their cause, delayed all 608 leaves with 1,058 delay buffers, and its route stopped on a pin without
+  access point and kept 320 markers for 64 iterations, so it stays off.
 - 900 MHz: open. The bank's rounds 1, 2 and 4 ran again on the rebuilt bank within the 3% limit and give SIGNOFF PASS
   at setup +0.5 ps (runs/signoff_run_2.rst). The top's round 1 (0.17%) gave SIGNOFF PASS at +13.4 ps on the earlier
   top (runs/top_900_round_1.rst) and has not run on the rebuilt one. Flat timing, check-targets and scan shift have
