@@ -360,3 +360,22 @@ names the run that shows the fix so far.
        (``flow/ptr_top/eco_rules.tcl``). Sign-off holds every net to the technology's spacing. The bank's rounds
        keep the rules, because their routes end clean, and the change would rebuild the bank's ECO stage.
      - runs/signoff_run_2.rst
+   * - T26
+     - On the rebuilt top, check-targets finds the top registers up to 49.5 ps from the bank port registers, against
+       the plan's 30 ps. Extraction puts the top registers 131.9 to 179.3 ps after the mean bank clock pin, while the
+       tree stage's estimate (clock wires at 48.8 ohm/um) had them 154.0 to 200.9 ps after it and balanced them to
+       182 ps. The touch-up's threshold trim only makes branches faster, and the ECO's delay trim on the extraction
+       delayed all 608 leaves with 1,058 buffers, whose route kept 320 markers.
+     - high
+     - None yet. The balance needs figures that hold after routing: balancing the taps at global route, whose
+       estimate was within 1 ps of extraction on the clock net of T24, or delaying each tap rather than each leaf
+       on the extraction.
+     - runs/signoff_run_2.rst
+   * - T27
+     - Flat timing of the rebuilt top finds 24 pins over their slew limit at SS (up to 393.5 ps) and 8 at FF, on the
+       banks' maintenance response outputs (``maint_resp_data``), which the bank drives from BUFx2 output buffers.
+       Sign-off of the top alone, on the bank's views, and check-targets' slew at the bank inputs see none.
+     - medium
+     - None yet. The outputs' drive and wire inside the bank are to be traced against the output load in the bank's
+       view.
+     - runs/signoff_run_2.rst

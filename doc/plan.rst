@@ -374,7 +374,12 @@ in the tree stage of run record "Make signoff 2", so the top registers are clock
      - 8, delay buffers and the leaf levels
      - 573.0 to 590.1
 
-After routing, the ECO stage trims the tree on the extracted parasitics (``flow/ptr_top/clock_trim.tcl``).
+After routing, the ECO stage can trim the tree on the extracted parasitics (``flow/ptr_top/clock_trim.tcl``). The
+trim is switched off (``TOP_ECO_CLOCK_TRIM = 0``): on the top of run record "Make signoff 2" it found all 608 leaves
+early, added 1,058 delay buffers, and the round's route kept 320 markers. The touch-up's threshold trim
+(``flow/ptr_top/clock_vt_trim.tcl``) only makes branches faster, so the top registers' skew to the bank port
+registers rests on the tree stage's estimate, which read them about 20 ps later than extraction does (design
+review, T26). When switched on, the trim works as follows.
 
 * Each bank clock pin is delayed to the latest one. When the latest top registers lie more than 20 ps after the
   target, the banks are delayed further, so that the window moves up to them. The 20 ps are the 30 ps of allowed
