@@ -373,9 +373,11 @@ names the run that shows the fix so far.
      - runs/signoff_run_2.rst
    * - T27
      - Flat timing of the rebuilt top finds 24 pins over their slew limit at SS (up to 393.5 ps) and 8 at FF, on the
-       banks' maintenance response outputs (``maint_resp_data``), which the bank drives from BUFx2 output buffers.
-       Sign-off of the top alone, on the bank's views, and check-targets' slew at the bank inputs see none.
+       banks' maintenance response outputs (``maint_resp_data``). In the bank's final database the BUFx2 output
+       buffers of these ports stand 130 to 145 um from their pins on the south edge, so each drives the whole wire
+       across the bank. Sign-off of the top alone, on the bank's views, and check-targets' slew at the bank inputs
+       see none.
      - medium
-     - None yet. The outputs' drive and wire inside the bank are to be traced against the output load in the bank's
-       view.
+     - None yet. The bank's output buffers are to stand at their pins, with repeaters along the wire, which needs a
+       new bank build.
      - runs/signoff_run_2.rst

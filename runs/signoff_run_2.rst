@@ -175,8 +175,9 @@ with ``--record`` on the same database was started to renew ``runs/signoff.csv``
     FAIL flat fast func: 8 pins over their slew limit, up to 329.5 ps at bank_out_u_bank3_maint_resp_data_18_/A
 
 The shift mode gives the same slews and hold. ``_37166_/A2`` is ``maint_resp_data[82]``, bit 18 of ``u_bank1``'s
-maintenance response, which the bank drives from a BUFx2 output buffer. The flat report names only the worst pin,
-so the other 23 have not been listed. Slacks across the bank boundary rest on the SRAMs' typical-only views and are
+maintenance response. In the bank's final database the BUFx2 output buffers of the 64 ``maint_resp_data`` ports
+stand up to 144.6 um from their pins (``maint_resp_data[3]``), so each drives the wire across the bank (design review
+T27). The flat report names only the worst pin, so the other 23 have not been listed. Slacks across the bank boundary rest on the SRAMs' typical-only views and are
 estimates.
 
 The ECO's clock trim, tried by hand
