@@ -367,5 +367,5 @@ flat timing after routing are estimates as well.
      - 0 (touch-up)
      - met with margin (global route), 2 misses (final report), 0 (touch-up)
      - 0
-     - 0 markers after the ECO round and the touch-up
-     - 35,868 cells synthesized
+     - 0 markers after the ECO round and the touch-up; DRC and LVS pass, SIGNOFF PASS with --record
+     - 35,860 cells synthesized (sign-off's count), 43,067 after the touch-up

@@ -32,19 +32,19 @@ ptr_bank_eco,wire_length_um,340768
 ptr_top,bench_orders_per_cycle,2
 ptr_top,bench_same_slot_legs_per_cycle,1
 ptr_top,bench_uncontended_latency_cycles,10
-ptr_top,cell_area_um2,5985.76
+ptr_top,cell_area_um2,6121.02
 ptr_top,core_area_um2,177502
 ptr_top,die_area_um2,178060
 ptr_top,excepted_endpoints,8
 ptr_top,exceptions,6
-ptr_top,hold_slack_ns,0.000359
+ptr_top,hold_slack_ns,0.005176
 ptr_top,max_delays_ns,1
 ptr_top,period_ns,1.1494
-ptr_top,power_mw,215.191
-ptr_top,setup_slack_ns,0.013041
+ptr_top,power_mw,216.33
+ptr_top,setup_slack_ns,0.013525
 ptr_top,synth_cells,35860
 ptr_top,timed_endpoints,27392
-ptr_top,wire_length_um,558167
+ptr_top,wire_length_um,554780
 ptr_top_eco,bench_orders_per_cycle,2
 ptr_top_eco,bench_same_slot_legs_per_cycle,1
 ptr_top_eco,bench_uncontended_latency_cycles,10

@@ -150,8 +150,13 @@ still holds the earlier top::
     figures: ... cell_area_um2=6121 ... power_mw=216.33 period_ns=1.1494 setup_slack_ns=0.013525 hold_slack_ns=0.005176 ...
     SIGNOFF FAIL ptr_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
 
-The cell area grew by the delay cells of the hold repair after the tree and the tap trees' buffers. A sign-off run
-with ``--record`` on the same database was started to renew ``runs/signoff.csv``.
+The cell area grew by the delay cells of the hold repair after the tree and the tap trees' buffers. Sign-off with
+``--record`` on the same database (``signoff run signoff/ptr_top.toml -j 14 --record``, the command of ``make
+signoff-top`` with more jobs) renewed ``runs/signoff.csv``::
+
+    PASS  drc          3 of 3 items passed, 1691 s
+    figures: ... cell_area_um2=6121 wire_length_um=5.5478e+05 power_mw=216.33 period_ns=1.1494 setup_slack_ns=0.013525 hold_slack_ns=0.005176 ...
+    SIGNOFF PASS ptr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 ``make scan-shift`` on the final netlists::
 

@@ -15,9 +15,10 @@ are in `runs/`.
 
 ## Targets and measured results
 
-Neither revision is signed off as a whole at this commit. The bank partition is signed off at 870 MHz and at
-900 MHz. At 870 MHz it was rebuilt by `make` from an empty build folder four times, repeats its earlier builds to the
-femtosecond, and gives SIGNOFF PASS with its views released in `views/ptr_bank` (runs/bank_rebuild_3.rst,
+Both levels of the 870 MHz revision give SIGNOFF PASS on the build recorded in runs/signoff_run_2.rst, and the bank
+also at 900 MHz, but neither revision is closed: at 870 MHz the project's own check-targets and flat timing still
+fail (below), and the 900 MHz top has not been rebuilt. The bank partition at 870 MHz was rebuilt by `make` from an
+empty build folder four times, repeats its earlier builds to the femtosecond, and gives SIGNOFF PASS with its views released in `views/ptr_bank` (runs/bank_rebuild_3.rst,
 runs/signoff_run_1.rst). Sign-off now judges power and IR drop at SS, 0.63 V, where the requirements give the IR
 limit, and the bank passes there too (runs/signoff_run_2.rst). Its 900 MHz rounds ran again on the rebuilt bank and
 give SIGNOFF PASS at setup +0.5 ps and hold +9.6 ps (runs/signoff_run_2.rst).
@@ -27,9 +28,9 @@ placed buffers, the tree stage estimates clock wires at what extraction gave, an
 delay cells (design review T24). The ECO route now clears the clock nets' non-default rules, which had made a new
 router session find spacing markers on the first route's own clock wires (T25, the cause of the markers of T23).
 The rebuilt top routed clean, its ECO round and its touch-up routed clean, and its whole sign-off run passed all 29
-checks that judge the design, DRC and LVS on the final database included, at setup +13.5 ps and hold +5.2 ps. The
-run's verdict is SIGNOFF FAIL, because its record check compares the cell area (6,121 um2) with the earlier top's
-5,985.8 um2 in `runs/signoff.csv`; a run with `--record` was under way when this was written
+checks that judge the design, DRC and LVS on the final database included, at setup +13.5 ps and hold +5.2 ps. Its
+first run failed only the record check, on the cell area (6,121 um2) against the earlier top's 5,985.8 um2 in
+`runs/signoff.csv`, and the run with `--record` on the same database gave SIGNOFF PASS and renewed the file
 (runs/signoff_run_2.rst). On the same database, scan shift passes through all chains, flat timing meets setup and
 hold at both corners and modes but finds 24 pins over their slew limit at SS on the banks' maintenance response
 outputs, and check-targets finds the top registers up to 49.5 ps from the bank port registers, against the plan's
@@ -46,7 +47,7 @@ estimates. Open items stand in `signoff/pending`.
 | Latency, order in to decision out, uncontended | at most 13 cycles | 10 | top testbench in the bank's sign-off, runs/bank_rebuild_3.rst, 09c92ae | met in RTL simulation |
 | Core clock, bank, 870 MHz | 1.1494 ns | setup +10.1 ps in sign-off (SS, both modes) | runs/bank_rebuild_3.rst, 09c92ae | met (estimate: SRAM views are typical only) |
 | Hold, bank | 0 ps | +9.6 ps in sign-off (FF) | runs/bank_rebuild_3.rst, 09c92ae | met (estimate: SRAM views are typical only) |
-| Core clock, top, 870 MHz | 1.1494 ns | setup +13.5 ps in sign-off (SS, exe_valid to the report ingress); all 29 judged checks pass, the record check fails on cell area against the earlier top | runs/signoff_run_2.rst, 1399bb8 | met in sign-off; verdict open until the --record run |
+| Core clock, top, 870 MHz | 1.1494 ns | setup +13.5 ps in sign-off (SS), SIGNOFF PASS with `--record` | runs/signoff_run_2.rst, 1399bb8 | met (estimate: SRAM views are typical only) |
 | Hold, top | 0 ps | +5.2 ps in sign-off. Flat timing +6.2 ps at FF, +28.0 ps at SS | runs/signoff_run_2.rst, 1399bb8 | met |
 | Slew, top | 0.32 ns (library) | 0 misses in sign-off. Flat timing 24 pins at SS, up to 393.5 ps, and 8 at FF, on the banks' maintenance response outputs | runs/signoff_run_2.rst, 1399bb8 | open in flat timing |
 | Core clock, bank, 900 MHz | 1.1111 ns | setup +0.5 ps, hold +9.6 ps in sign-off after round 4 (SIGNOFF PASS) | make signoff-bank-900 in runs/signoff_run_2.rst, 0584512 | met on the rebuilt bank (estimate: SRAM views are typical only) |
@@ -97,9 +98,8 @@ Outline at the freeze:
   modes at every corner, its own target checks and its released views come from one `make` run from an empty build
   folder, which repeats its two earlier rebuilds (runs/bank_rebuild_3.rst, 09c92ae).
 - Top at 870 MHz: open. Built again on the released bank views with the new tap trees (T24) and the ECO route's
-  cleared rules (T25), the top routed clean through its ECO round and touch-up, and its whole sign-off run passed
-  every check that judges the design; only the record check failed, on the cell area against the earlier top's
-  figure (runs/signoff_run_2.rst). Scan shift passes. Flat timing finds slew misses on the banks' maintenance
+  cleared rules (T25), the top routed clean through its ECO round and touch-up and gives SIGNOFF PASS, DRC and LVS
+  on the final database included (runs/signoff_run_2.rst). Scan shift passes. Flat timing finds slew misses on the banks' maintenance
   response outputs (24 pins at SS), and check-targets finds the top registers 49.5 ps from the bank port registers,
   over the plan's 30 ps. The ECO round's clock trim on the extraction, tried again now that the markers at its delay
   buffers have their cause, delayed all 608 leaves with 1,058 delay buffers, and its route stopped on a pin without
