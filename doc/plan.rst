@@ -259,6 +259,9 @@ A spread leg takes its entry at edge 5. The verdict registered at edge 9 reaches
 entry is held for edges 5 to 10 and can be granted again at edge 11.
 
 * An entry lives for 11 - 5 = 6 cycles.
+* Arrivals take entries only while no spread leg waits. Waiting legs take entries in their arrival order, at most two
+  a cycle, and a waiting leg can issue at the edge of its grant, as a leg granted on arrival does. Every leg therefore
+  holds its entry for the same six cycles, whether it waited or not.
 * The peak demand is two spread legs per bank per cycle, one per sub-bank.
 * The peak therefore needs 6 x 2 = 12 entries.
 * With ``PENDING_SPREADS`` below 12, spread legs issue at ``PENDING_SPREADS``/12 of the peak (8 entries give two

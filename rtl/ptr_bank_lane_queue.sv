@@ -64,6 +64,7 @@ module ptr_bank_lane_queue
   logic [DEPTH-1:0]    write_first;
   logic [DEPTH-1:0]    write_second;
   logic [DEPTH-1:0]    release_mask;
+  logic [1:0]          head_match;            // a grant to the waiting head in this cycle
 
   // BYPASS AND STORE
   // An arrival that finds the queue empty is the head at once and may issue in its arrival cycle.
@@ -153,9 +154,15 @@ module ptr_bank_lane_queue
   end
 
   // HEAD
+  // A waiting head is eligible in the cycle its grant arrives, so that a leg granted from the waiting line holds its
+  // pending entry no longer than one granted on arrival.
+  for (genvar k = 0; k < 2; k++) begin : g_head_match
+    assign head_match[k] = !entry_granted[read_ptr] && grant_valid[k] && entry_tag[read_ptr] == grant_ticket[k];
+  end
+
   always_comb begin
     if (!empty) begin
-      head_eligible = entry_granted[read_ptr];
+      head_eligible = entry_granted[read_ptr] || |head_match;
       head_stamp = entry_stamp[read_ptr];
       head_row = entry_row[read_ptr];
       head_side = entry_side[read_ptr];
@@ -163,7 +170,13 @@ module ptr_bank_lane_queue
       head_spread = entry_spread[read_ptr];
       head_index = entry_index[read_ptr];
       head_leg = entry_leg[read_ptr];
-      head_entry = entry_tag[read_ptr][ENTRY_BITS-1:0];
+      if (entry_granted[read_ptr]) begin
+        head_entry = entry_tag[read_ptr][ENTRY_BITS-1:0];
+      end else if (head_match[0]) begin
+        head_entry = grant_entry[0];
+      end else begin
+        head_entry = grant_entry[1];
+      end
     end else begin
       head_eligible = push_valid[first] && push_granted[first];
       head_stamp = now;

@@ -1534,6 +1534,8 @@ module ptr_tb;
       spread_pressure(bank);
     for (int bank = 0; bank < NUM_BANKS; bank += 2)
       spread_rate(bank, bank + 1);
+    spread_disturbance(0, 0);
+    spread_disturbance(5, 1);
     for (int bank = 0; bank < NUM_BANKS; bank++)
       for (int sub_bank = 0; sub_bank < 2; sub_bank++)
         for (int row = 0; row < PRESSURE_ROWS; row++)
@@ -1693,6 +1695,68 @@ module ptr_tb;
     $display("banks %0d and %0d: spreads at %.3f orders per cycle", bank_a, bank_b, rate);
     if (rate < 2.0)
       fail($sformatf("banks %0d and %0d took spreads at %.3f orders per cycle, 2.0 required", bank_a, bank_b, rate));
+  endtask
+
+  // SPREADS AFTER A ONE-CYCLE DISTURBANCE
+  // Lane 0 offers one calendar spread a cycle into one bank, leg A in sub-bank 0 and leg B in sub-bank 1, while every
+  // other source is idle. About 250 cycles in, one request takes an issue cycle of sub-bank 1: a cancel report
+  // (disturbance 0) or a single order of lane 1 (disturbance 1). From 100 cycles after it to the end of the burst the
+  // lane must again take one spread a cycle, each decided within 13 cycles (Pending-spread entries in the plan: an
+  // entry lives six cycles, and twelve entries carry the peak).
+  localparam int DISTURB_BEFORE = 250;
+  localparam int DISTURB_AFTER = 650;
+  localparam int DISTURB_SETTLE = 100;
+  localparam int DISTURB_LATENCY = 13;
+
+  task automatic spread_disturbance(input int bank, input int disturbance);
+    int slots_a [2], slots_b [2];
+    logic [23:0] tags [$];
+    longint start, window_start, window_end;
+    int count, late;
+
+    // slots are assigned one by one: an array literal of function calls gave both elements one slot in one simulator
+    slots_a[0] = slot_of(8'h96, 0, bank);
+    slots_a[1] = slot_of(8'h97, 0, bank);
+    slots_b[0] = slot_of(8'h96, 1, bank);
+    slots_b[1] = slot_of(8'h97, 1, bank);
+    for (int k = 0; k < 2; k++) begin
+      setup_slot(slots_a[k], LIMIT_MAX, LIMIT_MAX, LIMIT_MAX);
+      setup_slot(slots_b[k], LIMIT_MAX, LIMIT_MAX, LIMIT_MAX);
+    end
+    set_kill(1'b0);
+    wait_quiet();
+
+    start = cycle + 8;
+    for (int step = 0; step < DISTURB_BEFORE + DISTURB_AFTER; step++) begin
+      logic [127:0] desc;
+      desc = spread_order(0, slots_a[step % 2], slots_b[step % 2], 1'(step % 3 == 0), 1);
+      tags.push_back(desc[23:0]);
+      send_order(0, desc, start + step);
+    end
+    if (disturbance == 0)
+      send_report(report(slots_b[0], EXE_CANCEL, SIDE_SELL, 1), start + DISTURB_BEFORE);
+    else
+      send_order(1, single_order(1, slots_b[1], SIDE_BUY, 1), start + DISTURB_BEFORE);
+    wait_quiet();
+
+    window_start = start + DISTURB_BEFORE + DISTURB_SETTLE;
+    window_end = start + DISTURB_BEFORE + DISTURB_AFTER - 8;
+    count = 0;
+    late = 0;
+    foreach (tags[i])
+      if (accepted_at.exists(tags[i]) && accepted_at[tags[i]] >= window_start && accepted_at[tags[i]] < window_end) begin
+        count++;
+        if (!decided_at.exists(tags[i]) || decided_at[tags[i]] - accepted_at[tags[i]] > DISTURB_LATENCY)
+          late++;
+      end
+    $display("bank %0d, disturbance %0d: %.3f spreads per cycle after it, %0d decided later than %0d cycles", bank,
+             disturbance, real'(count) / real'(window_end - window_start), late, DISTURB_LATENCY);
+    if (count != window_end - window_start)
+      fail($sformatf("bank %0d, disturbance %0d: lane 0 took %0d spreads in %0d cycles after it, one a cycle required",
+                     bank, disturbance, count, window_end - window_start));
+    if (late != 0)
+      fail($sformatf("bank %0d, disturbance %0d: %0d spreads decided later than %0d cycles", bank, disturbance, late,
+                     DISTURB_LATENCY));
   endtask
 
   // SPREADS ON THE LAST REORDER ENTRIES
