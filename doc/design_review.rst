@@ -378,6 +378,7 @@ names the run that shows the fix so far.
        across the bank. Sign-off of the top alone, on the bank's views, and check-targets' slew at the bank inputs
        see none.
      - medium
-     - None yet. The bank's output buffers are to stand at their pins, with repeaters along the wire, which needs a
-       new bank build.
+     - Before its resizer the bank's placement moves every output port buffer to the core row at its pin
+       (``flow/ptr_bank/output_buffers.tcl``), so the resizer repairs the wire in front of it inside the bank. To
+       be confirmed by flat timing on the next top.
      - runs/signoff_run_2.rst

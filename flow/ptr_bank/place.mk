@@ -8,5 +8,8 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 
+# OUTPUT BUFFERS AT THEIR PINS, BEFORE THE RESIZER
+export PRE_RESIZE_TCL = $(BANK_FLOW)/output_buffers.tcl
+
 # DETAILED PLACEMENT
 export POST_DETAIL_PLACE_TCL = $(BANK_FLOW)/detail_place.tcl
