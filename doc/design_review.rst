@@ -356,9 +356,8 @@ names the run that shows the fix so far.
        the markers of T23 and these come from the rules being applied again to wires that the first route had
        built, not from the crowding that T23 suspected.
      - high
-     - The top's ECO round and touch-up clear the non-default rules before their route
-       (``flow/ptr_top/eco_rules.tcl``). Sign-off holds every net to the technology's spacing. The bank's rounds
-       keep the rules, because their routes end clean, and the change would rebuild the bank's ECO stage.
+     - Every ECO route (the top's round and touch-up, and the 900 MHz rounds) clears the non-default rules before
+       it routes. Sign-off holds every net to the technology's spacing.
      - runs/signoff_run_2.rst
    * - T26
      - On the rebuilt top, check-targets finds the top registers up to 49.5 ps from the bank port registers, against

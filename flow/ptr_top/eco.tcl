@@ -2,7 +2,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_ROOT)/flow/common/eco.tcl
 source $::env(PROJECT_ROOT)/flow/common/eco_route.tcl
 source $::env(PROJECT_ROOT)/flow/common/eco_round.tcl
-source $::env(PROJECT_ROOT)/flow/ptr_top/eco_rules.tcl
 load_design eco_start.odb eco_start.sdc
 
 set block [ord::get_db_block]
@@ -145,6 +144,5 @@ set touched {}
 foreach term $moved {
   dict set touched [[$term getNet] getName] [$term getNet]
 }
-eco_clear_net_rules $block
 eco_reroute $block [eco_touched_nets $changed $touched] 954 $::env(REPORTS_DIR)/eco_drc.rpt
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -3,7 +3,6 @@ source $::env(PROJECT_ROOT)/flow/common/eco.tcl
 source $::env(PROJECT_ROOT)/flow/common/eco_route.tcl
 source $::env(PROJECT_ROOT)/flow/common/eco_split.tcl
 source $::env(PROJECT_ROOT)/flow/common/eco_round.tcl
-source $::env(PROJECT_ROOT)/flow/ptr_top/eco_rules.tcl
 load_design touchup_start.odb touchup_start.sdc
 
 set block [ord::get_db_block]
@@ -128,6 +127,5 @@ set changed [eco_legalize $block $before]
 utl::info FLW 956 "Touch-up changed or added [llength $changed] cells."
 
 # REROUTE AND FILL
-eco_clear_net_rules $block
 eco_reroute $block [eco_touched_nets $changed] 957 $::env(REPORTS_DIR)/touchup_drc.rpt
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -102,7 +102,7 @@ TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MAR
 top-eco: top-final
 	$(call keyed,$(TOP_WORK),eco,$(TOP_VIEWS) $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc \
 	  flow/ptr_top/eco.tcl flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_round.tcl \
-	  flow/ptr_top/eco_rules.tcl flow/ptr_top/clock_trim.tcl flow/ptr_top/clock_arrivals.tcl flow/ptr_top/cts.mk flow/ptr_top/flow.sdc \
+	  flow/ptr_top/clock_trim.tcl flow/ptr_top/clock_arrivals.tcl flow/ptr_top/cts.mk flow/ptr_top/flow.sdc \
 	  constraints/ptr_top_func.sdc,\
 	  mkdir -p $(TOP_ECO_RESULTS) && \
 	  cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/eco_start.odb && \
@@ -140,7 +140,7 @@ TOP_TOUCHUP_ORFS = $(TOP_ORFS) FLOW_VARIANT=touchup \
 
 top-touchup: top-eco bank-release-check
 	$(call keyed,$(TOP_WORK),touchup,$(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.spef $(BANK_GDS) \
-	  $(TOP_ECO_RESULTS)/eco_start.sdc flow/ptr_top/eco_touchup.tcl flow/ptr_top/eco_rules.tcl flow/common/eco.tcl flow/common/eco_route.tcl \
+	  $(TOP_ECO_RESULTS)/eco_start.sdc flow/ptr_top/eco_touchup.tcl flow/common/eco.tcl flow/common/eco_route.tcl \
 	  flow/common/eco_split.tcl flow/common/eco_round.tcl flow/ptr_top/clock_vt_trim.tcl flow/ptr_top/clock_arrivals.tcl \
 	  flow/common/bank_instances.tcl $(TOP_VIEWS) flow/ptr_top/flow.sdc constraints/ptr_top_func.sdc,\
 	  mkdir -p $(TOP_TOUCHUP_RESULTS) && \
