@@ -10,6 +10,17 @@ set_clock_uncertainty -setup [expr {ceil(0.3 * $clk_period) / 10}] [get_clocks c
 set_clock_uncertainty -setup [expr {ceil(0.3 * $axi_period) / 10}] [get_clocks axi_clk]
 set_clock_uncertainty -hold 8 [get_clocks {clk axi_clk}]
 
+# PIN SKEW BETWEEN CLK AND AXI_CLK
+# The chip may deliver the two clocks up to 20 ps apart at their pins (integration notes, Clocks). Each crossing
+# takes that skew on top of the uncertainty of its capture clock, for setup and for hold.
+set pin_skew 20
+set_clock_uncertainty -setup [expr {ceil(0.3 * $axi_period) / 10 + $pin_skew}] -from [get_clocks clk] \
+  -to [get_clocks axi_clk]
+set_clock_uncertainty -setup [expr {ceil(0.3 * $clk_period) / 10 + $pin_skew}] -from [get_clocks axi_clk] \
+  -to [get_clocks clk]
+set_clock_uncertainty -hold [expr {8 + $pin_skew}] -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -hold [expr {8 + $pin_skew}] -from [get_clocks axi_clk] -to [get_clocks clk]
+
 # scan_en is held low in this mode, so the scan flops load D and the clock gates follow their enables.
 set_case_analysis 0 [get_ports scan_en]
 

@@ -1,5 +1,5 @@
 # The 870 MHz constraints are read first, and only what follows the periods is set again below. Case analysis,
-# drivers, loads, derates and the reset bound stay exactly as they are there.
+# drivers, loads, derates, the pin skew and the reset bound stay exactly as they are there.
 source [file join [file dirname [info script]] ptr_top_func.sdc]
 
 # CLOCKS
@@ -12,6 +12,13 @@ create_clock -name axi_clk -period $axi_period [get_ports axi_clk]
 set_clock_uncertainty -setup [expr {ceil(0.3 * $clk_period) / 10}] [get_clocks clk]
 set_clock_uncertainty -setup [expr {ceil(0.3 * $axi_period) / 10}] [get_clocks axi_clk]
 set_clock_uncertainty -hold 8 [get_clocks {clk axi_clk}]
+
+set_clock_uncertainty -setup [expr {ceil(0.3 * $axi_period) / 10 + $pin_skew}] -from [get_clocks clk] \
+  -to [get_clocks axi_clk]
+set_clock_uncertainty -setup [expr {ceil(0.3 * $clk_period) / 10 + $pin_skew}] -from [get_clocks axi_clk] \
+  -to [get_clocks clk]
+set_clock_uncertainty -hold [expr {8 + $pin_skew}] -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -hold [expr {8 + $pin_skew}] -from [get_clocks axi_clk] -to [get_clocks clk]
 
 set core_clock [at_mean_arrival clk]
 set axi_clock [at_mean_arrival axi_clk]

@@ -5,6 +5,13 @@ create_clock -name scan_clk -period $scan_period [get_ports {clk axi_clk}]
 set_clock_uncertainty -setup [expr {ceil(0.3 * $scan_period) / 10}] [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
+# The chip may deliver the shift clock to the two pins up to 20 ps apart (integration notes, Clocks). An early and
+# late source latency on the axi_clk pin makes every path between the two trees take that skew, while path
+# pessimism removal takes it off paths that start and end behind the same pin.
+set pin_skew 20
+set_clock_latency -source -clock [get_clocks scan_clk] -early [expr {-$pin_skew}] [get_ports axi_clk]
+set_clock_latency -source -clock [get_clocks scan_clk] -late $pin_skew [get_ports axi_clk]
+
 # Every scan flop takes SI and every clock gate is held open while shifting.
 set_case_analysis 1 [get_ports scan_en]
 
