@@ -112,10 +112,10 @@ registers that cross between them.
 The bank's insertion delay at its port registers is held to about 200 ps at the slow corner, and its figures are given
 under `Bank port budgets`_. The top balances its own registers to the bank port registers within 30 ps. Port budgets
 count from the mean clock arrival at the port registers, so the chip sees the block's insertion delay as clock latency
-only. The top's Liberty view carries its own insertion delay inside its setup, hold and clock-to-output arcs. Its clock
-tree path figures for ``clk`` read a minimum above the maximum for a rising edge at the slow corner. The view of the
-top_route_2 database reads 379.8 and 266.9 ps, and that of top_eco_1 (attempt 2, the ECO round of top_route_4) 471.0
-and 336.1 ps. No run record keeps these four figures. They must not be used to balance the chip's clock.
+only. The top's Liberty view carries its own insertion delay inside its setup, hold and clock-to-output arcs, and it
+carries no clock tree path figures, because the timer wrote a minimum above the maximum there. The insertion that the
+chip may use to balance its clock is the one at the top's own registers, which the view writer prints for each clock,
+revision and corner. The current top has not been laid out yet, so no figure is given here.
 
 Pins
 ----
