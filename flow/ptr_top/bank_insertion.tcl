@@ -2,7 +2,7 @@ foreach library $::env(SLOW_LIB_FILES) {
   read_liberty $library
 }
 read_db $::env(INSERTION_ODB)
-read_sdc $::env(BANK_FLOW)/views.sdc
+read_sdc $::env(PROJECT_ROOT)/flow/handoff/ptr_bank_views.sdc
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 if {[info exists ::env(INSERTION_SPEF)] && $::env(INSERTION_SPEF) ne ""} {

@@ -62,6 +62,7 @@ INSERTION_SPEF ?= $(BANK_WORK)/final.spef
 top-bank-insertion:
 	$(BANK_ORFS) WORK_HOME=$(CURDIR)/build/top_bank_insertion run RUN_SCRIPT=$(CURDIR)/flow/ptr_top/bank_insertion.tcl \
 	  RUN_LOG_NAME_STEM=insertion INSERTION_ODB=$(CURDIR)/$(INSERTION_ODB) \
+	  HANDOFF_PERIOD=$(call view_period,constraints/ptr_bank_func.sdc) \
 	  $(if $(INSERTION_SPEF),INSERTION_SPEF=$(CURDIR)/$(INSERTION_SPEF))
 
 top-cts: top-place
