@@ -56,10 +56,10 @@ fixes. The runs named are those of the top testbench and of the flow.
        split was not derived, and the top grid started at M6, leaving the top's own cells without supply.
      - medium
      - The top grid adds M1 and M2 rails and M5 straps in the spine and channels. The 2.5% is shared as 0.3% for the
-       bank and 2.2% for the top (first 0.5% and 2.0%, moved once the bank's own run read 0.21%). Bumps are placed
-       over the channels too, and static IR is run on one bank and on the top before the bump plan is fixed.
-     - sign-off grid and IR checks at both levels with the bump sources, and the unconnected-supply check of the
-       placement flow in CI
+       bank and 2.2% for the top. Bumps are placed over the channels too, and static IR is run on one bank and on
+       the top before the bump plan is fixed.
+     - sign-off grid and IR checks at SS at both levels with the bump sources (bank 0.24% and 0.26%, top 2.09% and
+       1.80%, run record "Make signoff 2"), and the unconnected-supply check of the placement flow in CI
    * - C1
      - A request two cycles behind reads its row in the cycle the row is written. The plan said this never happens.
      - low
@@ -176,13 +176,14 @@ names the run that shows the fix so far.
        estimates (RSZ-0064). It read +4.4 ps after the touch-up stage, which repairs on the round's extraction
        (runs/top_eco_1.rst)
    * - T7
-     - Static IR read 2.48% on VDD and 2.26% on VSS against 2.2%. Zeroing one layer's resistance at a time showed
-       M7 as the main cause, because each bank's current is drawn through the M6 and M7 straps over its middle.
+     - Static IR read 2.48% on VDD and 2.26% on VSS at the typical corner against 2.2%. Zeroing one layer's
+       resistance at a time showed M7 as the main cause, because each bank's current is drawn through the M6 and M7
+       straps over its middle.
      - medium
      - M7 straps every 3.6 um (were 10.8 um), and M8 and M9 at 2.0 um every 6.0 um (were 1.6 um every 8.0 um).
        The capped V7 and V8 arrays hold under 0.1% of the drop.
-     - ir on the routed top, 1.69% and 1.46% (runs/top_route_4.rst), and ``make top-ir-banks`` with each bank's
-       current on its M5 pins (runs/top_route_3.rst)
+     - ir at SS on the rebuilt top, 2.09% and 1.80% (run record "Make signoff 2"), and ``make top-ir-banks`` with
+       each bank's current on its M5 pins (runs/top_route_3.rst)
    * - T8
      - The top's registers were 66.5 ps from the bank port registers and ``axi_clk`` 39.7 ps from ``clk`` on the
        extracted top, because the stock tree reached the east banks early and was balanced afterwards.
@@ -304,13 +305,12 @@ names the run that shows the fix so far.
        README.
      - none
    * - T21
-     - The requirements give the IR limit at SS, 0.63 V, but sign-off judges static IR at the typical corner, its
-       default, so the drops in the run records are at 0.7 V.
+     - The requirements give the IR limit at SS, 0.63 V, but sign-off judged static IR at the typical corner, its
+       default, so the drops in the run records were at 0.7 V.
      - medium
-     - The bank was judged by sign-off's power and ir checks with ``[power] corner = "SS"``, and meets its 0.3% there
-       (0.24% on VDD, 0.26% on VSS). The top has not been judged at SS yet, and the configurations still use the
-       default corner.
-     - sign-off's power and ir checks at SS on the bank in runs/signoff_run_1.rst
+     - Every sign-off configuration sets ``[power] corner = "SS"``. The bank meets its 0.3% there (0.24% on VDD,
+       0.26% on VSS), and the routed top meets its 2.2% (2.09% on VDD, 1.80% on VSS).
+     - sign-off's power and ir checks at SS on both levels (run records "Make signoff 1" and "Make signoff 2")
    * - T22
      - Read from a clean checkout, the plan and the integration notes quoted the bank's insertion at its port
        registers from a superseded run (174.0 to 189.7 ps, mean 182.2 ps), which check-targets rejects against the

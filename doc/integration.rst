@@ -488,9 +488,8 @@ stage.
 Power and bumps
 ---------------
 
-The block has one supply pair, VDD and VSS, at 0.63 V at the slow corner. Sign-off judges static IR at the typical
-corner (0.7 V), its default, so the IR figures below are at 0.7 V, and the drop at 0.63 V has not been measured yet.
-The IR figures assume the bump plan in ``flow/ptr_top/power_sources.toml``, which sign-off reads as the top's
+The block has one supply pair, VDD and VSS, at 0.63 V at the slow corner, where sign-off judges static IR. The IR
+figures assume the bump plan in ``flow/ptr_top/power_sources.toml``, which sign-off reads as the top's
 ``power.sources`` list and ``make top-power-sources`` writes from the floorplan. The chip must place its bumps there.
 Each entry of the list is one source point on an M9 strap of its rail under a bump pad, written as the layer and the x
 and y position in um (``["M9", 41.000, 69.460]``).
@@ -517,15 +516,13 @@ and y position in um (``["M9", 41.000, 69.460]``).
      - about 342 mA
      - eight banks at 40.8 mA and about 15 mA for the top's own cells
    * - static IR drop, bank
-     - 0.21% at 0.7 V (limit 0.3%)
-     - bank sign-off (run record "Bank rebuild 1 (make from an empty build folder)")
+     - 0.24% VDD, 0.26% VSS at SS (limit 0.3%)
+     - bank sign-off at 870 MHz (run record "Make signoff 2 (top rebuilt from its tree, bank 900 MHz rounds)")
    * - static IR drop, top
-     - 1.69% VDD, 1.46% VSS at 0.7 V (limit 2.2%)
-     - top sign-off on top_route_4, before its ECO round (run record "Top route 4 (rebuilt top to GDS, before its
-       ECO round)")
+     - 2.09% VDD, 1.80% VSS at SS (limit 2.2%)
+     - top sign-off on the routed top before its ECO round (same run record)
 
-The top's figure comes from the top_route_4 database. The sign-off run of touch-up B (run record "Top ECO 2") passed
-its IR check on the top after the ECO round and touch-up, but no run record keeps that figure.
+The whole sign-off of the same top after its ECO round and touch-up read the same two figures (same run record).
 
 The specification's 2.5% per rail is shared between the levels, because their drops add, and it counts from the bump
 pads. Any drop in the package and the chip's bump connections comes on top of it.

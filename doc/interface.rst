@@ -239,8 +239,11 @@ Descriptor
      - must be zero
 
 A single order has one leg, leg A, on slot A. A calendar spread has leg A on slot A with the given side and leg B on
-slot B with the opposite side, both with the order's quantity. The reserved masks are ``DESC_RESERVED_SINGLE`` and
-``DESC_RESERVED_SPREAD``.
+slot B with the opposite side, both with the order's quantity.
+
+The reserved mask of a single order (``DESC_RESERVED_SINGLE``) covers bits [127:101], [95:76] and [31:24], so a
+nonzero slot B is rejected ``RESERVED``. The mask of a spread (``DESC_RESERVED_SPREAD``) covers bits [127:101],
+[95:92], [79:76] and [31:24].
 
 A slot number selects the bank with bits [2:0], the sub-bank with bit [3] and the row with bits [11:4].
 
@@ -425,8 +428,9 @@ Transfers
   ``SLOT_CMD`` is that byte of the last command written.
 * An unmapped address answers ``SLVERR``, with read data 0, and a write there does nothing.
 * A write to ``STATUS`` or to a counter is ignored and answers ``OKAY``.
-* ``SLOT_CMD`` writes and counter reads are core-side transfers. They are not taken while the core is in reset, and they
-  are taken from the first cycle after the core reset ends.
+* ``SLOT_CMD`` writes and counter reads are core-side transfers, and they are not taken while the core is in reset. In
+  the ``clk`` edges of a core reset (see `Timing at the ports`_), none is taken after E+3, and a waiting one is taken
+  at the first ``axi_clk`` edge from F+4 on, which is F+4 or F+5.
 
 Register map
 ~~~~~~~~~~~~
@@ -459,7 +463,8 @@ Register map
      - ``SLOT_CMD``
      - RW
      - 0x0
-     - [11:0] slot, [18:16] command. A write starts the command, and a read returns the last one written.
+     - [11:0] slot, [18:16] command. A write starts the command, and a read returns the last value written, an
+       unknown code included.
    * - 0x20
      - ``POS_FL``
      - RW
@@ -508,7 +513,8 @@ Register map
 
 Every register except the counters is on the AXI side. The other bits of ``CONTROL``, ``STATUS``, ``ALARM`` and
 ``SLOT_CMD`` read as zero. ``STATUS[2]`` is high from the cycle after a ``SLOT_CMD`` write is taken until its ``B``
-response is offered.
+response is offered. ``STATUS[0]`` reads 1 in a read whose ``AR`` handshake falls from E+5 to F+4 of a core reset, in
+the ``clk`` edges of `Timing at the ports`_, and 0 otherwise.
 
 Slot commands
 ~~~~~~~~~~~~~
@@ -545,39 +551,50 @@ Counters
 ~~~~~~~~
 
 Each counter is 32 bits wide, wraps, and is cleared by a core reset. A read crosses to the core and is answered when
-the core acknowledges it.
+the core acknowledges it. It returns the count as it stands just after the ``clk`` edge of its ``AR`` handshake, so it
+includes every event counted at that edge or before. The last column gives the ``clk`` edge at which an event is
+counted. Issue edges are those defined under `Bank partition ports`_.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 12 78
+   :widths: 10 10 40 40
 
    * - Counter
      - Address
      - Counts
+     - Counted at
    * - 0
      - 0x40
      - orders taken on lane 0, every handshake
+     - 2 edges after the handshake
    * - 1
      - 0x44
      - orders taken on lane 1, every handshake
+     - 2 edges after the handshake
    * - 2
      - 0x48
      - passing decisions, both lanes
+     - the edge at which ``decN_valid`` rises
    * - 3
      - 0x4c
      - rejecting decisions, both lanes, decode rejections included
+     - the edge at which ``decN_valid`` rises
    * - 4
      - 0x50
      - reports taken and sent to a bank
+     - 2 edges after the handshake, if no report waits in the top
    * - 5
      - 0x54
      - reports dropped as malformed
+     - 2 edges after the handshake, if no report waits in the top
    * - 6
      - 0x58
      - requests that saturated a position field
+     - 4 edges after the request issues in its sub-bank
    * - 7
      - 0x5c
      - legs failed with a parity error
+     - 4 edges after the leg issues, before the order's decision leaves
 
 Where requests meet
 -------------------
@@ -589,7 +606,8 @@ service. The table gives what that means at the ports.
 
 An order waits in the top while one of its legs has no credit or its lane has 32 orders without a decision. No credit
 is short while, in each sub-bank that the order uses, the lane's legs without a decision number at most eight, the
-order's own included. A report waits in the top while the report queue of its sub-bank has no credit.
+order's own included. A report waits in the top while the report queue of its sub-bank has no credit. Outside a core
+reset, ``exe_ready`` falls only while a report waits in the top for a credit.
 
 .. list-table::
    :header-rows: 1
@@ -614,6 +632,8 @@ order's own included. A report waits in the top while the report queue of its su
        taken at least 3 cycles before the order and no report waits in the top. Otherwise free.
    * - an order leg and the release of an earlier spread's leg on its slot
      - after the release when the order is taken after the spread's decision has left, otherwise free
+   * - the release of a spread's leg and a fill or cancel on its slot
+     - after the release when the report is taken after the spread's decision has left, otherwise free
    * - a spread leg waiting for a pending entry and a younger leg of the other lane on its slot
      - free
    * - a limit load or position load and the legs on its slot
@@ -621,7 +641,9 @@ order's own included. A report waits in the top while the report queue of its su
        left before the ``SLOT_CMD`` write was taken executed on the old ones, and a position load replaces its
        reservation. Otherwise free.
    * - a position load and fills, cancels or releases on its slot
-     - free, and never torn. The slot holds the loaded value, either alone or with the report or release applied.
+     - a report taken with no report waiting in the top before the ``SLOT_CMD`` write was taken executes before the
+       load, and one taken after the ``B`` response after it. Otherwise free, and never torn. The slot holds the
+       loaded value, either alone or with the report or release applied.
    * - a slot read and any request on its slot
      - the read shows every order whose decision left, and every report taken with no report waiting in the top,
        before the ``SLOT_CMD`` write was taken. It shows no order or report taken after the ``B`` response. Otherwise
@@ -630,7 +652,7 @@ order's own included. A report waits in the top while the report queue of its su
      - decided at decode. An order taken after the ``B`` response of a ``CONTROL`` write sees the new value. An order
        whose decision left before the write was taken sees the old one. Otherwise free.
    * - a counter read and its update
-     - the count at one core cycle between the ``AR`` and ``R`` handshakes
+     - the count just after the edge of the ``AR`` handshake, as given under `Counters`_
    * - an ``ALARM`` clear and a new event of the same bit in one cycle
      - the bit stays set
    * - a ``CONTROL`` write of kill 0 while the core is in reset
@@ -705,8 +727,8 @@ Effects
        * Counters are cleared. Kill is set to 1 and held there until the core leaves reset. ``STATUS[0]`` is 1.
        * Positions become invalid. The SRAMs are not cleared and may hold reservations of lost orders. Limits keep
          their contents.
-       * A ``SLOT_CMD`` write or counter read in progress ends with ``SLVERR`` (read data 0). The bank may or may
-         not have done the command.
+       * A ``SLOT_CMD`` write in progress ends with ``SLVERR``, and the bank may or may not have done the command.
+       * A counter read in progress returns the count from before the clear, with ``OKAY``.
        * AXI-side registers other than ``CONTROL`` keep their values, and AXI-side accesses go on during the reset.
    * - AXI alone
      - * AXI-side registers take their reset values (kill 1, ``ALARM`` 0, data registers 0). ``sts_kill`` rises and
@@ -740,7 +762,7 @@ First access after a reset
      - taken, and decided ``KILLED`` unless kill was cleared after the reset
    * - report, first cycle ``exe_ready`` is high after a core reset
      - taken, and applied to its slot
-   * - ``SLOT_CMD`` write or counter read, first cycle after the core reset ends
+   * - ``SLOT_CMD`` write or counter read, first edge at which it can be taken after a core reset (see `Transfers`_)
      - taken, and completed
    * - any AXI access, first cycle its ready is high after an AXI reset
      - taken, and answered
@@ -749,7 +771,10 @@ Bank partition ports
 --------------------
 
 Every bank port is on the spine edge. Inputs are registered at the bank's pins and outputs come straight from flops. A
-request arrives at the bank at the edge at which its pin register takes it. ``P`` is ``PENDING_SPREADS``.
+request arrives at the bank at the edge at which its pin register takes it, and it issues at the edge at which its
+sub-bank's issue register takes it. A leg or report can issue from 1 edge after it arrives, and a leg's result leaves 2
+edges after it issues. Service requests that arrive in one edge issue with the releases first, in ascending order of
+their pending entries, and the maintenance command after them. ``P`` is ``PENDING_SPREADS``.
 
 .. list-table::
    :header-rows: 1
@@ -838,7 +863,8 @@ request arrives at the bank at the edge at which its pin register takes it. ``P`
    * - ``status_event``
      - out
      - 4
-     - [0] saturation in sub-bank 0, [1] in sub-bank 1, [2] parity error in sub-bank 0, [3] in sub-bank 1
+     - [0] saturation in sub-bank 0, [1] in sub-bank 1, [2] parity error in sub-bank 0, [3] in sub-bank 1, each
+       raised 2 edges after its request issues, which for a parity error is the edge of the leg's result
 
 Every valid, verdict, credit and event bit is a pulse of one cycle per item.
 
@@ -934,14 +960,15 @@ most one verdict for an entry, and only for a passed leg.
 
 * When both legs passed, the top sends a commit for each leg's entry in its bank. The entry is freed.
 * When one leg failed, the top sends a release for the passed leg's entry. The bank subtracts the quantity from the
-  working field as a service request and frees the entry when that request issues.
+  working field as a service request and frees the entry when that request issues. The release arrives with its
+  verdict and can issue from 2 edges after it.
 * A failed leg frees its own entry at execute and gets no verdict.
 
 Maintenance
 ~~~~~~~~~~~
 
 The top sends one maintenance command at a time over all banks and waits for its last beat before the next. Every
-command but ``MAINT_POS_LOW`` takes one issue cycle of its sub-bank.
+command but ``MAINT_POS_LOW`` takes one issue cycle of its sub-bank, and each can issue from 2 edges after it arrives.
 
 .. list-table::
    :header-rows: 1
@@ -981,5 +1008,7 @@ in [19:0], the short limit in [39:20], the net limit in [59:40] and the parity i
 Bank reset
 ~~~~~~~~~~
 
-The top drives ``rst_n`` low for as long as its own logic is in reset, at least 9 cycles. While its logic is in reset a
-bank drives ``result_valid``, the credits, ``status_event`` and ``maint_resp_valid`` low, and the top sends it nothing.
+The top drives ``rst_n`` low for as long as its own logic is in reset, at least 9 cycles. The bank's logic takes its
+reset value at the second edge that samples ``rst_n`` low. Legs that issue at the two edges before it return no
+result, and earlier ones return theirs. While its logic is in reset a bank drives ``result_valid``, the credits,
+``status_event`` and ``maint_resp_valid`` low, and the top sends it nothing.

@@ -287,8 +287,24 @@ Clocks
 rising edges are aligned with every other rising edge of ``clk``. In scan shift one clock, ``scan_clk`` at 10 ns, drives
 both clock ports.
 
-Flops and clock buffers are LVT. SLVT is used where timing needs it, within 28% of the cells of each level, and we
-plan under 15% at 870 MHz to leave room for the ECO rounds.
+SLVT is used where timing needs it, within 28% of the cells of each level, and we plan under 15% at 870 MHz to leave
+room for the ECO rounds. Synthesis maps every flop and clock gate to LVT, and scan insertion keeps each flop's Vt. The
+trees and flops are built as follows.
+
+* Bank, 870 MHz. The tree builder uses SLVT buffers only (BUFx12, BUFx8 and BUFx4, ``CTS_BUF_LIST`` in
+  ``flow/ptr_bank/cts.mk``), because an LVT tree gave 260 ps of insertion against the budget of about 200 ps. Each
+  SRAM clock buffer takes the master of its leaf. The ECO round changes no register or clock buffer (run record "Bank
+  ECO round, third version"), so the flops stay LVT.
+* Top, 870 MHz. The trunks, H-trees, tap trees and tap delay buffers are LVT, and so are the leaf buffers of the tree
+  builder (BUFx24 in the path reports of run record "Make signoff 1 (both levels from an empty build folder)"). The
+  touch-up after the ECO round swaps late clock cells to their SLVT twins to balance the tree, six of them on the
+  rebuilt top (run record "Make signoff 2 (top rebuilt from its tree, bank 900 MHz rounds)"). The threshold swaps of
+  the ECO round and the touch-up do not exclude registers, and no run record counts the top flops that they moved to
+  SLVT.
+* 900 MHz. The clock trees are frozen. The bank's rounds move 50 of its 4,525 flops to SLVT: the two ``read_upper``
+  flops in round 1, and capture flops short of setup where hold allows, 45 in round 2 and 3 in round 4 (run records
+  "Bank 900 MHz, ECO round 1", "Bank 900 MHz, ECO round 2" and "Bank 900 MHz, ECO round 4"). The top's round holds
+  every register and clock cell, so its trees and flops keep the Vt of the 870 MHz top it starts from.
 
 Clock latency budget
 ~~~~~~~~~~~~~~~~~~~~
@@ -730,22 +746,38 @@ Grid
 IR-drop split
 ~~~~~~~~~~~~~
 
-The 2.5% per rail is shared between the two levels, because their drops add. The bank gets 0.3% and the top 2.2%,
-where we first split it 0.5% and 2.0%. The bank's own drop is small because its M5 straps are 3 um apart, and its
-sign-off run measured 0.21% at the typical corner, 0.7 V (run record "Bank rebuild 1 (make from an empty build
-folder)"). The bank therefore keeps 0.3%, and the top, whose path from the bumps through M9 down to the bank straps is
-the long one, gets the rest of the budget.
+The 2.5% per rail is shared between the two levels, because their drops add. The bank gets 0.3% and the top 2.2%.
+The bank's own drop is small because its M5 straps are 3 um apart. The top, whose path from the bumps through M9 down
+to the bank straps is the long one, gets the rest of the budget. Sign-off judges the drop at SS, 0.63 V, and measures
+the following (run record "Make signoff 2 (top rebuilt from its tree, bank 900 MHz rounds)", section "Power and IR
+drop at SS").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Level
+     - VDD
+     - VSS
+     - Limit
+   * - bank, 870 MHz
+     - 0.24%
+     - 0.26%
+     - 0.3%
+   * - top, routed, before its ECO round
+     - 2.09%
+     - 1.80%
+     - 2.2%
 
 * The budget per rail is 2.5% of 0.63 V = 15.75 mV. The bank's 0.3% is 1.89 mV and the top's 2.2% is 13.86 mV.
-  Sign-off judges the drop at the typical corner (0.7 V), its default, and the drop at 0.63 V has not been measured
-  yet.
 * A bank draws 10 macros x 2 mW = 20 mW, plus 5.7 mW of logic in the bank's workload run. That is 25.7 mW on
   0.0169 mm2, or 1.5 W/mm2 and 40.8 mA at 0.63 V.
 * In the bank a cell is at most 1.5 um from a strap. A row rail carries 40.8 mA x 0.27 / 16,830 um2 = 0.65 uA/um, and
   over a 3 um span fed from both ends at 46 ohm/um on M2 it drops 0.65 uA x 46 x 9 / 8 = 0.03 mV. The via stack from
   M1 to M5 (about 63 ohm for one cut) carries 3 um of row, 2.0 uA, for 0.12 mV.
 * The bank path is therefore well inside its 1.89 mV. The strap segments between V5 vias and the macros' own rails are
-  not in this estimate, and the measured 0.21% (at 0.7 V) includes them.
+  not in this estimate, and the measured 1.54 mV on VDD and 1.65 mV on VSS include them (run record "Make signoff 1
+  (both levels from an empty build folder)").
 * The top carries 8 x 40.8 mA of banks plus 15 mA for its own cells (9.7 mW of logic in the top's sign-off run before
   its ECO round), 342 mA in all. The bump plan has 11 columns and 11 rows of pads, 60 for VDD and 61 for VSS, so each
   VDD bump carries about 5.7 mA. The top's 13.86 mV then allows an effective 2.4 ohm from a bump to the farthest strap
