@@ -39,9 +39,9 @@ set_output_delay {*}$shift_clock -max [expr {0.5 * $scan_period}] [all_outputs]
 set_output_delay {*}$shift_clock -min 0 [all_outputs]
 
 # ASYNCHRONOUS RESETS
-# rst_n and axi_rst_n come from outside any clock and reach only the first stage of their reset synchronizers.
-# A zero input delay makes each port a startpoint, and the bound then holds the wire to the first stage. It is
-# not timed against the clock, and hold is cut because the first stage may sample either value. The input delay
+# rst_n and axi_rst_n come from outside any clock and reach only the first stage of their reset synchronizers and,
+# for axi_rst_n, the AXI response gate. A zero input delay makes each port a startpoint, and the bound then holds
+# the wire to those flops. It is not timed against the clock, and hold is cut because they may sample either value. The input delay
 # leaves out the mean-arrival reference, which would add the tree's insertion to the wire that the bound holds.
 set_input_delay -clock scan_clk 0 [get_ports {rst_n axi_rst_n}]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]

@@ -685,7 +685,10 @@ be sampled at that edge or the next. An output that changes at an edge holds its
    * - ready outputs fall
      - E+3
      - E+2
-   * - logic takes its reset value, valid outputs fall
+   * - valid outputs fall
+     - E+4
+     - E
+   * - logic takes its reset value
      - E+4
      - E+3
    * - bank logic takes its reset value
@@ -705,6 +708,11 @@ The ready outputs are ``ord0_ready``, ``ord1_ready`` and ``exe_ready`` in the co
 ``s_axi_wready`` and ``s_axi_arready`` in the AXI domain. No port takes a transfer while the logic behind it is in
 reset. Transfers taken from E+1 up to the last edge in the table are lost with the other orders and reports in
 flight.
+
+The valid outputs are ``dec0_valid`` and ``dec1_valid`` in the core and ``s_axi_bvalid`` and ``s_axi_rvalid`` in the
+AXI domain. The two AXI valids sample ``axi_rst_n`` beside its synchronizer, so that they are low from the first edge
+that samples it low, as AXI requires of a slave in reset. When the pin changes right at an edge they can fall one
+edge before or after the other events of the AXI column.
 
 Minimum length
 ~~~~~~~~~~~~~~

@@ -418,6 +418,11 @@ reset or none, because the only scan flop, SDFH, has no asynchronous reset. Each
 stage before it (``early_rst_n``) resets the ready registers, so every ready output is low from the first edge at which
 the logic behind it is in reset. The first flop may be metastable and feeds only the second.
 
+``s_axi_bvalid`` and ``s_axi_rvalid`` must be low from the first edge that samples ``axi_rst_n`` low, which no
+synchronizer stage gives. Each is its register, reset by the last stage, ANDed with a gate flop that samples the raw
+pin together with ``early_rst_n``. The gate may resolve either way at the edge where the pin falls, and at release
+``early_rst_n`` holds its input at 0, so a metastable sample never reaches a port.
+
 The core has the extra flop for the AXI gate of core-side transfers (slot commands and counter reads). Its ready
 registers run on ``axi_clk``, and an AXI handshake lands two ``clk`` edges after them, so the gate must see the core
 reset two ``clk`` edges before the core logic does. It takes the core's second stage, which has settled, and the two

@@ -3,6 +3,7 @@ module ptr_axi_slave
   import ptr_pkg::*;
 (
   input  logic         axi_clk,
+  input  logic         pin_rst_n,            // raw AXI reset pin, for the response gate
   input  logic         early_rst_n,          // AXI reset, for the ready registers
   input  logic         rst_n,                // AXI reset, for the logic
   input  logic         core_gate_rst_n,      // core reset, two clk edges ahead of the core logic
@@ -70,6 +71,9 @@ module ptr_axi_slave
   logic        count_cut;
   logic [2:0]  alarm;
   logic [2:0]  alarm_next;
+  logic        bvalid;
+  logic        rvalid;
+  logic        responses_open;
 
   logic [31:0] data_word [NUM_DATA];
   logic [NUM_DATA-1:0] data_hit;
@@ -93,9 +97,9 @@ module ptr_axi_slave
       s_axi_awready <= 1'b0;
       s_axi_arready <= 1'b0;
     end else begin
-      s_axi_awready <= s_axi_awvalid && s_axi_wvalid && !s_axi_awready && !s_axi_bvalid && !cmd_request && !cmd_ack
+      s_axi_awready <= s_axi_awvalid && s_axi_wvalid && !s_axi_awready && !bvalid && !cmd_request && !cmd_ack
                        && (!write_is_command || core_gate_rst_n);
-      s_axi_arready <= s_axi_arvalid && !s_axi_arready && !s_axi_rvalid && !count_request && !count_ack
+      s_axi_arready <= s_axi_arvalid && !s_axi_arready && !rvalid && !count_request && !count_ack
                        && (!read_is_counter || core_gate_rst_n);
     end
   end
@@ -131,19 +135,30 @@ module ptr_axi_slave
     end
   end
 
+  // RESPONSE GATE
+  // The gate samples the raw reset pin, so that BVALID and RVALID fall at the first edge that samples it low, as AXI
+  // requires, rather than three edges later with rst_n. At release early_rst_n keeps the gate shut, so a metastable
+  // sample of the pin never reaches the outputs.
+  always_ff @(posedge axi_clk) begin
+    responses_open <= pin_rst_n && early_rst_n;
+  end
+
+  assign s_axi_bvalid = bvalid && responses_open;
+  assign s_axi_rvalid = rvalid && responses_open;
+
   // WRITE RESPONSE
   always_ff @(posedge axi_clk) begin
     if (!rst_n) begin
-      s_axi_bvalid <= 1'b0;
+      bvalid <= 1'b0;
       s_axi_bresp <= RESP_OKAY;
     end else if (write_fire && !(write_is_command && command_known)) begin
-      s_axi_bvalid <= 1'b1;
+      bvalid <= 1'b1;
       s_axi_bresp <= write_mapped(s_axi_awaddr) ? RESP_OKAY : RESP_SLVERR;
     end else if (command_done || command_cut) begin
-      s_axi_bvalid <= 1'b1;
+      bvalid <= 1'b1;
       s_axi_bresp <= command_done ? RESP_OKAY : RESP_SLVERR;
     end else if (s_axi_bready) begin
-      s_axi_bvalid <= 1'b0;
+      bvalid <= 1'b0;
     end
   end
 
@@ -244,7 +259,7 @@ module ptr_axi_slave
     if (!rst_n) begin
       count_request <= 1'b0;
       count_index <= '0;
-      s_axi_rvalid <= 1'b0;
+      rvalid <= 1'b0;
       s_axi_rdata <= '0;
       s_axi_rresp <= RESP_OKAY;
     end else begin
@@ -256,15 +271,15 @@ module ptr_axi_slave
       end
 
       if (read_fire && !read_is_counter) begin
-        s_axi_rvalid <= 1'b1;
+        rvalid <= 1'b1;
         s_axi_rdata <= read_word;
         s_axi_rresp <= read_mapped ? RESP_OKAY : RESP_SLVERR;
       end else if (count_done || count_cut) begin
-        s_axi_rvalid <= 1'b1;
+        rvalid <= 1'b1;
         s_axi_rdata <= count_done ? count_value : 32'd0;
         s_axi_rresp <= count_done ? RESP_OKAY : RESP_SLVERR;
       end else if (s_axi_rready) begin
-        s_axi_rvalid <= 1'b0;
+        rvalid <= 1'b0;
       end
     end
   end

@@ -313,6 +313,7 @@ module ptr_top
 
   ptr_axi_slave u_axi (
     .axi_clk         (axi_clk),
+    .pin_rst_n       (axi_rst_n),
     .early_rst_n     (axi_early_rst_n),
     .rst_n           (axi_logic_rst_n),
     .core_gate_rst_n (core_gate_rst_n),

@@ -21,6 +21,14 @@ name = "shift"
 sdc = ["constraints/ptr_top_shift.sdc"]
 
 # RESETS
+# The response gate samples axi_rst_n beside the AXI synchronizer, so its entry must come before the reset entry.
+[[crossing]]
+scheme = "other"
+from = ["axi_rst_n"]
+to = ["u_axi.responses_open*"]
+modes = ["func"]
+reason = "The AXI response gate samples the raw pin, so that BVALID and RVALID fall at the first axi_clk edge that samples it low. Its sample may resolve either way at the edge where the pin falls, which moves the fall by at most one cycle. At release the AND with the synchronizer's early stage holds D at 0, so no metastable value reaches the outputs."
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]

@@ -19,9 +19,11 @@ module ptr_reset_monitor
   input  logic [15:0] s_axi_awaddr,
   input  logic        s_axi_wvalid,
   input  logic        s_axi_wready,
+  input  logic        s_axi_bvalid,
   input  logic        s_axi_arvalid,
   input  logic        s_axi_arready,
   input  logic [15:0] s_axi_araddr,
+  input  logic        s_axi_rvalid,
 
   output logic        core_logic_reset,        // core logic takes its reset value at the next clk edge
   output logic        axi_logic_reset,         // same for the AXI logic at the next axi_clk edge
@@ -96,6 +98,14 @@ module ptr_reset_monitor
         $display("ERROR %0t AXI handshake while the AXI logic is in reset, %s", $time, axi_when());
         axi_errors++;
       end
+    end
+
+    // Both response valids must be low from the cycle after the first edge that samples the pin low until the AXI
+    // logic leaves reset.
+    if (enable && (!axi_stage[0] || !axi_stage[2]) && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)) begin
+      $display("ERROR %0t BVALID %b and RVALID %b while the AXI reset is applied, %s", $time, s_axi_bvalid,
+               s_axi_rvalid, axi_when());
+      axi_errors++;
     end
 
     if (enable && !core_stage[3]) begin

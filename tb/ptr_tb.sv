@@ -132,9 +132,11 @@ module ptr_tb;
     .s_axi_awaddr    (s_axi_awaddr),
     .s_axi_wvalid    (s_axi_wvalid),
     .s_axi_wready    (s_axi_wready),
+    .s_axi_bvalid    (s_axi_bvalid),
     .s_axi_arvalid   (s_axi_arvalid),
     .s_axi_arready   (s_axi_arready),
     .s_axi_araddr    (s_axi_araddr),
+    .s_axi_rvalid    (s_axi_rvalid),
     .core_logic_reset(core_logic_reset),
     .axi_logic_reset (axi_logic_reset),
     .errors          (monitor_errors)
@@ -2197,6 +2199,53 @@ module ptr_tb;
     return (index == 0) ? 0 : 1 << (index - 1);
   endfunction
 
+  // RESPONSES WAITING ACROSS AN AXI RESET
+  // A write response and read data wait with BREADY and RREADY low while axi_rst_n is held low for its minimum
+  // length. Both valids must be low from the cycle after E, the first axi_clk edge that samples the pin low.
+  task automatic responses_in_axi_reset();
+    logic [1:0] response;
+    logic [31:0] data;
+
+    // the last read of the AXI test completes its handshake at the edge before this point
+    axi_drive_point();
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    axi_write(ADDR_POS_FL, 32'h0123_4567, response);
+    write_waiting = 1'b1;
+    axi_read(ADDR_POS_FS, data, response);
+    read_waiting = 1'b1;
+    if (s_axi_bvalid !== 1'b1 || s_axi_rvalid !== 1'b1)
+      fail("write response and read data are not both waiting before the AXI reset");
+
+    axi_drive_point();
+    axi_rst_n = 1'b0;
+    write_waiting = 1'b0;
+    read_waiting = 1'b0;
+    for (int edge_index = 0; edge_index < AXI_RESET_MIN / 2; edge_index++) begin
+      axi_drive_point();
+      if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)
+        fail($sformatf("BVALID %b and RVALID %b in the cycle after axi_clk edge E+%0d of an AXI reset", s_axi_bvalid,
+                       s_axi_rvalid, edge_index));
+    end
+    axi_rst_n = 1'b1;
+
+    // no response survives the release
+    for (int edge_index = 0; edge_index < 4; edge_index++) begin
+      axi_drive_point();
+      if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)
+        fail($sformatf("BVALID %b and RVALID %b in the cycle after axi_clk edge F+%0d of an AXI reset", s_axi_bvalid,
+                       s_axi_rvalid, edge_index));
+    end
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+
+    check_status();
+    expect_register(ADDR_POS_FL, 32'd0);
+    write_ok(ADDR_POS_FS, 32'h89ab_cdef);
+    expect_register(ADDR_POS_FS, 32'h89ab_cdef);
+    check_slot(traffic_slot(0));
+  endtask
+
   task automatic test_axi();
     int parity_slot, raw_slot, idle_slot, limit_slot, atomic_slot;
     logic [31:0] value [8];
@@ -2469,6 +2518,7 @@ module ptr_tb;
       check_slot(traffic_slot(index));
     check_counters();
     check_status();
+    responses_in_axi_reset();
   endtask
 
   // RESETS IN TRAFFIC
