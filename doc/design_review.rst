@@ -366,9 +366,12 @@ names the run that shows the fix so far.
        182 ps. The touch-up's threshold trim only makes branches faster, and the ECO's delay trim on the extraction
        delayed all 608 leaves with 1,058 buffers, whose route kept 320 markers.
      - high
-     - None yet. The balance needs figures that hold after routing: balancing the taps at global route, whose
-       estimate was within 1 ps of extraction on the clock net of T24, or delaying each tap rather than each leaf
-       on the extraction.
+     - Before the flow's global route the top routes once on its own, aligns the taps again on that route's
+       estimate (``flow/ptr_top/global_route.tcl``) and legalizes the new delay buffers. A trial on the released bank
+       views moved the top registers from 152.1 to 191.6 ps after the mean bank clock pin to 172.2 to 195.3 ps
+       (crossing skew 15.3 ps) and then stopped in repair_design (EST-0104). A placement estimate after the edits
+       cleared that state in a smaller test. To be confirmed by a whole top build and check-targets on its
+       extraction.
      - runs/signoff_run_2.rst
    * - T27
      - Flat timing of the rebuilt top finds 24 pins over their slew limit at SS (up to 393.5 ps) and 8 at FF, on the

@@ -10,11 +10,23 @@ proc clock_arrival {pin {min_max max}} {
   return [expr {[$path arrival] * 1e12}]
 }
 
-# The flow estimates wires from placement. On a routed database the extraction stays, and only the timing is
-# brought up to date.
+# Wires are estimated from placement in the tree stage and from a global route of their own before the flow's
+# global route, where an incremental route takes in each change. On a routed database the extraction stays, and only
+# the timing is brought up to date.
 proc clock_retime {} {
-  if {$::clock_estimated} {
-    estimate_parasitics -placement
+  switch -- $::clock_parasitics {
+    placement {
+      estimate_parasitics -placement
+    }
+    global_routing {
+      global_route -end_incremental
+      estimate_parasitics -global_routing
+      global_route -start_incremental
+    }
+    extracted {}
+    default {
+      error "unknown clock parasitics $::clock_parasitics"
+    }
   }
   sta::worst_slack_cmd max
 }
@@ -51,14 +63,14 @@ proc clock_derates_on {factors} {
   clock_retime
 }
 
-# Sets the state that the procs share, with arrivals on the tree's estimates (1) or on the extraction (0), and
-# returns the bank clock pins and the derates taken off.
-proc clock_start {estimated} {
-  global clock_banks clock_added clock_serial clock_estimated
+# Sets the state that the procs share, with arrivals on the placement estimate, the global route or the extraction
+# (placement, global_routing, extracted), and returns the bank clock pins and the derates taken off.
+proc clock_start {parasitics} {
+  global clock_banks clock_added clock_serial clock_parasitics
   set clock_banks [bank_instances [ord::get_db_block]]
   set clock_added 0
   set clock_serial 0
-  set clock_estimated $estimated
+  set clock_parasitics $parasitics
   set_propagated_clock [all_clocks]
   clock_retime
   set banks [lmap entry $clock_banks {sta::find_pin "[lindex $entry 0]/clk"}]

@@ -3,7 +3,10 @@ source $::env(PROJECT_ROOT)/flow/ptr_top/clock_arrivals.tcl
 # SETTINGS
 global clock_banks clock_added
 set block [ord::get_db_block]
-lassign [clock_start 1] banks factors
+if {![info exists ::clock_balance_parasitics]} {
+  set ::clock_balance_parasitics placement
+}
+lassign [clock_start $::clock_balance_parasitics] banks factors
 
 # TAPS
 set clk_taps {}

@@ -3,7 +3,7 @@ source $::env(PROJECT_ROOT)/flow/ptr_top/clock_arrivals.tcl
 # SETTINGS
 global clock_banks clock_added
 set block [ord::get_db_block]
-lassign [clock_start 0] banks factors
+lassign [clock_start extracted] banks factors
 
 # LEAVES
 # A leaf is a clock buffer or gate whose output drives register clock pins only, apart from the tree builder's

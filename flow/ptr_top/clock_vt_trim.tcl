@@ -83,7 +83,7 @@ set block [ord::get_db_block]
 set ::clock_vt_sinks {}
 set ::clock_vt_below {}
 set ::clock_banks [bank_instances $block]
-set ::clock_estimated 0
+set ::clock_parasitics extracted
 foreach entry $::clock_banks {
   clock_vt_add_sink bank [lindex $entry 1] clk
 }

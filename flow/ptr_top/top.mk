@@ -75,7 +75,8 @@ top-cts: top-place
 # Global routing stops here so that its overflow and slack can be judged before the long detailed route.
 top-global-route: top-cts
 	$(call keyed,$(TOP_WORK),global_route,$(TOP_SETTINGS) $(TOP_VIEWS) $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc \
-	  flow/ptr_top/route.mk flow/ptr_top/global_route.tcl,\
+	  flow/ptr_top/route.mk flow/ptr_top/global_route.tcl flow/ptr_top/clock_balance.tcl flow/ptr_top/clock_arrivals.tcl \
+	  flow/common/bank_instances.tcl,\
 	  $(TOP_ORFS) do-5_1_grt)
 	$(call copy_changed,$(TOP_RESULTS)/5_1_grt.odb,$(TOP_WORK)/global_route.odb)
 
