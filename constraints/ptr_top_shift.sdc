@@ -2,15 +2,13 @@
 # One shift clock drives both clock ports, so the core and AXI registers form one scan domain.
 set scan_period 10000.0
 create_clock -name scan_clk -period $scan_period [get_ports {clk axi_clk}]
-set_clock_uncertainty -setup [expr {ceil(0.3 * $scan_period) / 10}] [get_clocks scan_clk]
-set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
-# The chip may deliver the shift clock to the two pins up to 20 ps apart (integration notes, Clocks). An early and
-# late source latency on the axi_clk pin makes every path between the two trees take that skew, while path
-# pessimism removal takes it off paths that start and end behind the same pin.
+# The chip may deliver the shift clock to the two pins up to 20 ps apart (integration notes, Clocks). Sign-off takes
+# source latency only on a whole clock, where path pessimism removal would cancel it, so every path of scan_clk
+# takes the skew on top of its uncertainty, not only those between the two trees.
 set pin_skew 20
-set_clock_latency -source -clock [get_clocks scan_clk] -early [expr {-$pin_skew}] [get_ports axi_clk]
-set_clock_latency -source -clock [get_clocks scan_clk] -late $pin_skew [get_ports axi_clk]
+set_clock_uncertainty -setup [expr {ceil(0.3 * $scan_period) / 10 + $pin_skew}] [get_clocks scan_clk]
+set_clock_uncertainty -hold [expr {8 + $pin_skew}] [get_clocks scan_clk]
 
 # Every scan flop takes SI and every clock gate is held open while shifting.
 set_case_analysis 1 [get_ports scan_en]

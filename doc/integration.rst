@@ -105,8 +105,8 @@ deliver them from one source with their phase kept. The block accepts up to 20 p
 either pin first, in the functional mode of both revisions and in shift mode, where ``scan_clk`` drives both pins.
 Its constraints time every crossing between the two trees against that skew. In functional mode it is clock
 uncertainty between the two clocks, added to the capture clock's own setup uncertainty and to the 8 ps of hold. In
-shift mode it is a source latency of -20 ps early and +20 ps late on the ``axi_clk`` pin, which path pessimism removal
-takes off paths that start and end behind one pin. Inside the block, ``axi_clk`` is balanced to ``clk`` at the
+shift mode it is added to the setup and hold uncertainty of ``scan_clk``, so that every shift path takes it, not only
+those between the two trees. Inside the block, ``axi_clk`` is balanced to ``clk`` at the
 registers that cross between them.
 
 The bank's insertion delay at its port registers is held to about 200 ps at the slow corner, and its figures are given
