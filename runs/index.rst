@@ -369,3 +369,13 @@ flat timing after routing are estimates as well.
      - 0
      - 0 markers after the ECO round and the touch-up; DRC and LVS pass, SIGNOFF PASS with --record
      - 35,860 cells synthesized (sign-off's count), 43,067 after the touch-up
+   * - layout_repairs_1, top trial
+     - ef48cad with the global route hook of 095bd4f
+     - top
+     - global route on the released bank views, stopped in repair_design (EST-0104)
+     -
+     -
+     -
+     - 0 (the hook's own route)
+     -
+     - top registers 172.2 to 195.3 ps after the mean bank clock pin on the route's estimate

@@ -15,27 +15,20 @@ are in `runs/`.
 
 ## Targets and measured results
 
-Both levels of the 870 MHz revision give SIGNOFF PASS on the build recorded in runs/signoff_run_2.rst, and the bank
-also at 900 MHz, but neither revision is closed: at 870 MHz the project's own check-targets and flat timing still
-fail (below), and the 900 MHz top has not been rebuilt. The bank partition at 870 MHz was rebuilt by `make` from an
-empty build folder four times, repeats its earlier builds to the femtosecond, and gives SIGNOFF PASS with its views released in `views/ptr_bank` (runs/bank_rebuild_3.rst,
-runs/signoff_run_1.rst). Sign-off now judges power and IR drop at SS, 0.63 V, where the requirements give the IR
-limit, and the bank passes there too (runs/signoff_run_2.rst). Its 900 MHz rounds ran again on the rebuilt bank and
-give SIGNOFF PASS at setup +0.5 ps and hold +9.6 ps (runs/signoff_run_2.rst).
+The RTL changed twice after the layouts below (`509b848`, a waiting spread leg eligible in the cycle of its
+pending-entry grant, and `75d4f26`, the AXI valids low during an AXI reset), and so did the top's constraints
+(`096481c` and the shift mode after it, 20 ps of skew between the clock pins), the bank's placement (`dc74d4c`, output
+buffers at their pins, T27), the top's global route (`095bd4f`, the taps aligned on a global route, T26) and the
+views writer (`70edf26`). No layout of the current RTL and constraints exists yet at either level, so neither
+revision is signed off at the current commit. Every layout figure in the table below belongs to the earlier RTL, at
+the commit it names, and says what those builds gave. On the current RTL the top's bench (16 items), coverage and
+mutants (27 of 30, 19 of 20 in control) pass, and so do the bank's, in `.ci/run`'s steps on a clean clone of
+`75d4f26` (run record "Layout repairs 1"). A bank build on the current RTL reached its detailed route in that
+session and did not finish.
 
-The top at 870 MHz was built again from its clock tree stage. The west quarter's register tap now hangs on a tree of
-placed buffers, the tree stage estimates clock wires at what extraction gave, and the hold repair after the tree uses
-delay cells (design review T24). The ECO route now clears the clock nets' non-default rules, which had made a new
-router session find spacing markers on the first route's own clock wires (T25, the cause of the markers of T23).
-The rebuilt top routed clean, its ECO round and its touch-up routed clean, and its whole sign-off run passed all 29
-checks that judge the design, DRC and LVS on the final database included, at setup +13.5 ps and hold +5.2 ps. Its
-first run failed only the record check, on the cell area (6,121 um2) against the earlier top's 5,985.8 um2 in
-`runs/signoff.csv`, and the run with `--record` on the same database gave SIGNOFF PASS and renewed the file
-(runs/signoff_run_2.rst). On the same database, scan shift passes through all chains, flat timing meets setup and
-hold at both corners and modes but finds 24 pins over their slew limit at SS on the banks' maintenance response
-outputs, and check-targets finds the top registers up to 49.5 ps from the bank port registers, against the plan's
-30 ps, because the extracted clock reaches them earlier than the tree stage's estimate had them. The 900 MHz top
-figures below rest on the earlier top and bank databases.
+On the earlier RTL, both levels of the 870 MHz revision gave SIGNOFF PASS (runs/signoff_run_2.rst) and the bank also
+at 900 MHz, while the project's own check-targets (49.5 ps of skew to the bank port registers, T26) and flat timing
+(slew on the banks' maintenance response outputs, T27) failed, and the 900 MHz top had not been rebuilt.
 
 Figures that rest on the SRAM macros' typical-only views, or on parasitics estimated before extraction, are
 estimates. Open items stand in `signoff/pending`.
@@ -66,7 +59,7 @@ estimates. Open items stand in `signoff/pending`.
 | Static IR drop | 2.2% top, 0.3% bank (2.5% per rail, at SS, 0.63 V) | bank 0.24% (VDD) and 0.26% (VSS) at SS in sign-off. Top 2.09% (VDD) and 1.80% (VSS) at SS in sign-off on the final top | make signoff-bank and the top's sign-off in runs/signoff_run_2.rst, 1399bb8 | met at SS on both levels |
 | Flat timing across the hierarchy | no miss | setup +10.1 ps (SS), hold +6.2 ps (FF), both modes. 24 slew misses at SS, 8 at FF | flat-timing in runs/signoff_run_2.rst, 1399bb8 | open (estimate: SRAM views are typical only) |
 | Coverage | 90% lines and branches (sign-off) | passes in sign-off | sign-off coverage in runs/bank_rebuild_3.rst, 09c92ae, and runs/top_eco_2.rst, 119bcbc | met |
-| Mutants | 26 of 30, 14 of 20 in control (sign-off) | bank 29, 30 and 28 of 30, top 28, 30 and 29 of 30, control 18 to 20 of 20 (three draws, bench of 7177a7f) | design review T18. Default draw in sign-off in runs/bank_rebuild_3.rst, 09c92ae, and runs/top_eco_2.rst, 119bcbc | met |
+| Mutants | 26 of 30, 14 of 20 in control (sign-off) | top 27 of 30 and 19 of 20 in control on the current RTL (default draw, runs/layout_repairs_1.rst, 75d4f26). Earlier: bank 29, 30 and 28 of 30, top 28, 30 and 29 of 30, control 18 to 20 of 20 (three draws, bench of 7177a7f) | design review T18. Default draw in sign-off in runs/bank_rebuild_3.rst, 09c92ae, and runs/top_eco_2.rst, 119bcbc | met |
 
 The three testbench figures come from the top's testbench (`ptr_tb`), which the bank's sign-off runs with `u_bank0` as
 the bank under test. `PENDING_SPREADS` is 12 (runs/bank_synthesis_sizing.rst).
@@ -74,13 +67,14 @@ the bank under test. `PENDING_SPREADS` is 12 (runs/bank_synthesis_sizing.rst).
 ## RTL freeze
 
 The RTL was frozen at commit `8bd3301`. The bank's timing misses were closed in the flow (SRAM clock attachment,
-resistance-aware layer assignment, ECO rounds). The top's first sign-off run on its layout gave the reasons for the
-two RTL changes since, each named in its commit:
+resistance-aware layer assignment, ECO rounds). Each RTL change since has its reason named in its commit:
 
 | Commit | Change | Reason |
 |---|---|---|
 | `66e6b35` | core reset synchronizer of four stages, the AXI ready gate on stage 2. Core reset minimum 9 cycles | crossings report of top_route_2 |
 | `fc3d695` | `scan_in[k]` joined through the four chains of `u_bank{k}` in the top RTL | equivalence report of top_route_2 |
+| `509b848` | a waiting spread leg is eligible in the cycle of its pending-entry grant | directed test `spread_disturbance` in `test=spreads`: after one disturbing request the lane stayed at 0.856 spreads a cycle |
+| `75d4f26` | `s_axi_bvalid` and `s_axi_rvalid` low from the first `axi_clk` edge that samples `axi_rst_n` low | directed test `responses_in_axi_reset` in `test=axi`: both valids stayed high after E, E+1 and E+2 |
 
 Any other RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
 
@@ -93,34 +87,27 @@ Outline at the freeze:
 
 ## Closed and open
 
-- Closed: specification, review table, reference and Murphi models (`make model`), RTL at full size, constraints of
-  both levels and modes, and the bank partition at 870 MHz. Its GDS, a whole sign-off run with SIGNOFF PASS in both
-  modes at every corner, its own target checks and its released views come from one `make` run from an empty build
-  folder, which repeats its two earlier rebuilds (runs/bank_rebuild_3.rst, 09c92ae).
-- Top at 870 MHz: open. Built again on the released bank views with the new tap trees (T24) and the ECO route's
-  cleared rules (T25), the top routed clean through its ECO round and touch-up and gives SIGNOFF PASS, DRC and LVS
-  on the final database included (runs/signoff_run_2.rst). Scan shift passes. Flat timing finds slew misses on the banks' maintenance
-  response outputs (24 pins at SS), and check-targets finds the top registers 49.5 ps from the bank port registers,
-  over the plan's 30 ps. The ECO round's clock trim on the extraction, tried again now that the markers at its delay
-  buffers have their cause, delayed all 608 leaves with 1,058 delay buffers, and its route stopped on a pin without
-  access point and kept 320 markers for 64 iterations, so it stays off.
-- 900 MHz: open. The bank's rounds 1, 2 and 4 ran again on the rebuilt bank within the 3% limit and give SIGNOFF PASS
-  at setup +0.5 ps (runs/signoff_run_2.rst). The top's round 1 (0.17%) gave SIGNOFF PASS at +13.4 ps on the earlier
-  top (runs/top_900_round_1.rst) and has not run on the rebuilt one. Flat timing, check-targets and scan shift have
-  targets for this revision but have not been run on it.
-- Testbench: a run of the mutants check with another draw (`--seed 2`) caught 24 of 30 on each level, under the 85%
-  bar, where the default draw passed (design review T18). The bench now reaches the states behind the survivors, and
-  T18 gives the counts of the default draw, `--seed 2` and `--seed 3` on both levels at the bench of 7177a7f. The
-  bank's sign-off on this bench passes bench, coverage, mutants and the gate-level bench (runs/bank_rebuild_3.rst).
-  No record keeps a sign-off run of the top on this bench. The top's last recorded one (runs/top_eco_2.rst, 119bcbc)
-  ran the bench from before T18. The specification leaves free the order of a report and an order on one
-  slot taken within a few cycles of each other, but the bench's model applies them in acceptance order with the
-  report first at a shared edge, as the design does, so a design that chose the other order would fail the bench.
-- Hand-off: `make handoff` writes the views of both levels and revisions and the port budget tables. The 900 MHz
-  top's set has not been built yet.
-- Static IR: the sign-off configurations judge power and drop at SS, 0.63 V, where the requirements give the limit
-  (1399bb8). Both bank configurations pass there (0.24% and 0.25% on VDD against 0.3%), and the routed top before
-  its ECO round reads 2.09% (VDD) and 1.80% (VSS) against 2.2% (runs/signoff_run_2.rst).
+- Closed: specification, review table, reference and Murphi models (`make model`), RTL at full size with the two
+  repairs above and their directed tests, and the constraints of both levels and modes.
+- Open at both revisions and levels: a layout of the current RTL and constraints. The bank is to be built again from
+  synthesis (`make bank-views`, about 3.6 hours from an empty build folder), released (`make bank-release`) and signed
+  off, then the top from synthesis through its touch-up on the new views, then the 900 MHz rounds of both levels,
+  their sign-offs and checks, and `make handoff`. The fixes of T26 and T27 are confirmed only by check-targets and
+  flat timing on that top. The integration notes give no top insertion figures until the hand-off run writes them.
+- Earlier layouts: the 870 MHz bank and top of `1399bb8` gave SIGNOFF PASS with DRC and LVS, scan shift passed, and
+  the 900 MHz bank rounds passed on that bank (runs/signoff_run_2.rst). The ECO round's clock trim on the extraction
+  kept 320 markers on that top, so it stays off.
+- Testbench: the mutants check with another draw (`--seed 2`) had caught 24 of 30 on each level (design review T18),
+  and the bench was extended. The default draw on the current RTL catches 27 of 30 at the top, with 19 of 20 in
+  control. The specification leaves free the order of a report and an order on one slot taken within a few cycles of
+  each other, but the bench's model applies them in acceptance order with the report first at a shared edge, as the
+  design does, so a design that chose the other order would fail the bench.
+- Shift-mode constraints: the 20 ps of pin skew is added to every path of `scan_clk`, not only to those between the
+  two trees, because sign-off refuses a source latency on a port. This is stricter than needed and may add hold
+  buffers on the scan paths of the next layout.
+- Static IR: the sign-off configurations judge power and drop at SS, 0.63 V, where the requirements give the limit.
+  On the earlier layouts the bank read 0.24% (VDD) and 0.26% (VSS) against 0.3%, and the routed top before its ECO
+  round 2.09% and 1.80% against 2.2% (runs/signoff_run_2.rst).
 - Every item that sign-off judges and that fails stands in `signoff/pending` with its figure.
 
 ## Tools
