@@ -4,7 +4,8 @@ Layout repairs 1
 Two RTL faults, the skew between the clock pins, the top's view and two layout misses were repaired before the next
 layout of both revisions. This record gives what was run on the repairs. No layout of the repaired RTL finished: a
 bank build (``make bank-views`` at 8 threads) reached the 11th iteration of its detailed route with 227 violations
-left when the session ended, after a global route with no overflow and -1.17 ps of setup on its estimate.
+left, after a global route with no overflow and -1.17 ps of setup on its estimate, and was stopped there to free the
+cores for ``.ci/run``.
 
 Testbench
 ---------

@@ -2221,20 +2221,15 @@ module ptr_tb;
     axi_rst_n = 1'b0;
     write_waiting = 1'b0;
     read_waiting = 1'b0;
-    for (int edge_index = 0; edge_index < AXI_RESET_MIN / 2; edge_index++) begin
+    // no response survives the release either
+    for (int edge_index = 0; edge_index < AXI_RESET_MIN / 2 + 4; edge_index++) begin
+      if (edge_index == AXI_RESET_MIN / 2)
+        axi_rst_n = 1'b1;
       axi_drive_point();
       if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)
-        fail($sformatf("BVALID %b and RVALID %b in the cycle after axi_clk edge E+%0d of an AXI reset", s_axi_bvalid,
-                       s_axi_rvalid, edge_index));
-    end
-    axi_rst_n = 1'b1;
-
-    // no response survives the release
-    for (int edge_index = 0; edge_index < 4; edge_index++) begin
-      axi_drive_point();
-      if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)
-        fail($sformatf("BVALID %b and RVALID %b in the cycle after axi_clk edge F+%0d of an AXI reset", s_axi_bvalid,
-                       s_axi_rvalid, edge_index));
+        fail($sformatf("BVALID %b and RVALID %b in the cycle after axi_clk edge %s of an AXI reset", s_axi_bvalid,
+                       s_axi_rvalid, (edge_index < AXI_RESET_MIN / 2) ? $sformatf("E+%0d", edge_index) :
+                       $sformatf("F+%0d", edge_index - AXI_RESET_MIN / 2)));
     end
     s_axi_bready = 1'b1;
     s_axi_rready = 1'b1;

@@ -23,8 +23,7 @@ views writer (`70edf26`). No layout of the current RTL and constraints exists ye
 revision is signed off at the current commit. Every layout figure in the table below belongs to the earlier RTL, at
 the commit it names, and says what those builds gave. On the current RTL the top's bench (16 items), coverage and
 mutants (27 of 30, 19 of 20 in control) pass, and so do the bank's, in `.ci/run`'s steps on a clean clone of
-`75d4f26` (run record "Layout repairs 1"). A bank build on the current RTL reached its detailed route in that
-session and did not finish.
+`75d4f26` (run record "Layout repairs 1"). A bank build on the current RTL was stopped in its detailed route.
 
 On the earlier RTL, both levels of the 870 MHz revision gave SIGNOFF PASS (runs/signoff_run_2.rst) and the bank also
 at 900 MHz, while the project's own check-targets (49.5 ps of skew to the bank port registers, T26) and flat timing
