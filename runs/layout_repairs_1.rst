@@ -41,7 +41,8 @@ checks. The top's early run failed its sdc check on the shift constraints::
    fail read/shift: axi_clk: set a source latency on the clock, not on a pin or port
 
 The shift mode now adds the 20 ps of pin skew to the uncertainty of ``scan_clk`` (481aebd), and the early run on the
-synthesized top passes (sdc 23 of 23). The whole ``.ci/run`` was not repeated after that commit.
+synthesized top passes (sdc 23 of 23). ``.ci/run`` on a clean clone of 57a692b with an empty HOME, on this machine with nothing else running, then passed
+12 of 12 steps in 1,903 s, longer than the 20 minutes aimed at; the mutants steps of the two levels take most of it.
 
 Pin skew
 --------

@@ -142,8 +142,8 @@ side by side: on the top, `signoff run --only
 lock,design,bench,coverage,mutants`, synthesis, `signoff run --early` and `lock,design` of the 900 MHz top
 configuration; on the bank, the flow through placement with its constraint gate, `signoff run --early`, the floorplan
 check and the same sign-off groups, and `lock,design` of the 900 MHz bank configuration. It exits 0 only when every
-step it calls passes. On a clean clone of c4fce2f with an empty HOME, on the machine's 15 cores, it passed all 12
-steps in 1,219 s.
+step it calls passes. On a clean clone of 57a692b with an empty HOME, on the machine's 15 cores, it passed all 12
+steps in 1,903 s, over the 20 minutes aimed at (run record "Layout repairs 1").
 
 ## Build
 
