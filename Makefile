@@ -58,7 +58,7 @@ bank-floorplan: bank-synth
 bank-place: bank-floorplan
 	$(call keyed,$(BANK_WORK),place,$(BANK_RESULTS)/2_floorplan.odb $(BANK_RESULTS)/2_floorplan.sdc \
 	  flow/ptr_bank/place.mk flow/ptr_bank/pins.tcl flow/ptr_bank/scan_stitch.tcl flow/ptr_bank/detail_place.tcl \
-	  flow/ptr_bank/output_buffers.tcl flow/common/scan.tcl,\
+	  flow/ptr_bank/output_buffers.tcl flow/ptr_bank/pin_dense_padding.tcl flow/common/scan.tcl,\
 	  $(BANK_ORFS) do-place)
 	$(call copy_changed,$(BANK_RESULTS)/3_place.odb,$(BANK_WORK)/place.odb)
 	$(call keyed,$(BANK_WORK),place_checks,$(BANK_WORK)/place.odb flow/common/checks.tcl \

@@ -369,10 +369,11 @@ names the run that shows the fix so far.
      - Before the flow's global route the top routes once on its own, aligns the taps again on that route's
        estimate (``flow/ptr_top/global_route.tcl``) and legalizes the new delay buffers. A trial on the released bank
        views moved the top registers from 152.1 to 191.6 ps after the mean bank clock pin to 172.2 to 195.3 ps
-       (crossing skew 15.3 ps) and then stopped in repair_design (EST-0104). A placement estimate after the edits
-       cleared that state in a smaller test. To be confirmed by a whole top build and check-targets on its
+       (crossing skew 15.3 ps) and then stopped in repair_design (EST-0104). With a placement estimate after the
+       edits, a second trial ran the whole stage: top registers 171.2 to 198.9 ps after the mean bank clock pin,
+       crossing skew 15.1 ps, on the route's estimate. To be confirmed by a whole top build and check-targets on its
        extraction.
-     - runs/signoff_run_2.rst
+     - runs/signoff_run_2.rst; runs/layout_repairs_2.rst
    * - T27
      - Flat timing of the rebuilt top finds 24 pins over their slew limit at SS (up to 393.5 ps) and 8 at FF, on the
        banks' maintenance response outputs (``maint_resp_data``). In the bank's final database the BUFx2 output
@@ -384,3 +385,14 @@ names the run that shows the fix so far.
        (``flow/ptr_bank/output_buffers.tcl``), so the resizer repairs the wire in front of it inside the bank. To
        be confirmed by flat timing on the next top.
      - runs/signoff_run_2.rst
+   * - T28
+     - The bank's detailed route on the RTL of 509b848 did not converge: 227 violations after eleven iterations, where
+       the bank before that RTL reached none in eight, all in one area of 20 by 20 um west of sub-bank 1's limit
+       SRAM. There some 280 OA33 and AO33 cells of the pending table's one-hot read multiplexers, nine pins in ten
+       sites each, stood side by side on select nets of 20 to 30 loads, and the global route's own iterations had
+       overflowed there first.
+     - high
+     - From its detailed placement on, the bank keeps one free site on each side of every combinational cell with
+       six inputs or more (``flow/ptr_bank/pin_dense_padding.tcl``, 679 cells). To be confirmed by the bank's
+       detailed route.
+     - runs/layout_repairs_2.rst

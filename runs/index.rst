@@ -379,3 +379,33 @@ flat timing after routing are estimates as well.
      - 0 (the hook's own route)
      -
      - top registers 172.2 to 195.3 ps after the mean bank clock pin on the route's estimate
+   * - layout_repairs_2, bank
+     - 7999184
+     - bank
+     - detailed route, stopped at its 11th iteration (not converging)
+     - -1.17 (global route estimate)
+     -
+     -
+     - 0
+     - 227 violations after iteration 10, all in one 20 by 20 um area (T28)
+     -
+   * - layout_repairs_2, top trial
+     - 7999184
+     - top
+     - global route on the released bank views, whole stage; detailed route in progress
+     - +27.67 (global route estimate, margin 30)
+     - 0
+     - +10.03 (after the hold repair, margin 10)
+     - 0
+     - 31,674, 12,244 and 9,746 violations after iterations 0 to 2
+     - top registers 171.2 to 198.9 ps after the mean bank clock pin, crossing skew 15.1 ps
+   * - layout_repairs_2, bank with padding
+     - this commit's flow on the RTL of 7999184
+     - bank
+     - global route (detailed route in progress)
+     - -8.40 (global route estimate)
+     - -8.4
+     - +10.00 (after the hold repair, margin 10)
+     - 0
+     -
+     - 679 cells padded one site each side (T28)

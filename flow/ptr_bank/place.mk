@@ -13,3 +13,6 @@ export PRE_RESIZE_TCL = $(BANK_FLOW)/output_buffers.tcl
 
 # DETAILED PLACEMENT
 export POST_DETAIL_PLACE_TCL = $(BANK_FLOW)/detail_place.tcl
+
+# CELLS WITH SIX INPUTS OR MORE KEEP A FREE SITE ON EACH SIDE
+export PRE_DETAIL_PLACE_TCL = $(BANK_FLOW)/pin_dense_padding.tcl

@@ -23,7 +23,9 @@ views writer (`70edf26`). No layout of the current RTL and constraints exists ye
 revision is signed off at the current commit. Every layout figure in the table below belongs to the earlier RTL, at
 the commit it names, and says what those builds gave. On the current RTL the top's bench (16 items), coverage and
 mutants (27 of 30, 19 of 20 in control) pass, and so do the bank's, in `.ci/run`'s steps on a clean clone of
-`75d4f26` (run record "Layout repairs 1"). A bank build on the current RTL was stopped in its detailed route.
+`75d4f26` (run record "Layout repairs 1"). Two bank builds on the current RTL were stopped in their detailed route,
+which did not converge in one area of the pending table's read multiplexers (design review T28). The bank now pads
+its cells of six inputs or more, and its build runs again (run record "Layout repairs 2").
 
 On the earlier RTL, both levels of the 870 MHz revision gave SIGNOFF PASS (runs/signoff_run_2.rst) and the bank also
 at 900 MHz, while the project's own check-targets (49.5 ps of skew to the bank port registers, T26) and flat timing
@@ -89,8 +91,9 @@ Outline at the freeze:
 - Closed: specification, review table, reference and Murphi models (`make model`), RTL at full size with the two
   repairs above and their directed tests, and the constraints of both levels and modes.
 - Open at both revisions and levels: a layout of the current RTL and constraints. The bank is to be built again from
-  synthesis (`make bank-views`, about 3.6 hours from an empty build folder), released (`make bank-release`) and signed
-  off, then the top from synthesis through its touch-up on the new views, then the 900 MHz rounds of both levels,
+  synthesis (`make bank-views`, about 3.6 hours from an empty build folder, more if its detailed route shares the
+  machine), its detailed route is to confirm the fix of T28, and it is to be released (`make bank-release`) and
+  signed off, then the top from synthesis through its touch-up on the new views, then the 900 MHz rounds of both levels,
   their sign-offs and checks, and `make handoff`. The fixes of T26 and T27 are confirmed only by check-targets and
   flat timing on that top. The integration notes give no top insertion figures until the hand-off run writes them.
 - Earlier layouts: the 870 MHz bank and top of `1399bb8` gave SIGNOFF PASS with DRC and LVS, scan shift passed, and
