@@ -392,12 +392,12 @@ flat timing after routing are estimates as well.
    * - layout_repairs_2, top trial
      - 7999184
      - top
-     - global route on the released bank views, whole stage; detailed route in progress
+     - global route on the released bank views, whole stage; detailed route stopped in its fifth iteration
      - +27.67 (global route estimate, margin 30)
      - 0
      - +10.03 (after the hold repair, margin 10)
      - 0
-     - 31,674, 12,244 and 9,746 violations after iterations 0 to 2
+     - 31,674, 12,244, 9,746 and 2,563 violations after iterations 0 to 3
      - top registers 171.2 to 198.9 ps after the mean bank clock pin, crossing skew 15.1 ps
    * - layout_repairs_2, bank with padding
      - this commit's flow on the RTL of 7999184

@@ -98,8 +98,10 @@ with its 30 ps margin less 2.3 ps (worst slack +27.67 ps, no violating endpoint)
 buffers to reach +10.03 ps against its 10 ps margin, with the 20 ps of pin skew in the constraints. These are
 estimates on the typical-only SRAM views and on views of a bank that is being replaced.
 
-Its detailed route read 31,674, 12,244 and 9,746 violations after its first three iterations, taking 60, 81 and 62
-minutes beside the bank's route; the rebuilt top of run record "Top route 2" read 26,393, 7,586 and 6,328 there.
+Its detailed route read 31,674, 12,244, 9,746 and 2,563 violations after its first four iterations, taking 60, 81
+and 62 minutes for the first three beside the bank's route; the rebuilt top of run record "Top route 2" read 26,393,
+7,586, 6,328 and 590 there. The trial was stopped in its fifth iteration, so that the bank's route, which the next
+top needs, had the machine to itself. Where its violations lay was not read.
 
 Not run
 -------
