@@ -392,7 +392,8 @@ names the run that shows the fix so far.
        sites each, stood side by side on select nets of 20 to 30 loads, and the global route's own iterations had
        overflowed there first.
      - high
-     - From its detailed placement on, the bank keeps one free site on each side of every combinational cell with
-       six inputs or more (``flow/ptr_bank/pin_dense_padding.tcl``, 679 cells). To be confirmed by the bank's
-       detailed route.
+     - From its detailed placement on, the bank keeps two free sites on each side of every combinational cell with
+       six inputs or more (``flow/ptr_bank/pin_dense_padding.tcl``, 679 cells). With one site the global route's
+       iteration 5 report still named 229 congested cells there and the detailed route's first three iterations
+       improved little; with two, 6. To be confirmed by the bank's detailed route.
      - runs/layout_repairs_2.rst

@@ -400,9 +400,9 @@ flat timing after routing are estimates as well.
      - 31,674, 12,244, 9,746 and 2,563 violations after iterations 0 to 3
      - top registers 171.2 to 198.9 ps after the mean bank clock pin, crossing skew 15.1 ps
    * - layout_repairs_2, bank with padding
-     - this commit's flow on the RTL of 7999184
+     - ea7e18a
      - bank
-     - global route (detailed route in progress)
+     - detailed route with one site of padding, stopped in its fourth iteration (18,339, 4,329, 3,612)
      - -8.40 (global route estimate)
      - -8.4
      - +10.00 (after the hold repair, margin 10)

@@ -56,16 +56,23 @@ report, lie in x 60 to 80 um, y 60 to 80 um, before its extra iterations removed
 each 10 by 10 um square there, against up to 72% elsewhere in the bank, so the cause is the pins of these cells and
 their select wires rather than the cell area.
 
-Repair: from its detailed placement on, the bank keeps one free site on each side of every combinational cell with
-six inputs or more (``flow/ptr_bank/pin_dense_padding.tcl``, sourced before detailed placement). The run padded 679
-cells of eight masters (405 OA33x2, 93 AO222x2 and the SLVT and other variants), and on the new detailed placement
-none of the 679 abuts a neighbour in its row. Its global route has no overflow, but its own iterations still
+Repair: from its detailed placement on, the bank keeps free sites on each side of every combinational cell with
+six inputs or more (``flow/ptr_bank/pin_dense_padding.tcl``, sourced before detailed placement). The first run, with
+one free site, padded 679 cells of eight masters (405 OA33x2, 93 AO222x2 and the SLVT and other variants), and on the
+new detailed placement none of the 679 abuts a neighbour in its row. Its global route has no overflow, but its own iterations still
 overflowed in the same area first, a little less than before: 229 of 375 congested cells in its iteration 5 report
 (234 of 369 before) and 97 of 161 in its iteration 10 report (148 of 217 before), lie in x 60 to 80 um, y 60 to 80 um.
 Setup on the stage's estimate is -8.40 ps at one endpoint (``u_maint.read_rest[29]``, TNS -8.4 ps), where the build
 without the padding had -1.17 ps, and the hold repair inserted 105 buffers to reach +10.00 ps against its 10 ps
-margin. The padding may therefore not be enough; the detailed route on that global route
-decides it.
+margin. Its detailed route read 18,339, 4,329 and 3,612 violations after its first three iterations (18,234, 4,480
+and 3,692 without the padding, 30 minutes for the first) and was stopped in its fourth.
+
+A trial in a separate build folder, at 7 threads beside that route, set the padding before global placement as well
+and padded two sites each side. The global placer ignored the padding: the count of OA33 and AO33 cells in each
+10 by 10 um square after global placement was the same as without it. The detailed placement alone therefore made
+the difference, and with two sites the global route's iteration 5 report named 8 congested cells, 6 of them in
+x 60 to 80 um, y 60 to 80 um (229 with one site, 234 without padding), and no report at iteration 10 was written.
+The bank's placement now pads two sites each side, before detailed placement only. Its detailed route has not run.
 
 Top trial on the released bank views
 ------------------------------------
