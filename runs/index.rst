@@ -409,3 +409,13 @@ flat timing after routing are estimates as well.
      - 0
      -
      - 679 cells padded one site each side (T28)
+   * - layout_repairs_2, bank trial with two sites
+     - c516ea0 (its padding, set before global placement as well), 7 threads
+     - bank
+     - global route
+     - -2.28 (global route estimate)
+     -
+     - met with its margin (93 hold buffers)
+     - 0
+     -
+     - 8 congested cells in the router's iteration 5 report, 6 in the multiplexer area (T28)
