@@ -415,7 +415,7 @@ flat timing after routing are estimates as well.
      - global route
      - -2.28 (global route estimate)
      -
-     - met with its margin (93 hold buffers)
+     - +10.02 (after the hold repair, margin 10, 93 buffers)
      - 0
      -
      - 8 congested cells in the router's iteration 5 report, 6 in the multiplexer area (T28)

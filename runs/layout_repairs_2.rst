@@ -72,7 +72,7 @@ and padded two sites each side. The global placer ignored the padding: the count
 10 by 10 um square after global placement was the same as without it. The detailed placement alone therefore made
 the difference, and with two sites the global route's iteration 5 report named 8 congested cells, 6 of them in
 x 60 to 80 um, y 60 to 80 um (229 with one site, 234 without padding), and no report at iteration 10 was written.
-The stage ended with no overflow, -2.28 ps of setup on its estimate and 93 hold buffers.
+The stage ended with no overflow, -2.28 ps of setup on its estimate, and +10.02 ps of hold after 93 hold buffers against its 10 ps margin.
 The bank's placement now pads two sites each side, before detailed placement only. Its detailed route has not run.
 
 Top trial on the released bank views
