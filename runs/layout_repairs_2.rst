@@ -44,36 +44,37 @@ the earlier attempt's figures exactly, iteration for iteration, and was stopped 
 The earlier bank on the RTL before the repair (run record "Bank route 2") converged to none by its eighth iteration.
 Iterations 4 to 9 here took 10 to 17 minutes each for a few hundred violations, so the route was not converging.
 
-All 227 violations of the 10th iteration's report lie in one area of about 20 by 20 um, x 60 to 80 um and y 60 to
-80 um, just west of the limit SRAM of sub-bank 1 (x from 76.6 um) and above the corner of its position SRAMs (y up to
-68.4 um): eolKeepOut, shorts and spacing on M2 to M4, with a few cut spacing markers on V3 and V4. The nets most often
-named are buffered select nets of 20 to 30 loads (``net9092``, ``net9088``, ``net9220``, ``net9210``) and the pending
-table's gated record clocks (``u_pending.g_record[*].record_clk``). Nearly every load of those select nets is an OA33x2,
-an or-and cell of nine pins in ten sites, to which the pending table's one-hot read multiplexers map; 278 of the
-bank's 509 cells whose names begin with OA33 or AO33 stand in x 60 to 70 um, y 40 to 80 um, side by side. The global route's own iterations had
-overflowed there first: 234 of the 369 congested cells in its iteration 5 report, and 148 of 217 in its iteration 10
-report, lie in x 60 to 80 um, y 60 to 80 um, before its extra iterations removed the overflow. Cells cover 56 to 62% of
-each 10 by 10 um square there, against up to 72% elsewhere in the bank, so the cause is the pins of these cells and
-their select wires rather than the cell area.
+All 227 violations of the 10th iteration's report lie in one area of about 20 by 20 um, x 60 to 80 um and y 60 to 80 um,
+just west of the limit SRAM of sub-bank 1 (x from 76.6 um) and above the corner of its position SRAMs (y up to 68.4 um):
+eolKeepOut, shorts and spacing on M2 to M4, with a few cut spacing markers on V3 and V4. The nets most often named are
+buffered select nets of 20 to 30 loads (``net9092``, ``net9088``, ``net9220``, ``net9210``) and the pending table's
+gated record clocks (``u_pending.g_record[*].record_clk``). Nearly every load of those select nets is an OA33x2, an
+or-and cell of nine pins in ten sites, to which the pending table's one-hot read multiplexers map; 278 of the bank's 509
+cells whose names begin with OA33 or AO33 stand in x 60 to 70 um, y 40 to 80 um, side by side. The global route's own
+iterations had overflowed there first: 234 of the 369 congested cells in its iteration 5 report, and 148 of 217 in its
+iteration 10 report, lie in x 60 to 80 um, y 60 to 80 um, before its extra iterations removed the overflow. Cells cover
+56 to 62% of each 10 by 10 um square there, against up to 72% elsewhere in the bank, so the cause is the pins of these
+cells and their select wires rather than the cell area.
 
-Repair: from its detailed placement on, the bank keeps free sites on each side of every combinational cell with
-six inputs or more (``flow/ptr_bank/pin_dense_padding.tcl``, sourced before detailed placement). The first run, with
-one free site, padded 679 cells of eight masters (405 OA33x2, 93 AO222x2 and the SLVT and other variants), and on the
-new detailed placement none of the 679 abuts a neighbour in its row. Its global route has no overflow, but its own iterations still
-overflowed in the same area first, a little less than before: 229 of 375 congested cells in its iteration 5 report
-(234 of 369 before) and 97 of 161 in its iteration 10 report (148 of 217 before), lie in x 60 to 80 um, y 60 to 80 um.
-Setup on the stage's estimate is -8.40 ps at one endpoint (``u_maint.read_rest[29]``, TNS -8.4 ps), where the build
-without the padding had -1.17 ps, and the hold repair inserted 105 buffers to reach +10.00 ps against its 10 ps
-margin. Its detailed route read 18,339, 4,329 and 3,612 violations after its first three iterations (18,234, 4,480
-and 3,692 without the padding, 30 minutes for the first) and was stopped in its fourth.
+Repair: from its detailed placement on, the bank keeps free sites on each side of every combinational cell with six
+inputs or more (``flow/ptr_bank/pin_dense_padding.tcl``, sourced before detailed placement). The first run, with one
+free site, padded 679 cells of eight masters (405 OA33x2, 93 AO222x2 and the SLVT and other variants), and on the new
+detailed placement none of the 679 abuts a neighbour in its row. Its global route has no overflow, but its own
+iterations still overflowed in the same area first, a little less than before: 229 of 375 congested cells in its
+iteration 5 report (234 of 369 before) and 97 of 161 in its iteration 10 report (148 of 217 before), lie in x 60 to 80
+um, y 60 to 80 um. Setup on the stage's estimate is -8.40 ps at one endpoint (``u_maint.read_rest[29]``, TNS -8.4 ps),
+where the build without the padding had -1.17 ps, and the hold repair inserted 105 buffers to reach +10.00 ps against
+its 10 ps margin. Its detailed route read 18,339, 4,329 and 3,612 violations after its first three iterations (18,234,
+4,480 and 3,692 without the padding, 30 minutes for the first) and was stopped in its fourth.
 
-A trial in a separate build folder, at 7 threads beside that route, set the padding before global placement as well
-and padded two sites each side. The global placer ignored the padding: the count of OA33 and AO33 cells in each
-10 by 10 um square after global placement was the same as without it. The detailed placement alone therefore made
-the difference, and with two sites the global route's iteration 5 report named 8 congested cells, 6 of them in
-x 60 to 80 um, y 60 to 80 um (229 with one site, 234 without padding), and no report at iteration 10 was written.
-The stage ended with no overflow, -2.28 ps of setup on its estimate, and +10.02 ps of hold after 93 hold buffers against its 10 ps margin.
-The bank's placement now pads two sites each side, before detailed placement only. Its detailed route has not run.
+A trial in a separate build folder, at 7 threads beside that route, set the padding before global placement as well and
+padded two sites each side. The global placer ignored the padding: the count of OA33 and AO33 cells in each 10 by 10 um
+square after global placement was the same as without it. The trial ran at 7 threads, where the bank's flow repeats
+exactly only at 8, so its figures show the direction rather than the result of the committed flow. With two sites the
+global route's iteration 5 report named 8 congested cells, 6 of them in x 60 to 80 um, y 60 to 80 um (229 with one site,
+234 without padding), and no report at iteration 10 was written. The stage ended with no overflow, -2.28 ps of setup on
+its estimate, and +10.02 ps of hold after 93 hold buffers against its 10 ps margin. The bank's placement now pads two
+sites each side, before detailed placement only. Its detailed route has not run.
 
 Top trial on the released bank views
 ------------------------------------

@@ -23,9 +23,10 @@ views writer (`70edf26`). No layout of the current RTL and constraints exists ye
 revision is signed off at the current commit. Every layout figure in the table below belongs to the earlier RTL, at
 the commit it names, and says what those builds gave. On the current RTL the top's bench (16 items), coverage and
 mutants (27 of 30, 19 of 20 in control) pass, and so do the bank's, in `.ci/run`'s steps on a clean clone of
-`75d4f26` (run record "Layout repairs 1"). Two bank builds on the current RTL were stopped in their detailed route,
-which did not converge in one area of the pending table's read multiplexers (design review T28). The bank now pads
-its cells of six inputs or more, and its build runs again (run record "Layout repairs 2").
+`75d4f26` (run record "Layout repairs 1"). Three bank builds on the current RTL were stopped in their detailed route:
+two without padding did not converge in one area of the pending table's read multiplexers (design review T28), and
+one with one free site beside its cells of six inputs or more was stopped in its fourth iteration. The bank now pads
+those cells by two sites, and its detailed route on that has not run (run record "Layout repairs 2").
 
 On the earlier RTL, both levels of the 870 MHz revision gave SIGNOFF PASS (runs/signoff_run_2.rst) and the bank also
 at 900 MHz, while the project's own check-targets (49.5 ps of skew to the bank port registers, T26) and flat timing
