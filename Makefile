@@ -79,7 +79,8 @@ bank-cts: bank-place
 
 # Global routing repairs setup and hold at both corners on routed estimates before the detailed route.
 bank-route: bank-cts
-	$(call keyed,$(BANK_WORK),route,$(BANK_RESULTS)/4_cts.odb $(BANK_RESULTS)/4_cts.sdc flow/ptr_bank/route.mk,\
+	$(call keyed,$(BANK_WORK),route,$(BANK_RESULTS)/4_cts.odb $(BANK_RESULTS)/4_cts.sdc flow/ptr_bank/route.mk \
+	  flow/ptr_bank/global_route.tcl,\
 	  $(BANK_ORFS) do-route)
 
 # Extraction, the final report and the GDS, whose fake SRAMs stay empty.
@@ -100,7 +101,8 @@ BANK_ECO_ORFS = $(BANK_ORFS) FLOW_VARIANT=eco ECO_SETUP_MARGIN=$(BANK_ECO_SETUP_
 
 bank-eco: bank-final
 	$(call keyed,$(BANK_WORK),eco,$(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.spef flow/ptr_bank/eco.tcl \
-	  flow/ptr_bank/eco_vt_swap.tcl flow/ptr_bank/eco_vt_apply.tcl flow/common/eco.tcl flow/ptr_bank/flow.sdc \
+	  flow/ptr_bank/eco_vt_swap.tcl flow/ptr_bank/eco_vt_apply.tcl flow/common/eco.tcl flow/common/eco_route.tcl \
+	  flow/ptr_bank/flow.sdc \
 	  constraints/ptr_bank_func.sdc,\
 	  mkdir -p $(BANK_ECO_RESULTS) && \
 	  cp $(BANK_RESULTS)/6_final.odb $(BANK_ECO_RESULTS)/eco_start.odb && \

@@ -397,6 +397,8 @@ names the run that shows the fix so far.
        iteration 5 report still named 229 congested cells there and the detailed route's first three iterations
        improved little; with two, 6, and the detailed route converged in 19 iterations (4 h 12 min). The last
        violations still lay in that area, where the 12 root nets of the pending records' gated clocks, each with the
-       tree's double-spacing rule, run side by side; a trial route without that rule behind the clock gates converged
-       in 14 iterations (79 min), and is not in the flow.
+       tree's double-spacing rule, run side by side. Before its global route the bank takes that rule off the 144
+       nets of the trees behind the 74 clock gates and keeps it on the 6 of the clock port's tree
+       (``flow/ptr_bank/global_route.tcl``); a trial route of the same tree database so converged in 14 iterations
+       (79 min).
      - runs/layout_repairs_2.rst, runs/layout_repairs_3.rst

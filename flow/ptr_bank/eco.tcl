@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_ROOT)/flow/common/eco.tcl
+source $::env(PROJECT_ROOT)/flow/common/eco_route.tcl
 load_design eco_start.odb eco_start.sdc
 
 # CELLS BEFORE THE ROUND
@@ -25,7 +26,7 @@ utl::info FLW 941 "Rerouting [dict size $touched] nets."
 global_route -end_incremental -resistance_aware
 
 # DETAILED ROUTE AND FILL
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+eco_detailed_route $block $::env(REPORTS_DIR)/eco_drc.rpt
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
