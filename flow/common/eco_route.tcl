@@ -1,8 +1,8 @@
 # DETAILED ROUTE WITH RETRY
 # The router can stop on a pin that it finds no access point for (DRT-1231), next to the changes, and a route that
-# resumes from such a stop can keep its markers through every later iteration. The pin's instance's nets, or every
-# signal net at a marker, lose their wires, and the route runs again. Markers left after the last attempt fail the
-# stage.
+# resumes from such a stop in the same session keeps the stopped route's markers: its later iterations take no time
+# and change nothing (run records "Top ECO 1" and "Layout repairs 4"). The pin's instance's nets, or every signal net
+# at a marker, lose their wires, and the route runs again. Markers left after the last attempt fail the stage.
 proc eco_markers {block report} {
   set file [open $report]
   set text [read $file]
@@ -22,41 +22,49 @@ proc eco_markers {block report} {
   return [list [regexp -all -line {^violation type:} $text] $nets]
 }
 
+# One attempt: returns 1 when the route ends without markers, and 0 when it stopped on a pin without an access point
+# or ended with markers, after the wires of the nets concerned are destroyed. last marks the final attempt, after
+# which either case is an error.
+proc eco_detailed_route_attempt {block report last} {
+  file delete -force $report
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]
+  set output [utl::teeStringEnd]
+
+  # no access point
+  if {$failed} {
+    if {$last || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+      error $message
+    }
+    # The router prints the name as the database holds it, with its brackets escaped.
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "$message: no instance for $pin_name"
+    }
+    eco_destroy_wires [dict values [eco_touched_nets [list $inst]]]
+    utl::warn FLW 955 "No access point on $pin_name; its instance's nets are routed again."
+    return 0
+  }
+
+  # markers left
+  if {![file exists $report]} {
+    error "the detailed route wrote no marker report ($report)"
+  }
+  lassign [eco_markers $block $report] count nets
+  if {$count == 0} {
+    return 1
+  }
+  if {$last || [dict size $nets] == 0} {
+    error "the detailed route ends with $count markers ($report)"
+  }
+  eco_destroy_wires [dict values $nets]
+  utl::warn FLW 998 "The detailed route ends with $count markers; [dict size $nets] nets at them are routed again."
+  return 0
+}
+
+# Up to five attempts in this session.
 proc eco_detailed_route {block report} {
-  for {set attempt 1} {1} {incr attempt} {
-    file delete -force $report
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]
-    set output [utl::teeStringEnd]
-
-    # no access point
-    if {$failed} {
-      if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
-        error $message
-      }
-      # The router prints the name as the database holds it, with its brackets escaped.
-      set split [string last / $pin_name]
-      set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-      if {$inst eq "NULL"} {
-        error "$message: no instance for $pin_name"
-      }
-      eco_destroy_wires [dict values [eco_touched_nets [list $inst]]]
-      utl::warn FLW 955 "No access point on $pin_name; its instance's nets are routed again."
-      continue
-    }
-
-    # markers left
-    if {![file exists $report]} {
-      error "the detailed route wrote no marker report ($report)"
-    }
-    lassign [eco_markers $block $report] count nets
-    if {$count == 0} {
-      return
-    }
-    if {$attempt == 5 || [dict size $nets] == 0} {
-      error "the detailed route ends with $count markers ($report)"
-    }
-    eco_destroy_wires [dict values $nets]
-    utl::warn FLW 998 "The detailed route ends with $count markers; [dict size $nets] nets at them are routed again."
+  for {set attempt 1} {![eco_detailed_route_attempt $block $report [expr {$attempt == 5}]]} {incr attempt} {
   }
 }

@@ -1,6 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_ROOT)/flow/common/eco.tcl
-source $::env(PROJECT_ROOT)/flow/common/eco_route.tcl
 load_design eco_start.odb eco_start.sdc
 
 # CELLS BEFORE THE ROUND
@@ -25,9 +24,5 @@ eco_destroy_wires [dict values $touched]
 utl::info FLW 941 "Rerouting [dict size $touched] nets."
 global_route -end_incremental -resistance_aware
 
-# DETAILED ROUTE AND FILL
-eco_detailed_route $block $::env(REPORTS_DIR)/eco_drc.rpt
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-orfs_write_db $::env(RESULTS_DIR)/eco_routed.odb
+# The detailed route runs in sessions of its own (flow/common/eco_detail.tcl).
+orfs_write_db $::env(RESULTS_DIR)/eco_global_route.odb
