@@ -114,7 +114,7 @@ eco_route_sessions = for attempt in $$(seq 1 $(ECO_ROUTE_SESSIONS)); do \
 bank-eco: bank-final
 	$(call keyed,$(BANK_WORK),eco,$(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.spef flow/ptr_bank/eco.tcl \
 	  flow/ptr_bank/eco_vt_swap.tcl flow/ptr_bank/eco_vt_apply.tcl flow/common/eco.tcl flow/common/eco_route.tcl \
-	  flow/common/eco_detail.tcl flow/ptr_bank/flow.sdc \
+	  flow/common/eco_detail.tcl flow/common/eco_round.tcl flow/ptr_bank/flow.sdc \
 	  constraints/ptr_bank_func.sdc,\
 	  mkdir -p $(BANK_ECO_RESULTS) && \
 	  cp $(BANK_RESULTS)/6_final.odb $(BANK_ECO_RESULTS)/eco_start.odb && \

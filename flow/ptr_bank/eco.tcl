@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_ROOT)/flow/common/eco.tcl
+source $::env(PROJECT_ROOT)/flow/common/eco_round.tcl
 load_design eco_start.odb eco_start.sdc
 
 # CELLS BEFORE THE ROUND
@@ -19,6 +20,9 @@ set changed [eco_legalize $block $before]
 utl::info FLW 940 "ECO changed or added [llength $changed] cells."
 
 # WIRES OF TOUCHED NETS
+# The clock port's tree keeps the spacing rule until here (design review T28); it comes off before the ECO route as
+# in the top's rounds (eco_clear_net_rules).
+eco_clear_net_rules $block
 set touched [eco_touched_nets $changed]
 eco_destroy_wires [dict values $touched]
 utl::info FLW 941 "Rerouting [dict size $touched] nets."
