@@ -99,17 +99,18 @@ BANK_ECO_VT_SWAP_MARGIN = 10
 BANK_ECO_ORFS = $(BANK_ORFS) FLOW_VARIANT=eco ECO_SETUP_MARGIN=$(BANK_ECO_SETUP_MARGIN) \
   ECO_HOLD_MARGIN=$(BANK_ECO_HOLD_MARGIN) ECO_VT_SWAP_MARGIN=$(BANK_ECO_VT_SWAP_MARGIN)
 
-# $(call eco_route_sessions,ORFS,RESULTS) routes eco_global_route.odb of the folder RESULTS in up to five sessions
-# of flow/common/eco_detail.tcl, each after the one before left eco_route_retry, and fails unless the last wrote
-# eco_routed.odb.
+# $(call eco_route_sessions,ORFS,RESULTS,SDC,OUT) routes eco_global_route.odb of the folder RESULTS, with the
+# constraints SDC of that folder, in up to five sessions of flow/common/eco_detail.tcl, each after the one before left
+# eco_route_retry, and fails unless the last wrote OUT.
 ECO_ROUTE_SESSIONS = 5
-eco_route_sessions = for attempt in $$(seq 1 $(ECO_ROUTE_SESSIONS)); do \
+eco_route_sessions = rm -f $(2)/$(4) $(2)/eco_route_retry && \
+  for attempt in $$(seq 1 $(ECO_ROUTE_SESSIONS)); do \
     $(1) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_detail.tcl RUN_LOG_NAME_STEM=eco_route_$$attempt \
-      ECO_ROUTE_ODB=eco_global_route.odb ECO_ROUTE_SDC=eco_start.sdc \
+      ECO_ROUTE_SDC=$(3) ECO_ROUTE_OUT=$(4) \
       ECO_ROUTE_LAST=$$([ $$attempt -eq $(ECO_ROUTE_SESSIONS) ] && echo 1 || echo 0) || exit 1; \
     [ -f $(2)/eco_route_retry ] || break; \
   done && \
-  [ -f $(2)/eco_routed.odb ] && [ ! -f $(2)/eco_route_retry ] && [ $(2)/eco_routed.odb -nt $(2)/eco_global_route.odb ]
+  [ -f $(2)/$(4) ] && [ ! -f $(2)/eco_route_retry ]
 
 bank-eco: bank-final
 	$(call keyed,$(BANK_WORK),eco,$(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.spef flow/ptr_bank/eco.tcl \
@@ -121,9 +122,8 @@ bank-eco: bank-final
 	  cp $(BANK_RESULTS)/6_final.sdc $(BANK_ECO_RESULTS)/eco_start.sdc && \
 	  cp $(BANK_RESULTS)/6_final.spef $(BANK_ECO_RESULTS)/eco_start.spef && \
 	  cp $(BANK_RESULTS)/6_final.sdc $(BANK_ECO_RESULTS)/6_1_fill.sdc && \
-	  rm -f $(BANK_ECO_RESULTS)/eco_routed.odb $(BANK_ECO_RESULTS)/eco_route_retry && \
 	  $(BANK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ptr_bank/eco.tcl && \
-	  $(call eco_route_sessions,$(BANK_ECO_ORFS),$(BANK_ECO_RESULTS)) && \
+	  $(call eco_route_sessions,$(BANK_ECO_ORFS),$(BANK_ECO_RESULTS),eco_start.sdc,eco_routed.odb) && \
 	  $(BANK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ptr_bank/eco_vt_swap.tcl RUN_LOG_NAME_STEM=vt_swap && \
 	  $(BANK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ptr_bank/eco_vt_apply.tcl RUN_LOG_NAME_STEM=vt_apply && \
 	  $(BANK_ECO_ORFS) do-6_report do-gds)

@@ -133,16 +133,13 @@ proc eco_clear_net_rules {block} {
   utl::info FLW 939 "Cleared the non-default rule of $cleared nets before the ECO route."
 }
 
-# REROUTE AND FILL
-# The touched nets (a dict of name to net) lose their wires and are routed again.
-proc eco_reroute {block touched message_id drc_report} {
+# REROUTE
+# The touched nets (a dict of name to net) lose their wires and are routed again globally, and the result is written
+# to eco_global_route.odb, which flow/common/eco_detail.tcl then routes in sessions of its own.
+proc eco_reroute_global {block touched message_id} {
   eco_clear_net_rules $block
   eco_destroy_wires [dict values $touched]
   utl::info FLW $message_id "Rerouting [dict size $touched] nets."
   global_route -end_incremental -resistance_aware
-
-  eco_detailed_route $block $drc_report
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
+  orfs_write_db $::env(RESULTS_DIR)/eco_global_route.odb
 }

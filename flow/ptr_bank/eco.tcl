@@ -19,14 +19,6 @@ eco_repair $::env(RESULTS_DIR)/eco_start.spef $::env(PROJECT_ROOT)/constraints/p
 set changed [eco_legalize $block $before]
 utl::info FLW 940 "ECO changed or added [llength $changed] cells."
 
-# WIRES OF TOUCHED NETS
-# The clock port's tree keeps the spacing rule until here (design review T28); it comes off before the ECO route as
-# in the top's rounds (eco_clear_net_rules).
-eco_clear_net_rules $block
-set touched [eco_touched_nets $changed]
-eco_destroy_wires [dict values $touched]
-utl::info FLW 941 "Rerouting [dict size $touched] nets."
-global_route -end_incremental -resistance_aware
-
-# The detailed route runs in sessions of its own (flow/common/eco_detail.tcl).
-orfs_write_db $::env(RESULTS_DIR)/eco_global_route.odb
+# REROUTE
+# The clock port's tree keeps the spacing rule until here (design review T28); it comes off before the ECO route.
+eco_reroute_global $block [eco_touched_nets $changed] 941

@@ -1,6 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_ROOT)/flow/common/eco.tcl
-source $::env(PROJECT_ROOT)/flow/common/eco_route.tcl
 source $::env(PROJECT_ROOT)/flow/common/eco_split.tcl
 source $::env(PROJECT_ROOT)/flow/common/eco_round.tcl
 load_design eco_start.odb eco_start.sdc
@@ -69,17 +68,5 @@ foreach inst $changed {
 }
 utl::info FLW 967 "[llength $rerouted] cells were added, resized or moved."
 
-# REROUTE AND FILL
-eco_reroute $block [eco_touched_nets $rerouted] 968 $::env(REPORTS_DIR)/eco_drc.rpt
-
-# WIRES KEPT
-set unrouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
-if {$unrouted > 0} {
-  utl::error FLW 970 "$unrouted nets have no wires."
-}
-orfs_write_db $::env(RESULTS_DIR)/eco_routed.odb
+# REROUTE
+eco_reroute_global $block [eco_touched_nets $rerouted] 968

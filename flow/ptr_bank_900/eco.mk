@@ -34,9 +34,10 @@ bank900_capture_flops = $(BANK900_ROUND$(1)_ORFS) vars && \
 # LISTS, then routes what moved.
 bank900_route = $(call keyed,$(BANK900_WORK),round$(1)_route,$(BANK900_ROUND$(1))/eco_start.odb \
   $(BANK900_ROUND$(1))/round_changes.txt $(3) flow/ptr_bank_900/apply.tcl $(2) flow/common/eco_route.tcl \
-  flow/common/eco_split.tcl $(BANK900_SCRIPTS),\
+  flow/common/eco_detail.tcl flow/common/eco_split.tcl $(BANK900_SCRIPTS),\
   $(BANK900_ROUND$(1)_ORFS) ROUND_EDITS=$(CURDIR)/$(2) \
-    run RUN_SCRIPT=$(CURDIR)/flow/ptr_bank_900/apply.tcl RUN_LOG_NAME_STEM=apply)
+    run RUN_SCRIPT=$(CURDIR)/flow/ptr_bank_900/apply.tcl RUN_LOG_NAME_STEM=apply && \
+  $(call eco_route_sessions,$(BANK900_ROUND$(1)_ORFS),$(BANK900_ROUND$(1)),eco_start.sdc,eco_routed.odb))
 
 # $(call bank900_touch_up,N) takes back on round N's new extraction what the reroute lost, by threshold swaps that
 # the 870 MHz round's own session applies.

@@ -1,6 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_ROOT)/flow/common/eco.tcl
-source $::env(PROJECT_ROOT)/flow/common/eco_route.tcl
 source $::env(PROJECT_ROOT)/flow/common/eco_round.tcl
 load_design eco_start.odb eco_start.sdc
 
@@ -138,11 +137,10 @@ eco_repair $::env(RESULTS_DIR)/eco_start.spef $::env(PROJECT_ROOT)/constraints/p
 set changed [eco_legalize $block $before]
 utl::info FLW 953 "ECO changed or added [llength $changed] cells."
 
-# REROUTE AND FILL
+# REROUTE
 # The moved pins' nets are routed again with those of the changed cells.
 set touched {}
 foreach term $moved {
   dict set touched [[$term getNet] getName] [$term getNet]
 }
-eco_reroute $block [eco_touched_nets $changed $touched] 954 $::env(REPORTS_DIR)/eco_drc.rpt
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+eco_reroute_global $block [eco_touched_nets $changed $touched] 954

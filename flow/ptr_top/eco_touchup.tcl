@@ -1,6 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_ROOT)/flow/common/eco.tcl
-source $::env(PROJECT_ROOT)/flow/common/eco_route.tcl
 source $::env(PROJECT_ROOT)/flow/common/eco_split.tcl
 source $::env(PROJECT_ROOT)/flow/common/eco_round.tcl
 load_design touchup_start.odb touchup_start.sdc
@@ -126,6 +125,5 @@ foreach inst [$block getInsts] {
 set changed [eco_legalize $block $before]
 utl::info FLW 956 "Touch-up changed or added [llength $changed] cells."
 
-# REROUTE AND FILL
-eco_reroute $block [eco_touched_nets $changed] 957 $::env(REPORTS_DIR)/touchup_drc.rpt
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# REROUTE
+eco_reroute_global $block [eco_touched_nets $changed] 957

@@ -103,7 +103,7 @@ TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MAR
 
 top-eco: top-final
 	$(call keyed,$(TOP_WORK),eco,$(TOP_VIEWS) $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc \
-	  flow/ptr_top/eco.tcl flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_round.tcl \
+	  flow/ptr_top/eco.tcl flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_round.tcl flow/common/eco_detail.tcl \
 	  flow/ptr_top/clock_trim.tcl flow/ptr_top/clock_arrivals.tcl flow/ptr_top/cts.mk flow/ptr_top/flow.sdc \
 	  constraints/ptr_top_func.sdc,\
 	  mkdir -p $(TOP_ECO_RESULTS) && \
@@ -112,6 +112,7 @@ top-eco: top-final
 	  cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/eco_start.spef && \
 	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc && \
 	  $(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ptr_top/eco.tcl && \
+	  $(call eco_route_sessions,$(TOP_ECO_ORFS),$(TOP_ECO_RESULTS),eco_start.sdc,6_1_fill.odb) && \
 	  $(TOP_ECO_ORFS) do-6_report)
 	for kind in odb spef v; do cmp -s $(TOP_ECO_RESULTS)/6_final.$$kind $(TOP_WORK)/eco.$$kind || \
 	  cp $(TOP_ECO_RESULTS)/6_final.$$kind $(TOP_WORK)/eco.$$kind || exit 1; done
@@ -143,6 +144,7 @@ TOP_TOUCHUP_ORFS = $(TOP_ORFS) FLOW_VARIANT=touchup \
 top-touchup: top-eco bank-release-check
 	$(call keyed,$(TOP_WORK),touchup,$(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.spef $(BANK_GDS) \
 	  $(TOP_ECO_RESULTS)/eco_start.sdc flow/ptr_top/eco_touchup.tcl flow/common/eco.tcl flow/common/eco_route.tcl \
+	  flow/common/eco_detail.tcl \
 	  flow/common/eco_split.tcl flow/common/eco_round.tcl flow/ptr_top/clock_vt_trim.tcl flow/ptr_top/clock_arrivals.tcl \
 	  flow/common/bank_instances.tcl $(TOP_VIEWS) flow/ptr_top/flow.sdc constraints/ptr_top_func.sdc,\
 	  mkdir -p $(TOP_TOUCHUP_RESULTS) && \
@@ -151,6 +153,7 @@ top-touchup: top-eco bank-release-check
 	  cp $(TOP_ECO_RESULTS)/eco_start.sdc $(TOP_TOUCHUP_RESULTS)/touchup_start.sdc && \
 	  cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_TOUCHUP_RESULTS)/6_1_fill.sdc && \
 	  $(TOP_TOUCHUP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ptr_top/eco_touchup.tcl RUN_LOG_NAME_STEM=touchup && \
+	  $(call eco_route_sessions,$(TOP_TOUCHUP_ORFS),$(TOP_TOUCHUP_RESULTS),touchup_start.sdc,6_1_fill.odb) && \
 	  $(TOP_TOUCHUP_ORFS) do-6_report do-gds)
 	for kind in odb gds spef v; do cmp -s $(TOP_TOUCHUP_RESULTS)/6_final.$$kind $(TOP_WORK)/final.$$kind || \
 	  cp $(TOP_TOUCHUP_RESULTS)/6_final.$$kind $(TOP_WORK)/final.$$kind || exit 1; done

@@ -74,8 +74,10 @@ top900-round1-choose: $(TOP900_START).odb $(TOP900_START).spef
 
 top900-round1: top900-round1-choose
 	$(call keyed,$(TOP900_WORK),round1_route,$(TOP900_ROUND1)/eco_start.odb $(TOP900_ROUND1)/round_changes.txt \
-	  flow/ptr_bank_900/apply.tcl flow/common/eco_route.tcl flow/common/eco_split.tcl $(TOP900_EDIT_INPUTS),\
-	  $(TOP900_ROUND1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ptr_bank_900/apply.tcl RUN_LOG_NAME_STEM=apply)
+	  flow/ptr_bank_900/apply.tcl flow/common/eco_route.tcl flow/common/eco_detail.tcl flow/common/eco_split.tcl \
+	  $(TOP900_EDIT_INPUTS),\
+	  $(TOP900_ROUND1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ptr_bank_900/apply.tcl RUN_LOG_NAME_STEM=apply && \
+	  $(call eco_route_sessions,$(TOP900_ROUND1_ORFS),$(TOP900_ROUND1),eco_start.sdc,eco_routed.odb))
 	$(call keyed,$(TOP900_WORK),round1_touch_up,$(TOP900_ROUND1)/eco_routed.odb $(TOP900_ROUND1)/hold_room_func.txt \
 	  $(TOP900_ROUND1)/hold_room_shift.txt flow/ptr_top_900/touch_up.tcl flow/ptr_bank/eco_vt_apply.tcl \
 	  $(TOP900_TIMING_INPUTS) $(TOP900_BANK_GDS),\
