@@ -58,7 +58,7 @@ bank-floorplan: bank-synth
 bank-place: bank-floorplan
 	$(call keyed,$(BANK_WORK),place,$(BANK_RESULTS)/2_floorplan.odb $(BANK_RESULTS)/2_floorplan.sdc \
 	  flow/ptr_bank/place.mk flow/ptr_bank/pins.tcl flow/ptr_bank/scan_stitch.tcl flow/ptr_bank/detail_place.tcl \
-	  flow/ptr_bank/output_buffers.tcl flow/ptr_bank/pin_dense_padding.tcl flow/common/scan.tcl,\
+	  flow/ptr_bank/output_buffers.tcl flow/common/pin_dense_padding.tcl flow/common/scan.tcl,\
 	  $(BANK_ORFS) do-place)
 	$(call copy_changed,$(BANK_RESULTS)/3_place.odb,$(BANK_WORK)/place.odb)
 	$(call keyed,$(BANK_WORK),place_checks,$(BANK_WORK)/place.odb flow/common/checks.tcl \
@@ -80,7 +80,7 @@ bank-cts: bank-place
 # Global routing repairs setup and hold at both corners on routed estimates before the detailed route.
 bank-route: bank-cts
 	$(call keyed,$(BANK_WORK),route,$(BANK_RESULTS)/4_cts.odb $(BANK_RESULTS)/4_cts.sdc flow/ptr_bank/route.mk \
-	  flow/ptr_bank/global_route.tcl,\
+	  flow/common/gated_clock_ndr.tcl,\
 	  $(BANK_ORFS) do-route)
 
 # Extraction, the final report and the GDS, whose fake SRAMs stay empty.

@@ -393,12 +393,28 @@ names the run that shows the fix so far.
        overflowed there first.
      - high
      - From its detailed placement on, the bank keeps two free sites on each side of every combinational cell with
-       six inputs or more (``flow/ptr_bank/pin_dense_padding.tcl``, 679 cells). With one site the global route's
+       six inputs or more (``flow/common/pin_dense_padding.tcl``, 679 cells). With one site the global route's
        iteration 5 report still named 229 congested cells there and the detailed route's first three iterations
        improved little; with two, 6, and the detailed route converged in 19 iterations (4 h 12 min). The last
        violations still lay in that area, where the 12 root nets of the pending records' gated clocks, each with the
        tree's double-spacing rule, run side by side. Before its global route the bank takes that rule off the 144
        nets of the trees behind the 74 clock gates and keeps it on the 6 of the clock port's tree
-       (``flow/ptr_bank/global_route.tcl``); a trial route of the same tree database so converged in 14 iterations
-       (79 min).
-     - runs/layout_repairs_2.rst, runs/layout_repairs_3.rst
+       (``flow/common/gated_clock_ndr.tcl``); a trial route of the same tree database so converged in 14 iterations
+       (79 min), and a bank built so in 14 iterations (79 min) as well.
+     - runs/layout_repairs_2.rst, runs/layout_repairs_3.rst, runs/layout_repairs_4.rst
+   * - T29
+     - A trial detailed route of the top's global route on the released bank views, with the RTL of 509b848 and
+       75d4f26, left 31,674, 12,244, 9,746 and 2,563 violations after iterations 0 to 3, where the top before that
+       RTL had 24,187, 7,754, 6,402 and 531 and converged in eight. Of the 12,244, 8,347 lay in 50 by 50 um at the
+       center of the spine, mostly end-of-line spacing and shorts on M2 to M4 on buffer nets of 30 to 55 loads. About 10,000 cells
+       filled 44% of that area: 1,971 AO32x1, 358 AO221, 299 OR5 and 778 AND3 of the store and ingress entries'
+       multiplexers beside 572 scan flops of the join's store (238), the ingress entries (155) and the AXI read data
+       (32), with 899 placement buffers and 292 hold buffers. The 288 nets behind the top's clock gates carried the
+       tree's double-spacing rule through the same area.
+     - high
+     - As in the bank (T28), from its detailed placement on the top keeps two free sites on each side of every
+       combinational cell with five inputs or more (3,408 cells of 14 masters), and before its first global route
+       takes the double-spacing rule off the 288 nets behind clock gates and keeps it on the 60 of the port's tree. A
+       trial global route so had no overflow, met setup on its estimate with the 30 ps margin, and added 136 hold
+       buffers; crossing skew 16.5 ps. To be confirmed by the top's detailed route.
+     - runs/layout_repairs_2.rst, runs/layout_repairs_4.rst

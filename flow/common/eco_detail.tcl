@@ -10,12 +10,28 @@ source $::env(PROJECT_ROOT)/flow/common/eco.tcl
 source $::env(PROJECT_ROOT)/flow/common/eco_route.tcl
 load_design eco_global_route.odb $::env(ECO_ROUTE_SDC)
 set block [ord::get_db_block]
+# The retry file holds the number of earlier attempts that stopped on a pin without an access point.
 set retry $::env(RESULTS_DIR)/eco_route_retry
+set stops 0
+if {[file exists $retry]} {
+  set channel [open $retry]
+  set stops [string trim [read $channel]]
+  close $channel
+  if {![string is integer -strict $stops]} {
+    utl::error FLW 914 "$retry does not hold a count of stops."
+  }
+}
 file delete -force $retry
 
-if {![eco_detailed_route_attempt $block $::env(REPORTS_DIR)/eco_drc.rpt $::env(ECO_ROUTE_LAST)]} {
+set result [eco_detailed_route_attempt $block $::env(REPORTS_DIR)/eco_drc.rpt $::env(ECO_ROUTE_LAST) $stops]
+if {$result ne "clean"} {
+  if {$result eq "stop"} {
+    incr stops
+  }
   orfs_write_db $::env(RESULTS_DIR)/eco_global_route.odb
-  close [open $retry w]
+  set channel [open $retry w]
+  puts $channel $stops
+  close $channel
   exit
 }
 

@@ -15,4 +15,6 @@ export PRE_RESIZE_TCL = $(BANK_FLOW)/output_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(BANK_FLOW)/detail_place.tcl
 
 # CELLS WITH SIX INPUTS OR MORE KEEP TWO FREE SITES ON EACH SIDE
-export PRE_DETAIL_PLACE_TCL = $(BANK_FLOW)/pin_dense_padding.tcl
+# The pending table's one-hot read multiplexers map to OA33x2 and similar cells (design review T28).
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/pin_dense_padding.tcl
+export PIN_DENSE_MIN_INPUTS = 6

@@ -1,7 +1,7 @@
 # GLOBAL ROUTE
 # The tree's double-spacing rule is taken off the trees behind clock gates before the global route (design review
 # T28).
-export PRE_GLOBAL_ROUTE_TCL = $(BANK_FLOW)/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/gated_clock_ndr.tcl
 
 # Layer assignment weighs resistance, because the read data of the far register files cross up to
 # 140 um of the column to the execute logic. On M2 and M3 alone the worst of these nets read 300 ps of wire

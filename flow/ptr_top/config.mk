@@ -51,6 +51,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_gp_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_gp_post.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_dp_post.tcl
+# Cells with five inputs or more keep two free sites on each side from the detailed placement on: the spine's center
+# packed the store and ingress entries' AO32 and AO221 multiplexers at 44% of its area (design review T29).
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/pin_dense_padding.tcl
+export PIN_DENSE_MIN_INPUTS = 5
 # Report and AXI wires across the center channels get a repeater every CHANNEL_REPEATER_SPACING at most, which
 # makes three segments of 62 um across a bank row. Extraction puts the coupling capacitance of a straight wire at
 # one end, and with that model a buffer of about 30 ps on M3 (32 ohm/um, 0.15 fF/um) gives the least delay per

@@ -1,3 +1,8 @@
+# GATED CLOCK TREES WITHOUT THE NON-DEFAULT RULE
+# Before the first global route, the trees behind clock gates lose the tree builder's double-spacing rule, as in the
+# bank (design review T29).
+source $::env(PROJECT_ROOT)/flow/common/gated_clock_ndr.tcl
+
 # ROUTING RESOURCES
 # The platform holds back a quarter of every layer. Usage stays under 20% on every layer, but the incremental route
 # after hold repair stopped on a few congested cells (GRT-0116), and it cannot take the extra iterations that the

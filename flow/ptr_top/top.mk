@@ -49,7 +49,7 @@ top-global-place: top-floorplan
 
 top-place: top-global-place
 	$(call keyed,$(TOP_WORK),place,$(TOP_SETTINGS) $(TOP_VIEWS) $(TOP_RESULTS)/3_3_place_gp.odb flow/ptr_top/bank_rows.tcl \
-	  flow/ptr_top/place_dp_post.tcl,\
+	  flow/ptr_top/place_dp_post.tcl flow/common/pin_dense_padding.tcl,\
 	  $(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 	$(call copy_changed,$(TOP_RESULTS)/3_place.odb,$(TOP_WORK)/place.odb)
 	$(call copy_changed,$(TOP_RESULTS)/3_place.sdc,$(TOP_WORK)/place.sdc)
@@ -75,8 +75,8 @@ top-cts: top-place
 # Global routing stops here so that its overflow and slack can be judged before the long detailed route.
 top-global-route: top-cts
 	$(call keyed,$(TOP_WORK),global_route,$(TOP_SETTINGS) $(TOP_VIEWS) $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc \
-	  flow/ptr_top/route.mk flow/ptr_top/global_route.tcl flow/ptr_top/clock_balance.tcl flow/ptr_top/clock_arrivals.tcl \
-	  flow/common/bank_instances.tcl,\
+	  flow/ptr_top/route.mk flow/ptr_top/global_route.tcl flow/common/gated_clock_ndr.tcl flow/ptr_top/clock_balance.tcl \
+	  flow/ptr_top/clock_arrivals.tcl flow/common/bank_instances.tcl,\
 	  $(TOP_ORFS) do-5_1_grt)
 	$(call copy_changed,$(TOP_RESULTS)/5_1_grt.odb,$(TOP_WORK)/global_route.odb)
 

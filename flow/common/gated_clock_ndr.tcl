@@ -1,10 +1,10 @@
 # GATED CLOCK TREES WITHOUT THE NON-DEFAULT RULE
-# The tree builder gives the root nets of every tree double spacing on every layer (CTS_NDR_*), the trees behind the
-# 74 clock gates of the queue entries and pending records as well as the bank clock's own. A gated tree drives one
-# entry or record from a few micrometres away, so its spacing buys little, while the 24 roots of the pending records
-# run side by side through the area west of sub-bank 1's limit RAM where the detailed route's last violations lay
-# (design review T28). The rule is taken off every net whose tree starts at a clock gate, before the global route, and
-# kept on the tree that starts at the clock port.
+# Sourced before the global route. The tree builder gives the nets of every tree double spacing on every layer
+# (CTS_NDR_*), the trees behind clock gates as well as the clock port's own. A gated tree drives one queue entry,
+# pending record or store entry from a few micrometres away, so its spacing buys little, while the gated roots run
+# side by side through the areas where the detailed route's last violations lay (design review T28 for the bank,
+# T29 for the top). The rule is taken off every net whose tree starts at a clock gate, and kept on the tree that
+# starts at the clock port.
 set block [ord::get_db_block]
 
 # The master of the cell that starts the tree of a clock net, found by walking up through the tree's buffers; empty

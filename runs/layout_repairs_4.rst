@@ -1,0 +1,67 @@
+Layout repairs 4
+================
+
+The fourth attempt at a layout of the repaired RTL and constraints (run records "Layout repairs 1" to "Layout repairs
+3"), on one machine of 15 cores. The first part ran at 6c2794f and 0eaaf11 in one build folder; that machine was
+replaced before the part ended, its build folder and logs with it, so the figures of the first part are those read
+from the logs while they ran. The second part restarted both levels from synthesis on a new machine.
+
+Bank without the rule behind the clock gates (6c2794f)
+-----------------------------------------------------
+
+``make bank-views`` at 8 threads, from the tree database of "Layout repairs 3" with the hook of 6c2794f before the
+global route (the trial of "Layout repairs 3" made part of the flow). The global route came out as the trial's: the
+rule taken off 144 nets and kept on 6, no overflow, -3.24 ps of setup on its estimate, 89 hold buffers, 1,288 s. The
+detailed route converged in 14 iterations and 1 h 19 min, with 15,894, 3,628, 2,871, 333, 184, 126, 119, 50, 35, 34,
+8, 3, 2, 2 and 0 violations, as in the trial. The final report on extraction gave a setup WNS of -44.20 ps and a TNS of
+-2,320 ps at the slow corner before the ECO round, no hold violation, and 837.8 MHz.
+
+ECO round, route resumed in its own session
+-------------------------------------------
+
+At 6c2794f the bank's ECO route resumed in the same session after a stop on a pin without an access point (DRT-1231).
+It stopped twice so, and the route that resumed then read 8,885, 4,189 and 4,086 violations, and then 3,863 in every
+later iteration, each of which took no time: the resumed route kept the markers of the stopped one. The top's ECO round
+of run record "Top ECO 1" had shown the same. From 4c5d319 on, each attempt runs in a session of its own, and 0eaaf11
+does so in every ECO round of both levels and revisions (``flow/common/eco_detail.tcl``).
+
+At 0eaaf11 the round repaired slew with 58 buffers on 39 nets and added 2 hold buffers: 499 cells changed, the rule
+taken off the 6 nets of the clock port's tree, 1,327 nets to reroute. The first session stopped on DRT-1231 at the SE
+pin of a pending record's entry flop in sub-bank 1 (``g_sub_bank[1].u_sub_bank.record_entry[2]``), the second, after
+that flop's nets lost their wires, at the D pin of a report queue entry's ``cancel`` flop in sub-bank 0; both pins were
+those of the stops at 6c2794f. The third session was still routing when the machine was replaced.
+
+Since each stop came on another pin, the retry now widens after the first: from the second stop on, every signal net
+loses its wires and the next session routes the whole bank again from its global route's guides
+(``flow/common/eco_route.tcl``).
+
+Top: where the route crowds
+---------------------------
+
+The top's global route database of "Layout repairs 2" (released bank views, RTL of 509b848 and 75d4f26) was routed
+again at 7 threads as a trial: 31,674 violations after iteration 0 (64 min) and 12,244 after iteration 1, the figures
+of "Layout repairs 2", where that trial went on to 9,746 and 2,563 and was stopped. The marker report after iteration
+1 put 8,347 of the 12,244 in x 200 to 250 um, y 200 to 250 um, the center of the spine (x 190 to 240 um, y 185 to 245
+um), mostly end-of-line spacing and shorts on M2 to M4, on the resizer's buffer nets of 30 to 55 loads. A box of 45 by
+60 um there holds about 10,000 cells, 44% of its area: 1,971 AO32x1, 778 AND3, 464 OR4, 358 AO221 and 299 OR5, 572
+scan flops (the join's store entry codes 238, the ingress entries' data 155, the AXI read data 32), 899 buffers from
+placement, 292 hold buffers and the join's clock gate trees. The top carries the tree's double-spacing rule on 350
+nets, 288 of them behind clock gates.
+
+Trial: padding and no rule behind the clock gates
+-------------------------------------------------
+
+In a worktree of 6c2794f with its own build folder, on the released bank views, the top's global route stage ran with
+two free sites on each side of every combinational cell with five inputs or more before detailed placement (3,408
+cells of 14 masters) and the rule taken off the 288 nets behind clock gates before the first global route (kept on 60
+of the port's tree). It ended with no overflow, setup met on its estimate with the 30 ps margin, 136 hold buffers, the
+top registers 165.6 to 197.3 ps after the mean bank clock pin and a crossing skew of 16.5 ps. Its detailed route had
+reached 5,984 violations at 30% of iteration 0 when the machine was replaced. Both changes are now in the top's flow
+(design review T29), with the bank's scripts moved to ``flow/common`` and the threshold given by
+``PIN_DENSE_MIN_INPUTS`` (six for the bank, five for the top).
+
+Second part: both levels from synthesis
+---------------------------------------
+
+On the new machine the build folder was empty. ``make bank-views`` (8 threads) and ``make top-global-route`` (7 threads,
+on the released bank views) started from synthesis side by side.
