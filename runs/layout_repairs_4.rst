@@ -32,8 +32,10 @@ that flop's nets lost their wires, at the D pin of a report queue entry's ``canc
 those of the stops at 6c2794f. The third session was still routing when the machine was replaced.
 
 Since each stop came on another pin, the retry now widens after the first: from the second stop on, every signal net
-loses its wires and the next session routes the whole bank again from its global route's guides
-(``flow/common/eco_route.tcl``).
+loses its wires and the next session routes the whole level again from its global route's guides
+(``flow/common/eco_route.tcl``). The bank's round does so from the start (``flow/ptr_bank/eco.tcl``): the stops came
+after iterations of about 30 minutes each, and with the stops of 6c2794f and 0eaaf11 on the same pins the same round
+would stop twice again, where the flow's route of the whole bank from its guides converged in 79 minutes.
 
 Top: where the route crowds
 ---------------------------

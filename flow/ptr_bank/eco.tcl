@@ -21,4 +21,15 @@ utl::info FLW 940 "ECO changed or added [llength $changed] cells."
 
 # REROUTE
 # The clock port's tree keeps the spacing rule until here (design review T28); it comes off before the ECO route.
-eco_reroute_global $block [eco_touched_nets $changed] 941
+# Every signal net of the bank is routed again from the round's global route, not only the nets that the round
+# touched. A route that kept the other nets' wires stopped on a pin without an access point (DRT-1231) beside the
+# changes, on another pin in each session, after iterations of about 30 minutes each, where the flow's route of the
+# whole bank from its guides converged in 14 iterations and 79 minutes (run record "Layout repairs 4").
+utl::info FLW 907 "ECO touched [dict size [eco_touched_nets $changed]] nets; every signal net is routed again."
+set signal_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set signal_nets [$net getName] $net
+  }
+}
+eco_reroute_global $block $signal_nets 941
