@@ -65,5 +65,36 @@ reached 5,984 violations at 30% of iteration 0 when the machine was replaced. Bo
 Second part: both levels from synthesis
 ---------------------------------------
 
-On the new machine the build folder was empty. ``make bank-views`` (8 threads) and ``make top-global-route`` (7 threads,
-on the released bank views) started from synthesis side by side.
+On the new machine the build folder was empty. ``make bank-views`` (8 threads, at 3f537aa, with the bank's ECO round
+of af661d8) and ``make top-final`` (7 threads, at 3f537aa, on the released bank views) started from synthesis side by
+side. Both levels came out as in the first part up to their global routes (the bank's padding of 679 cells, the rule
+taken off 144 nets and kept on 6, -3.24 ps of setup on the global route's estimate and 89 hold buffers; the top's
+padding of 3,408 cells, 288 and 60 nets, 136 hold buffers, crossing skew 16.5 ps). Stage times on this machine, bank
+and top: placement 6.0 and 6.1 min, tree 6.7 and 7.9 min, global route 10.0 and 9.9 min, detailed route 36.1 and 80.1
+min, final report 2.8 and 5.7 min.
+
+The bank's detailed route converged in 14 iterations, with the violations of the first part (15,894 to 0). Its final
+report on extraction gave a setup WNS of -44.20 ps and a TNS of -2,320 ps at the slow corner, and a hold WNS of +6.42
+ps on the ECO round's reading.
+
+The top's detailed route converged in 14 iterations and 1 h 17 min: 28,619, 10,283, 7,958, 1,381, 685, 394, 147, 59,
+48, 25, 14, 3, 3 and 0 violations, where without the padding and with the rule it read 31,674, 12,244, 9,746 and 2,563
+after iterations 0 to 3 ("Layout repairs 2"). Its final report on extraction, on the released bank views, gave a setup
+WNS and TNS of -0.88 ps at the slow corner (fmax 869.35 MHz on clk). These figures stand on the old bank views and
+serve only to judge the top's route (design review T29).
+
+Bank ECO round, whole bank routed again
+---------------------------------------
+
+The round repaired slew with 58 buffers on 39 nets (setup -41.07 ps on the estimate after them), setup to +3.83 ps on
+its estimate with 342 resized cells (57 upsized, 285 to a faster threshold voltage) and hold from +6.42 ps to +10.03 ps
+with 2 buffers: 499 cells changed or added, touching 1,327 nets. The rule came off the 6 nets of the port's tree and
+all 42,966 signal nets lost their wires. The detailed route from the round's global route converged in one session of
+12 iterations and 28 min 49 s: 15,638, 3,390, 2,728, 309, 112, 40, 32, 20, 3, 3, 3 and 0 violations, without a stop.
+
+Extraction of the rerouted bank read -21.36 ps of setup at the slow corner and +4.98 ps of hold. The threshold swap
+pass chose 108 swaps and reached +4.36 ps on its reading, but one of them was an upsize (NAND2x1 to NAND2x1p5), which
+the pass that applies the swaps to the routed database refuses (FLW-0944), and the stage failed. The swap pass now
+gives such a cell its master back before it writes the list (``flow/ptr_bank/eco_vt_swap.tcl``), and the stage's last
+steps (the swap pass, its application, the final report and the GDS) ran again on the routed database of the round,
+by the stage's own commands, without routing again.

@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_ROOT)/flow/common/eco.tcl
+source $::env(PROJECT_ROOT)/flow/common/eco_round.tcl
 load_design eco_routed.odb eco_start.sdc
 
 # EXTRACTION OF THE REROUTED DATABASE
@@ -26,6 +27,9 @@ report_worst_slack -min
 set_dont_touch [all_registers -cells]
 repair_timing -setup -setup_margin $::env(ECO_VT_SWAP_MARGIN) -sequence "vt_swap" -repair_tns 100
 unset_dont_touch [all_registers -cells]
+# The swap sequence can still upsize a cell (one NAND2x1 to NAND2x1p5 after the whole bank was routed again in the
+# ECO round), which the routed database cannot take, so such a cell keeps its master from before.
+eco_restore_footprints $block $before
 report_worst_slack -max
 report_worst_slack -min
 
