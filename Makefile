@@ -3,8 +3,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 export TMPDIR = /tmp
 
-.PHONY: all model bank bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-eco bank-touchup bank-views \
-  bank-picture
+.PHONY: all model bank bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-eco bank-views bank-picture
 all: bank
 
 # ORFS
@@ -40,8 +39,7 @@ BANK_MODES = func shift
 
 bank: bank-views
 
-bank bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-eco bank-touchup bank-views bank-picture: \
-  NUM_CORES = 8
+bank bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-eco bank-views bank-picture: NUM_CORES = 8
 
 bank-synth:
 	$(call keyed,$(BANK_WORK),synth,flow/common/asap7.mk flow/ptr_bank/config.mk flow/ptr_bank/flow.sdc \
@@ -93,8 +91,8 @@ bank-final: bank-route
 
 # Timing repair on the routed and extracted database, as an ECO round of a variant of its own. Slew, setup and hold
 # are repaired, the whole bank is routed again from the round's global route (flow/ptr_bank/eco.tcl), and a last pass
-# of threshold swaps on the new extraction takes back what the reroute lost. The touch-up below starts from its
-# result.
+# of threshold swaps on the new extraction takes back what the reroute lost. Its result replaces the final database,
+# GDS and extraction.
 BANK_ECO_RESULTS = $(BANK_WORK)/results/asap7/ptr_bank/eco
 BANK_ECO_SETUP_MARGIN = 20
 BANK_ECO_HOLD_MARGIN = 10
@@ -130,26 +128,7 @@ bank-eco: bank-final
 	  $(BANK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ptr_bank/eco_vt_swap.tcl RUN_LOG_NAME_STEM=vt_swap && \
 	  $(BANK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ptr_bank/eco_vt_apply.tcl RUN_LOG_NAME_STEM=vt_apply && \
 	  $(BANK_ECO_ORFS) do-6_report do-gds)
-
-# Setup repair on the ECO round's extraction, with upsizing, and a route of the changed cells' nets only. Its result
-# is the bank's final database, GDS and extraction.
-BANK_TOUCHUP_RESULTS = $(BANK_WORK)/results/asap7/ptr_bank/touchup
-BANK_TOUCHUP_ORFS = $(BANK_ORFS) FLOW_VARIANT=touchup ECO_SETUP_MARGIN=$(BANK_ECO_SETUP_MARGIN) \
-  ECO_HOLD_MARGIN=$(BANK_ECO_HOLD_MARGIN)
-
-bank-touchup: bank-eco
-	$(call keyed,$(BANK_WORK),touchup,$(BANK_ECO_RESULTS)/6_final.odb $(BANK_ECO_RESULTS)/6_final.spef \
-	  flow/ptr_bank/eco_touchup.tcl flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_detail.tcl \
-	  flow/common/eco_round.tcl flow/ptr_bank/flow.sdc constraints/ptr_bank_func.sdc,\
-	  mkdir -p $(BANK_TOUCHUP_RESULTS) && \
-	  cp $(BANK_ECO_RESULTS)/6_final.odb $(BANK_TOUCHUP_RESULTS)/touchup_start.odb && \
-	  cp $(BANK_ECO_RESULTS)/6_1_fill.sdc $(BANK_TOUCHUP_RESULTS)/touchup_start.sdc && \
-	  cp $(BANK_ECO_RESULTS)/6_final.spef $(BANK_TOUCHUP_RESULTS)/touchup_start.spef && \
-	  cp $(BANK_ECO_RESULTS)/6_1_fill.sdc $(BANK_TOUCHUP_RESULTS)/6_1_fill.sdc && \
-	  $(BANK_TOUCHUP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ptr_bank/eco_touchup.tcl && \
-	  $(call eco_route_sessions,$(BANK_TOUCHUP_ORFS),$(BANK_TOUCHUP_RESULTS),touchup_start.sdc,6_1_fill.odb) && \
-	  $(BANK_TOUCHUP_ORFS) do-6_report do-gds)
-	$(foreach kind,odb gds spef v,$(call copy_changed,$(BANK_TOUCHUP_RESULTS)/6_final.$(kind),$(BANK_WORK)/final.$(kind)) &&) true
+	$(foreach kind,odb gds spef v,$(call copy_changed,$(BANK_ECO_RESULTS)/6_final.$(kind),$(BANK_WORK)/final.$(kind)) &&) true
 
 ASAP7_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef fakeram_256x64.lef)
@@ -160,7 +139,7 @@ PICTURE_SKIP = FILLER* DECAP* TAPCELL*
 PICTURE_LAYERS = OUTLINE LVTN.OBS SLVTN.OBS M4.PIN M5.PIN M6.PIN M7.PIN
 PICTURE = klayout -zz -r scripts/layout_png.py -rd skip='$(PICTURE_SKIP)' -rd layers='$(PICTURE_LAYERS)'
 
-bank-picture: bank-touchup
+bank-picture: bank-eco
 	echo 'read_db $(BANK_WORK)/final.odb; write_def $(BANK_WORK)/final.def' | openroad -no_init -no_splash
 	$(PICTURE) -rd layout=$(BANK_WORK)/final.def -rd image=$(BANK_WORK)/final.png -rd lefs='$(ASAP7_LEFS)'
 
@@ -193,7 +172,7 @@ port-limits-case:
 	  [ $$status -eq 0 ] && grep -q '^port limits case: pass$$' build/checks/port_limits/case.log
 
 # Views of the routed bank for the top, on its extraction.
-bank-views: bank-touchup
+bank-views: bank-eco
 	$(call keyed,$(BANK_WORK),views,$(BANK_WORK)/final.odb $(BANK_WORK)/final.spef $(VIEW_INPUTS) \
 	  flow/handoff/ptr_bank_views.sdc constraints/ptr_bank_func.sdc,\
 	  $(call level_views,ptr_bank,$(BANK_WORK)/final.odb,$(BANK_WORK)/final.spef,constraints/ptr_bank_func.sdc,$(BANK_WORK),$(BANK_WORK)/views))

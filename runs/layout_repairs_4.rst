@@ -98,3 +98,26 @@ the pass that applies the swaps to the routed database refuses (FLW-0944), and t
 gives such a cell its master back before it writes the list (``flow/ptr_bank/eco_vt_swap.tcl``), and the stage's last
 steps (the swap pass, its application, the final report and the GDS) ran again on the routed database of the round,
 by the stage's own commands, without routing again.
+
+The final report of the round (``make bank-eco`` at 12ec447) gave a setup WNS and TNS of -7.93 ps at the slow corner,
+on one endpoint, ``u_maint.read_rest[29]``, launched by sub-bank 1's position RAM (fmax 864.06 MHz on clk; estimate,
+the SRAM views being typical only), at 55% utilization. The path runs through some 20 cells, all SLVT already.
+
+Trial: touch-up with upsizing
+-----------------------------
+
+A touch-up stage after the round (b920823) repaired setup on the round's extraction with threshold swaps and upsizing
+at the round's margins, legalized the changed cells and routed only their nets again. It read -7.93 ps and +4.98 ps of
+hold at the start, resized 215 cells (41 upsized, 174 to a faster threshold voltage) and reached +2.24 ps on its
+estimate, short of its 20 ps margin (RSZ-0062), and added 113 hold buffers (+10.01 ps): 330 cells changed, 888 nets to
+reroute. Its first route session stopped at once on DRT-1231 at the SE pin of the same pending record flop as in the
+first part; the second, after that flop's nets lost their wires, converged in 8 iterations and 16 minutes (4,648, 415,
+181, 53, 17, 16, 16 and 0). Its final report on extraction gave a setup WNS of -21.66 ps and a TNS of -72.37 ps (fmax
+853.93 MHz), the worst path again ending at ``u_maint.read_rest[29]``: the repaired nets, estimated from placement until
+routed, read that path about 24 ps faster than their extraction. The touch-up made the bank worse, so it was taken out
+of the flow again, and the bank's final database is the round's.
+
+Bank sign-off
+-------------
+
+``make bank-views`` and ``make signoff-bank`` (8 threads) then ran on the round's final database.

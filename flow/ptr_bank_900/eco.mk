@@ -17,7 +17,7 @@ bank900 bank900-round1 bank900-round2 bank900-round4 bank900-views: NUM_CORES = 
 
 # The 870 MHz databases are only made when missing, so that a round never rebuilds the signed-off bank.
 $(BANK_WORK)/final.odb $(BANK_WORK)/final.spef:
-	$(MAKE) bank-touchup
+	$(MAKE) bank-eco
 
 # $(call bank900_capture_flops,N) lists round N's capture flops short of setup at SS, then keeps those whose hold
 # allows SLVT at FF, each corner in a session of its own.
