@@ -416,5 +416,6 @@ names the run that shows the fix so far.
        combinational cell with five inputs or more (3,408 cells of 14 masters), and before its first global route
        takes the double-spacing rule off the 288 nets behind clock gates and keeps it on the 60 of the port's tree. A
        trial global route so had no overflow, met setup on its estimate with the 30 ps margin, and added 136 hold
-       buffers; crossing skew 16.5 ps. To be confirmed by the top's detailed route.
+       buffers; crossing skew 16.5 ps. A top built so on the released bank views routed in 14 iterations (1 h 17
+       min, 28,619 violations after iteration 0 and none after iteration 13).
      - runs/layout_repairs_2.rst, runs/layout_repairs_4.rst

@@ -449,3 +449,33 @@ flat timing after routing are estimates as well.
      - 0
      -
      - congestion moved to the limit RAMs' corners (158 cells at iteration 5, 95 at iteration 10)
+   * - layout_repairs_4, bank
+     - 3f537aa, ECO round af661d8 and 12ec447
+     - bank
+     - detailed route converged in 14 iterations (36 min); ECO round with the whole bank routed again (12 iterations, 29 min); sign-off at 07b5c2e
+     - -7.93 (sign-off, SS, 1 endpoint; -44.20 before the ECO round)
+     - -7.93
+     - +4.98 (ECO round's reading after the reroute)
+     - 0
+     - 0 after the ECO route
+     - SIGNOFF FAIL: slack, electrical (10 pins up to 0.3259 ns at FF), rebuilt, record
+   * - layout_repairs_4, bank touch-up trial
+     - b920823 (taken out in 07b5c2e)
+     - bank
+     - touch-up after the ECO round, final report
+     - -21.66 (extraction)
+     - -72.37
+     - +10.01 (estimate, 113 hold buffers)
+     - 0
+     - 0 after the second route session (first stopped on DRT-1231)
+     - 330 cells changed, 888 nets rerouted
+   * - layout_repairs_4, top on the released bank views
+     - 3f537aa
+     - top
+     - detailed route converged in 14 iterations (1 h 17 min); final report; ECO round
+     - -0.88 (extraction, before the ECO round); 0.00 after it
+     - 0.00 after the ECO round
+     - +10.03 (ECO round's estimate, 29 hold buffers)
+     - 0
+     - 0 after iteration 13 (28,619 after iteration 0)
+     - 3,408 cells padded two sites each side (T29)

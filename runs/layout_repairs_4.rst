@@ -120,4 +120,33 @@ of the flow again, and the bank's final database is the round's.
 Bank sign-off
 -------------
 
-``make bank-views`` and ``make signoff-bank`` (8 threads) then ran on the round's final database.
+``make bank-views`` and ``make signoff-bank`` (8 threads, at 07b5c2e) then ran on the round's final database, in
+about 17 minutes: SIGNOFF FAIL, 26 groups passed (DRC on 38 of 190 windows, LVS, equivalence with the RTL, bench,
+coverage, mutants, gate simulation, power, IR drop among them), and four failed:
+
+- slack: setup at SS in functional mode -7.93 ps on 1 of 9,910 endpoints, from ``rdata_out[7]`` of sub-bank 1's
+  position RAM to ``u_maint.read_rest[29]`` (an estimate: the SRAM views are typical only);
+- electrical: 10 pins over the 0.32 ns slew limit at FF in both modes, the worst 0.3259 ns at ``_63372_/B``;
+- rebuilt: the released views under ``views/ptr_bank`` are those of the earlier bank, and this bank was not released,
+  since it is not signed off;
+- record: cell area 5,483.4 um2 and wire length 355,440 um against the recorded 5,344.2 um2 and 340,650 um.
+
+The routed bank after its ECO round, drawn by ``make bank-picture``: north up, the limit RAMs are the wide macros
+halfway up each side, and fill, decaps and taps are left out.
+
+.. image:: ptr_bank_repairs_4.png
+
+Top ECO round on the released bank views
+----------------------------------------
+
+``make top-eco`` (7 threads) ran on the top's route of this part, on the released (earlier) bank views, as a trial of
+the round on the padded top: 26 slew buffers on 24 nets, setup from -0.88 ps to +24.51 ps on its estimate with 8
+resized cells, 29 hold buffers (+6.50 ps to +10.03 ps), 64 cells changed, 136 nets rerouted. Its route converged in
+one session without a stop, and its final report on extraction gave a setup WNS and TNS of 0.00 ps at the slow
+corner. These figures stand on the old bank views; the top is to be built again on the views of a signed-off bank.
+
+Not run
+-------
+
+The bank's release, the top on new views and its touch-up and sign-off, the 900 MHz rounds of both levels, and
+every check after them.

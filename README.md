@@ -26,9 +26,14 @@ mutants (27 of 30, 19 of 20 in control) pass, and so do the bank's, in `.ci/run`
 `75d4f26` (run record "Layout repairs 1"). Three bank builds on the current RTL were stopped
 in their detailed route: two without padding did not converge in one area of the pending table's read multiplexers
 (design review T28), and one with one free site beside its cells of six inputs or more was stopped in its fourth
-iteration (run record "Layout repairs 2"). With two free sites, the bank's detailed route converged in 19 iterations
-(4 h 12 min, run record "Layout repairs 3"); its ECO round stopped in its detailed route on a pin without an access
-point (DRT-1231), so its views and sign-off, and the top on those views, have not run.
+iteration (run record "Layout repairs 2"). With two free sites and without the tree's double-spacing rule behind the
+clock gates, the bank's detailed route converges in 14 iterations, and its ECO round, which routes the whole bank
+again, converged without a stop. That bank (`make signoff-bank` at `07b5c2e`, run record "Layout repairs 4") gives
+SIGNOFF FAIL: setup -7.93 ps at SS on one endpoint of the maintenance read path (an estimate, the SRAM views being
+typical only), 10 pins up to 0.3259 ns against the 0.32 ns slew limit at FF, and views and recorded figures that
+differ from the release, which holds the earlier bank's views. The top's detailed route, with the same padding at five
+inputs and the rule off its gated trees, converged in 14 iterations on the released bank views (design review T29);
+the top has not been built on the new bank's views.
 
 On the earlier RTL, both levels of the 870 MHz revision gave SIGNOFF PASS (runs/signoff_run_2.rst) and the bank also
 at 900 MHz, while the project's own check-targets (49.5 ps of skew to the bank port registers, T26) and flat timing
@@ -93,12 +98,16 @@ Outline at the freeze:
 
 - Closed: specification, review table, reference and Murphi models (`make model`), RTL at full size with the two
   repairs above and their directed tests, and the constraints of both levels and modes.
-- Open at both revisions and levels: a layout of the current RTL and constraints. The bank is to be built again from
-  synthesis (`make bank-views`, about 3.6 hours from an empty build folder, more if its detailed route shares the
-  machine), its detailed route is to confirm the fix of T28, and it is to be released (`make bank-release`) and
-  signed off, then the top from synthesis through its touch-up on the new views, then the 900 MHz rounds of both levels,
-  their sign-offs and checks, and `make handoff`. The fixes of T26 and T27 are confirmed only by check-targets and
-  flat timing on that top. The integration notes give no top insertion figures until the hand-off run writes them.
+- Open at both revisions and levels: a signed-off layout of the current RTL and constraints. The bank's ECO round
+  result misses setup by 7.93 ps on one endpoint and slew on 10 pins at FF (run record "Layout repairs 4"); a
+  touch-up that upsized on its extraction and rerouted only the changed nets made setup worse (-21.66 ps) and was
+  taken out. Once the bank signs off it is to be released (`make bank-release`), then the top built from synthesis
+  through its touch-up on the new views (its route on the released views converged, T29), then the 900 MHz rounds of
+  both levels, their sign-offs and checks, and `make handoff`. The fixes of T26 and T27 are confirmed only by
+  check-targets and flat timing on that top. The integration notes give no top insertion figures until the hand-off
+  run writes them. On the machine of run record "Layout repairs 4" the bank took about 65 minutes from synthesis to
+  its final report, its ECO round 35 minutes and its sign-off 17 minutes; the top took about 2 h 15 min to its final
+  report.
 - Earlier layouts: the 870 MHz bank and top of `1399bb8` gave SIGNOFF PASS with DRC and LVS, scan shift passed, and
   the 900 MHz bank rounds passed on that bank (runs/signoff_run_2.rst). The ECO round's clock trim on the extraction
   kept 320 markers on that top, so it stays off.
