@@ -39,15 +39,5 @@ report_worst_slack -min
 # SWAP LIST
 # The resizer removes the detailed wires of every net on a cell that it swaps, so this session only chooses the
 # swaps. They are applied to the routed database in a session of their own (eco_vt_apply.tcl).
-set swaps [open $::env(RESULTS_DIR)/eco_vt_swaps.txt w]
-set count 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne $master} {
-    puts $swaps [list $name $master]
-    incr count
-  }
-}
-close $swaps
+set count [eco_write_changes $::env(RESULTS_DIR)/eco_vt_swaps.txt $block $before 917]
 utl::info FLW 942 "Chose $count threshold swaps."
