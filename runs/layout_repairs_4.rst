@@ -131,6 +131,17 @@ coverage, mutants, gate simulation, power, IR drop among them), and four failed:
   since it is not signed off;
 - record: cell area 5,483.4 um2 and wire length 355,440 um against the recorded 5,344.2 um2 and 340,650 um.
 
+Shift-mode setup was +3.37 ps at SS and hold +5.0 ps at FF in both modes. The verdict lines of the sign-off log::
+
+    FAIL  rebuilt      0 of 4 items passed, 0 s
+    FAIL  electrical   11 of 13 items passed, 109 s
+            fail slew/func/FF: 10 pins over; worst _63372_/B 0.3259 ns (at most 0.32), _63366_/B 0.3257 ns (at most 0.32)
+            fail slew/shift/FF: 10 pins over; worst _63372_/B 0.3259 ns (at most 0.32), _63366_/B 0.3257 ns (at most 0.32)
+    FAIL  slack        35 of 36 items passed, 109 s
+            fail setup/func/SS: -0.007933 ns (at least 0), g_sub_bank[1].u_sub_bank.u_positions.g_pair[0].g_half[0].u_macro/rdata_out[7] to u_maint.read_rest[29]$_DFFE_PP_/D; 1 of 9910 endpoints miss
+    FAIL  record       15 of 17 items passed, 0 s
+    SIGNOFF FAIL ptr_bank (not signed off): 26 passed; failed: slack, electrical, rebuilt, record; not applicable: frozen, antenna, levels, faults
+
 The routed bank after its ECO round, drawn by ``make bank-picture``: north up, the limit RAMs are the wide macros
 halfway up each side, and fill, decaps and taps are left out.
 

@@ -19,9 +19,10 @@ The RTL changed twice after the layouts below (`509b848`, a waiting spread leg e
 pending-entry grant, and `75d4f26`, the AXI valids low during an AXI reset), and so did the top's constraints
 (`096481c` and the shift mode after it, 20 ps of skew between the clock pins), the bank's placement (`dc74d4c`, output
 buffers at their pins, T27), the top's global route (`095bd4f`, the taps aligned on a global route, T26) and the
-views writer (`70edf26`). No layout of the current RTL and constraints has finished at either level, so neither
-revision is signed off at the current commit. Every layout figure in the table below belongs to the earlier RTL, at
-the commit it names, and says what those builds gave. On the current RTL the top's bench (16 items), coverage and
+views writer (`70edf26`). Of the current RTL and constraints only the bank has been laid out, and it is not signed
+off, so neither revision is signed off at the current commit. The bank rows for core clock, hold and slew give that
+bank beside the earlier one; every other layout figure in the table below belongs to the earlier RTL, at the commit it
+names, and says what those builds gave. On the current RTL the top's bench (16 items), coverage and
 mutants (27 of 30, 19 of 20 in control) pass, and so do the bank's, in `.ci/run`'s steps on a clean clone of
 `75d4f26` (run record "Layout repairs 1"). Three bank builds on the current RTL were stopped
 in their detailed route: two without padding did not converge in one area of the pending table's read multiplexers
@@ -47,8 +48,9 @@ estimates. Open items stand in `signoff/pending`.
 | Orders per cycle, legs in different sub-banks | 2.0 | 2.000 | top testbench in the bank's sign-off, runs/bank_rebuild_3.rst, 09c92ae | met in RTL simulation |
 | Same-slot legs per cycle | 1.0 | 1.000 | top testbench in the bank's sign-off, runs/bank_rebuild_3.rst, 09c92ae | met in RTL simulation |
 | Latency, order in to decision out, uncontended | at most 13 cycles | 10 | top testbench in the bank's sign-off, runs/bank_rebuild_3.rst, 09c92ae | met in RTL simulation |
-| Core clock, bank, 870 MHz | 1.1494 ns | setup +10.1 ps in sign-off (SS, both modes) | runs/bank_rebuild_3.rst, 09c92ae | met (estimate: SRAM views are typical only) |
-| Hold, bank | 0 ps | +9.6 ps in sign-off (FF) | runs/bank_rebuild_3.rst, 09c92ae | met (estimate: SRAM views are typical only) |
+| Core clock, bank, 870 MHz | 1.1494 ns | current RTL: setup -7.93 ps in sign-off (SS, functional mode, 1 of 9,910 endpoints), +3.37 ps in shift mode. Earlier RTL: +10.1 ps (runs/bank_rebuild_3.rst, 09c92ae) | make signoff-bank in runs/layout_repairs_4.rst, 07b5c2e | open (estimate: SRAM views are typical only) |
+| Hold, bank | 0 ps | current RTL: +5.0 ps in sign-off (FF, both modes). Earlier RTL: +9.6 ps (runs/bank_rebuild_3.rst, 09c92ae) | make signoff-bank in runs/layout_repairs_4.rst, 07b5c2e | met (estimate: SRAM views are typical only) |
+| Slew, bank | 0.32 ns (library) | current RTL: 10 pins over at FF in both modes, up to 0.3259 ns | make signoff-bank in runs/layout_repairs_4.rst, 07b5c2e | open |
 | Core clock, top, 870 MHz | 1.1494 ns | setup +13.5 ps in sign-off (SS), SIGNOFF PASS with `--record` | runs/signoff_run_2.rst, 1399bb8 | met (estimate: SRAM views are typical only) |
 | Hold, top | 0 ps | +5.2 ps in sign-off. Flat timing +6.2 ps at FF, +28.0 ps at SS | runs/signoff_run_2.rst, 1399bb8 | met |
 | Slew, top | 0.32 ns (library) | 0 misses in sign-off. Flat timing 24 pins at SS, up to 393.5 ps, and 8 at FF, on the banks' maintenance response outputs | runs/signoff_run_2.rst, 1399bb8 | open in flat timing |
