@@ -156,6 +156,12 @@ resized cells, 29 hold buffers (+6.50 ps to +10.03 ps), 64 cells changed, 136 ne
 one session without a stop, and its final report on extraction gave a setup WNS and TNS of 0.00 ps at the slow
 corner. These figures stand on the old bank views; the top is to be built again on the views of a signed-off bank.
 
+Test command
+------------
+
+``bash .ci/run`` on a clean clone of c94a5e6 with an empty HOME passed all 12 steps in 1,512 s (25 min 12 s), still
+over the 20 minutes aimed at.
+
 Not run
 -------
 
