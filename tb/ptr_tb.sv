@@ -2604,6 +2604,53 @@ module ptr_tb;
       check_slot(traffic_slot(index));
     check_counters();
     check_status();
+
+    // core resets while legs wait in the lane queues of one sub-bank, at three points of the backlog
+    for (int offset = 0; offset < 3; offset++)
+      reset_with_waiting_legs(offset % NUM_BANKS, offset % 2, 3 + 2 * offset);
+    check_counters();
+    check_status();
+  endtask
+
+  // CORE RESET WITH LEGS WAITING
+  // Both lanes send small legs into one sub-bank every cycle, so that its lane queues back up, and the core reset
+  // comes while legs wait there. The reset clears the queues: a waiting leg that outlived it would issue again after
+  // it, its decision leaving with no order outstanding, its reservation landing after the positions are loaded
+  // again, or the queue holding the next legs behind it. After the reset the positions are loaded and kill is
+  // cleared, the lanes send into the same sub-bank again, every leg must be decided as the model decides it, and
+  // the slots must read back as the model holds them.
+  task automatic reset_with_waiting_legs(input int bank, input int sub_bank, input int offset);
+    longint start;
+
+    for (int lane = 0; lane < 2; lane++)
+      for (int index = 0; index < 2; index++)
+        setup_slot(busy_slot(bank, sub_bank, lane, index), LIMIT_MAX, LIMIT_MAX, LIMIT_MAX);
+    start = cycle + 8;
+    for (int step = 0; step < 24; step++)
+      for (int lane = 0; lane < 2; lane++)
+        send_order(lane, busy_order(bank, sub_bank, lane), start + step);
+    // The lanes go on sending until the reset reaches the ports, and what they still hold is dropped as it ends.
+    wait_cycles(int'(start + offset - cycle));
+    core_reset_seen = 1'b0;
+    pulse_reset(1'b1, 1'b0, CORE_RESET_MIN);
+    stop_traffic();
+    if (!core_reset_seen)
+      fail("the core reset was not seen");
+
+    // The positions are loaded after every waiting leg would have had time to issue again.
+    wait_cycles(32);
+    for (int lane = 0; lane < 2; lane++)
+      for (int index = 0; index < 2; index++)
+        load_positions(busy_slot(bank, sub_bank, lane, index), 0, 0, 0, 0);
+    set_kill(1'b0);
+    start = cycle + 8;
+    for (int step = 0; step < 24; step++)
+      for (int lane = 0; lane < 2; lane++)
+        send_order(lane, busy_order(bank, sub_bank, lane), start + step);
+    wait_quiet();
+    for (int lane = 0; lane < 2; lane++)
+      for (int index = 0; index < 2; index++)
+        check_slot(busy_slot(bank, sub_bank, lane, index));
   endtask
 
   // RESETS ACROSS CLOCK DOMAIN TRANSFERS
