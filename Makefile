@@ -91,12 +91,15 @@ bank-final: bank-route
 
 # Timing repair on the routed and extracted database, as an ECO round of a variant of its own. Slew, setup and hold
 # are repaired, the whole bank is routed again from the round's global route (flow/ptr_bank/eco.tcl), and a last pass
-# of threshold swaps on the new extraction takes back what the reroute lost. Its result replaces the final database,
-# GDS and extraction.
+# of threshold swaps on the new extraction takes back what the reroute lost, with the drivers of pins over the slew
+# limit. Capture flops still short of the swap margin then go to SLVT where their hold allows, chosen at SS and FF
+# in sessions of their own. Its result replaces the final database, GDS and extraction.
 BANK_ECO_RESULTS = $(BANK_WORK)/results/asap7/ptr_bank/eco
 BANK_ECO_SETUP_MARGIN = 20
 BANK_ECO_HOLD_MARGIN = 10
 BANK_ECO_VT_SWAP_MARGIN = 10
+# A capture flop short of the swap margin goes to SLVT only where its hold paths at FF keep this many ps.
+BANK_ECO_FLOP_HOLD = 10
 BANK_ECO_ORFS = $(BANK_ORFS) FLOW_VARIANT=eco ECO_SETUP_MARGIN=$(BANK_ECO_SETUP_MARGIN) \
   ECO_HOLD_MARGIN=$(BANK_ECO_HOLD_MARGIN) ECO_VT_SWAP_MARGIN=$(BANK_ECO_VT_SWAP_MARGIN)
 
@@ -115,7 +118,8 @@ eco_route_sessions = rm -f $(2)/$(4) $(2)/eco_route_retry && \
 
 bank-eco: bank-final
 	$(call keyed,$(BANK_WORK),eco,$(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.spef flow/ptr_bank/eco.tcl \
-	  flow/ptr_bank/eco_vt_swap.tcl flow/ptr_bank/eco_vt_apply.tcl flow/common/eco.tcl flow/common/eco_route.tcl \
+	  flow/ptr_bank/eco_vt_swap.tcl flow/ptr_bank/eco_vt_apply.tcl flow/ptr_bank/eco_capture_apply.tcl \
+	  flow/ptr_bank_900/capture_flops.tcl flow/common/eco.tcl flow/common/eco_route.tcl \
 	  flow/common/eco_detail.tcl flow/common/eco_round.tcl flow/ptr_bank/flow.sdc \
 	  constraints/ptr_bank_func.sdc,\
 	  mkdir -p $(BANK_ECO_RESULTS) && \
@@ -127,6 +131,17 @@ bank-eco: bank-final
 	  $(call eco_route_sessions,$(BANK_ECO_ORFS),$(BANK_ECO_RESULTS),eco_start.sdc,eco_routed.odb) && \
 	  $(BANK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ptr_bank/eco_vt_swap.tcl RUN_LOG_NAME_STEM=vt_swap && \
 	  $(BANK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ptr_bank/eco_vt_apply.tcl RUN_LOG_NAME_STEM=vt_apply && \
+	  $(BANK_ECO_ORFS) vars && \
+	  for corner in slow fast; do \
+	    CAPTURE_CORNER=$$corner CAPTURE_ODB=$(BANK_ECO_RESULTS)/6_1_fill.odb CAPTURE_SPEF=$(BANK_ECO_RESULTS)/eco_routed.spef \
+	    CAPTURE_LIST=$(BANK_ECO_RESULTS)/capture_candidates.txt CAPTURE_KEPT=$(BANK_ECO_RESULTS)/capture_flops.txt \
+	    ROUND_SETUP_MARGIN=$(BANK_ECO_VT_SWAP_MARGIN) ROUND_FLOP_HOLD=$(BANK_ECO_FLOP_HOLD) \
+	    CAPTURE_FUNC_SDC=$(CURDIR)/constraints/ptr_bank_func.sdc CAPTURE_FLOW_SDC=$(CURDIR)/flow/ptr_bank/flow.sdc \
+	    bash -c 'source $(BANK_WORK)/objects/asap7/ptr_bank/eco/vars.sh && \
+	      openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/ptr_bank_900/capture_flops.tcl' \
+	      > $(BANK_WORK)/logs/asap7/ptr_bank/eco/capture_$$corner.log 2>&1 || exit 1; \
+	  done && \
+	  $(BANK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ptr_bank/eco_capture_apply.tcl RUN_LOG_NAME_STEM=capture_apply && \
 	  $(BANK_ECO_ORFS) do-6_report do-gds)
 	$(foreach kind,odb gds spef v,$(call copy_changed,$(BANK_ECO_RESULTS)/6_final.$(kind),$(BANK_WORK)/final.$(kind)) &&) true
 

@@ -98,6 +98,18 @@ proc eco_write_changes {file block before {added_id ""}} {
   return $count
 }
 
+# The number of instances whose master differs from before.
+proc eco_count_changes {block before} {
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Returns {name inst master} for each line of a change list.
 proc eco_read_changes {block file message_id} {
   set changes {}

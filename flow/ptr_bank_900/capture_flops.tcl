@@ -1,6 +1,7 @@
 # CAPTURE FLOPS
 # A register whose D input is short of the round's setup margin at SS may go to SLVT, whose lower setup time was
-# worth 8 ps on the maintenance read registers. At FF, with scan enable free so that the shift paths count, a swap
+# worth 8 ps on the maintenance read registers at 900 MHz. The 870 MHz bank's ECO round and the 900 MHz rounds both
+# use it. At FF, with scan enable free so that the shift paths count, a swap
 # is kept only where every hold path into and out of the register keeps ROUND_FLOP_HOLD ps. Each corner has a
 # session of its own, as sign-off times them.
 set corner $::env(CAPTURE_CORNER)
@@ -10,10 +11,11 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(CAPTURE_ODB)
 source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
+# CAPTURE_FUNC_SDC is the functional mode's constraints and CAPTURE_FLOW_SDC the flow's, with scan enable free.
 if {$corner eq "slow"} {
-  read_sdc $::env(PROJECT_ROOT)/constraints/ptr_bank_func_900.sdc
+  read_sdc $::env(CAPTURE_FUNC_SDC)
 } else {
-  read_sdc $::env(PROJECT_ROOT)/flow/ptr_bank_900/flow.sdc
+  read_sdc $::env(CAPTURE_FLOW_SDC)
 }
 set_propagated_clock [all_clocks]
 read_spef $::env(CAPTURE_SPEF)

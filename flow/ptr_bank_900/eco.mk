@@ -26,6 +26,7 @@ bank900_capture_flops = $(BANK900_ROUND$(1)_ORFS) vars && \
     CAPTURE_CORNER=$$corner CAPTURE_ODB=$(BANK900_ROUND$(1))/eco_start.odb \
     CAPTURE_SPEF=$(BANK900_ROUND$(1))/eco_start.spef CAPTURE_LIST=$(BANK900_ROUND$(1))/capture_candidates.txt \
     CAPTURE_KEPT=$(BANK900_ROUND$(1))/capture_flops.txt ROUND_SETUP_MARGIN=$(BANK900_SETUP_MARGIN) \
+    CAPTURE_FUNC_SDC=$(CURDIR)/constraints/ptr_bank_func_900.sdc CAPTURE_FLOW_SDC=$(CURDIR)/flow/ptr_bank_900/flow.sdc \
     ROUND_FLOP_HOLD=$(BANK900_FLOP_HOLD) bash -c 'source $(BANK900_WORK)/objects/asap7/ptr_bank/round_$(1)/vars.sh && \
       openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/ptr_bank_900/capture_flops.tcl' || exit 1; \
   done

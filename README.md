@@ -118,6 +118,12 @@ Outline at the freeze:
   control. The specification leaves free the order of a report and an order on one slot taken within a few cycles of
   each other, but the bench's model applies them in acceptance order with the report first at a shared edge, as the
   design does, so a design that chose the other order would fail the bench.
+- Core reset with legs waiting: `test=resets_traffic` ends with three core resets while legs wait in one
+  sub-bank's lane queues, after which the lanes send into that sub-bank again and every decision and the slots'
+  read-back are checked against the model. On a copy of the project whose lane queue keeps its occupancy across the
+  reset (the reset of `occupied` removed from `ptr_bank_lane_queue`), sign-off's bench fails in that run (traffic did
+  not drain, 17 and 24 decisions outstanding), where the bench without this phase passed every run; the unchanged
+  RTL passes all 16 items (run record "Layout repairs 5").
 - Shift-mode constraints: the 20 ps of pin skew is added to every path of `scan_clk`, not only to those between the
   two trees, because sign-off refuses a source latency on a port. This is stricter than needed and may add hold
   buffers on the scan paths of the next layout.
