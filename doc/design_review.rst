@@ -419,3 +419,17 @@ names the run that shows the fix so far.
        buffers; crossing skew 16.5 ps. A top built so on the released bank views routed in 14 iterations (1 h 17
        min, 28,619 violations after iteration 0 and none after iteration 13).
      - runs/layout_repairs_2.rst, runs/layout_repairs_4.rst
+   * - T30
+     - The bank's ECO round ended with a threshold swap pass that read +4.36 ps on its own figures where the final
+       report read -7.93 ps on the same endpoint. The ``vt_swap`` sequence of the repair also swapped pins, on 9 to
+       19 instances a pass, which the swap list, carrying masters only, never gave to the routed database, and it
+       estimated the nets of each swapped cell from placement. The endpoint's path was SLVT already up to its
+       capture flop, an LVT SDFHx1 with 36.6 ps of setup time. After the reroute, 10 pins of one net of 54 loads
+       were over the slew limit at FF, where the wire alone takes 145 ps.
+     - medium
+     - The swap pass leaves out pin swaps, cloning and buffering, reads the extraction again after each pass and
+       repeats while it finds a miss and still swaps; the LVT drivers of pins over the slew limit go to SLVT; capture
+       flops short of the swap margin go to SLVT where their hold at FF keeps 10 ps, by the 900 MHz rounds' own
+       choice of capture flops. Setup went from -7.93 ps to -0.36 ps in sign-off. The slew misses stay: the net has
+       to be split before the round's route.
+     - runs/layout_repairs_4.rst, runs/layout_repairs_5.rst

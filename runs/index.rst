@@ -479,3 +479,13 @@ flat timing after routing are estimates as well.
      - 0
      - 0 after iteration 13 (28,619 after iteration 0)
      - 3,408 cells padded two sites each side (T29)
+   * - layout_repairs_5, bank ECO round and sign-off
+     - fb08829
+     - bank
+     - ECO round with the swap pass on the extraction and SLVT capture flops; make signoff-bank (SIGNOFF OPEN)
+     - -0.36 (sign-off, SS)
+     - -0.36
+     - +4.98 (sign-off, FF)
+     - 0
+     - 0 after iteration 11 of the ECO route (15,638 after iteration 0)
+     - 5,483.4 um2 of cells, 238 threshold swaps and 6 capture flops after the reroute

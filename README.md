@@ -29,10 +29,12 @@ in their detailed route: two without padding did not converge in one area of the
 (design review T28), and one with one free site beside its cells of six inputs or more was stopped in its fourth
 iteration (run record "Layout repairs 2"). With two free sites and without the tree's double-spacing rule behind the
 clock gates, the bank's detailed route converges in 14 iterations, and its ECO round, which routes the whole bank
-again, converged without a stop. That bank (`make signoff-bank` at `07b5c2e`, run record "Layout repairs 4") gives
-SIGNOFF FAIL: setup -7.93 ps at SS on one endpoint of the maintenance read path (an estimate, the SRAM views being
-typical only), 10 pins up to 0.3259 ns against the 0.32 ns slew limit at FF, and views and recorded figures that
-differ from the release, which holds the earlier bank's views. The top's detailed route, with the same padding at five
+again, converged without a stop. With the round's last steps of `fb08829` (threshold swaps read on the extraction,
+SLVT drivers for slew misses and SLVT capture flops), that bank (`make signoff-bank` at `fb08829`, run record "Layout
+repairs 5") gives SIGNOFF OPEN, every failed item being listed in `signoff/pending`: setup -0.36 ps at SS on one
+endpoint of the maintenance read path (an estimate, the SRAM views being typical only), 10 pins up to 0.3247 ns
+against the 0.32 ns slew limit at FF on one net, and views and recorded figures that differ from the release, which
+holds the earlier bank's views. The top's detailed route, with the same padding at five
 inputs and the rule off its gated trees, converged in 14 iterations on the released bank views (design review T29);
 the top has not been built on the new bank's views.
 
@@ -48,9 +50,9 @@ estimates. Open items stand in `signoff/pending`.
 | Orders per cycle, legs in different sub-banks | 2.0 | 2.000 | top testbench in the bank's sign-off, runs/bank_rebuild_3.rst, 09c92ae | met in RTL simulation |
 | Same-slot legs per cycle | 1.0 | 1.000 | top testbench in the bank's sign-off, runs/bank_rebuild_3.rst, 09c92ae | met in RTL simulation |
 | Latency, order in to decision out, uncontended | at most 13 cycles | 10 | top testbench in the bank's sign-off, runs/bank_rebuild_3.rst, 09c92ae | met in RTL simulation |
-| Core clock, bank, 870 MHz | 1.1494 ns | current RTL: setup -7.93 ps in sign-off (SS, functional mode, 1 of 9,910 endpoints), +3.37 ps in shift mode. Earlier RTL: +10.1 ps (runs/bank_rebuild_3.rst, 09c92ae) | make signoff-bank in runs/layout_repairs_4.rst, 07b5c2e | open (estimate: SRAM views are typical only) |
-| Hold, bank | 0 ps | current RTL: +5.0 ps in sign-off (FF, both modes). Earlier RTL: +9.6 ps (runs/bank_rebuild_3.rst, 09c92ae) | make signoff-bank in runs/layout_repairs_4.rst, 07b5c2e | met (estimate: SRAM views are typical only) |
-| Slew, bank | 0.32 ns (library) | current RTL: 10 pins over at FF in both modes, up to 0.3259 ns | make signoff-bank in runs/layout_repairs_4.rst, 07b5c2e | open |
+| Core clock, bank, 870 MHz | 1.1494 ns | current RTL: setup -0.36 ps in sign-off (SS, functional mode, 1 of 9,910 endpoints), +3.37 ns in shift mode. Earlier RTL: +10.1 ps (runs/bank_rebuild_3.rst, 09c92ae) | make signoff-bank in runs/layout_repairs_5.rst, fb08829 | open (estimate: SRAM views are typical only) |
+| Hold, bank | 0 ps | current RTL: +5.0 ps in sign-off (FF, both modes). Earlier RTL: +9.6 ps (runs/bank_rebuild_3.rst, 09c92ae) | make signoff-bank in runs/layout_repairs_5.rst, fb08829 | met (estimate: SRAM views are typical only) |
+| Slew, bank | 0.32 ns (library) | current RTL: 10 pins over at FF in both modes, up to 0.3247 ns, all on one net of 54 loads | make signoff-bank in runs/layout_repairs_5.rst, fb08829 | open |
 | Core clock, top, 870 MHz | 1.1494 ns | setup +13.5 ps in sign-off (SS), SIGNOFF PASS with `--record` | runs/signoff_run_2.rst, 1399bb8 | met (estimate: SRAM views are typical only) |
 | Hold, top | 0 ps | +5.2 ps in sign-off. Flat timing +6.2 ps at FF, +28.0 ps at SS | runs/signoff_run_2.rst, 1399bb8 | met |
 | Slew, top | 0.32 ns (library) | 0 misses in sign-off. Flat timing 24 pins at SS, up to 393.5 ps, and 8 at FF, on the banks' maintenance response outputs | runs/signoff_run_2.rst, 1399bb8 | open in flat timing |
@@ -70,7 +72,7 @@ estimates. Open items stand in `signoff/pending`.
 | Static IR drop | 2.2% top, 0.3% bank (2.5% per rail, at SS, 0.63 V) | bank 0.24% (VDD) and 0.26% (VSS) at SS in sign-off. Top 2.09% (VDD) and 1.80% (VSS) at SS in sign-off on the final top | make signoff-bank and the top's sign-off in runs/signoff_run_2.rst, 1399bb8 | met at SS on both levels |
 | Flat timing across the hierarchy | no miss | setup +10.1 ps (SS), hold +6.2 ps (FF), both modes. 24 slew misses at SS, 8 at FF | flat-timing in runs/signoff_run_2.rst, 1399bb8 | open (estimate: SRAM views are typical only) |
 | Coverage | 90% lines and branches (sign-off) | passes in sign-off | sign-off coverage in runs/bank_rebuild_3.rst, 09c92ae, and runs/top_eco_2.rst, 119bcbc | met |
-| Mutants | 26 of 30, 14 of 20 in control (sign-off) | top 27 of 30 and 19 of 20 in control on the current RTL (default draw, runs/layout_repairs_1.rst, 75d4f26). Earlier: bank 29, 30 and 28 of 30, top 28, 30 and 29 of 30, control 18 to 20 of 20 (three draws, bench of 7177a7f) | design review T18. Default draw in sign-off in runs/bank_rebuild_3.rst, 09c92ae, and runs/top_eco_2.rst, 119bcbc | met |
+| Mutants | 26 of 30, 14 of 20 in control (sign-off) | top 27 of 30 and 19 of 20 in control on the current RTL (default draw, runs/layout_repairs_1.rst, 75d4f26). Bank 28 of 30 and 19 of 20 in control on the current RTL with the bench of 8bb62df (default draw, make signoff-bank in runs/layout_repairs_5.rst, fb08829). Earlier: bank 29, 30 and 28 of 30, top 28, 30 and 29 of 30, control 18 to 20 of 20 (three draws, bench of 7177a7f) | design review T18. Default draw in sign-off in runs/bank_rebuild_3.rst, 09c92ae, and runs/top_eco_2.rst, 119bcbc | met |
 
 The three testbench figures come from the top's testbench (`ptr_tb`), which the bank's sign-off runs with `u_bank0` as
 the bank under test. `PENDING_SPREADS` is 12 (runs/bank_synthesis_sizing.rst).
@@ -101,9 +103,10 @@ Outline at the freeze:
 - Closed: specification, review table, reference and Murphi models (`make model`), RTL at full size with the two
   repairs above and their directed tests, and the constraints of both levels and modes.
 - Open at both revisions and levels: a signed-off layout of the current RTL and constraints. The bank's ECO round
-  result misses setup by 7.93 ps on one endpoint and slew on 10 pins at FF (run record "Layout repairs 4"); a
-  touch-up that upsized on its extraction and rerouted only the changed nets made setup worse (-21.66 ps) and was
-  taken out. Once the bank signs off it is to be released (`make bank-release`), then the top built from synthesis
+  result misses setup by 0.36 ps on one endpoint and slew on 10 pins at FF, all loads of one net of 54 loads whose
+  SLVT driver cannot help, since the wire itself takes 145 ps (run record "Layout repairs 5"); that net needs
+  splitting before the round's route. A touch-up that upsized on its extraction and rerouted only the changed nets
+  made setup worse (-21.66 ps) and was taken out (run record "Layout repairs 4"). Once the bank signs off it is to be released (`make bank-release`), then the top built from synthesis
   through its touch-up on the new views (its route on the released views converged, T29), then the 900 MHz rounds of
   both levels, their sign-offs and checks, and `make handoff`. The fixes of T26 and T27 are confirmed only by
   check-targets and flat timing on that top. The integration notes give no top insertion figures until the hand-off
