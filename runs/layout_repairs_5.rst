@@ -115,8 +115,14 @@ The routed bank after this round, drawn by ``make bank-picture``: north up, fill
 
 .. image:: ptr_bank_repairs_5.png
 
+Test command
+------------
+
+``bash .ci/run`` on a clean clone of e6ba553 with an empty HOME passed all 12 steps in 1,582 s, still over the 20
+minutes aimed at. Its top sign-off groups caught 27 of 30 mutants and 19 of 20 in control on the new bench.
+
 Not run
 -------
 
 The bank's release (it is not signed off), the top on new views and its touch-up and sign-off, the 900 MHz rounds of
-both levels, every check after them, the mutants check of the top on the new bench, and ``bash .ci/run``.
+both levels, and every check after them.
