@@ -116,10 +116,22 @@ eco_route_sessions = rm -f $(2)/$(4) $(2)/eco_route_retry && \
   done && \
   [ -f $(2)/$(4) ] && [ ! -f $(2)/eco_route_retry ]
 
+# $(call capture_flops,ORFS,VARS,ODB,SPEF,DIR,MARGIN,HOLD,FUNC_SDC,FLOW_SDC) lists in DIR/capture_candidates.txt the
+# capture flops of ODB short of MARGIN ps of setup at SS under FUNC_SDC, then keeps in DIR/capture_flops.txt those
+# whose hold paths at FF under FLOW_SDC keep HOLD ps with SLVT, each corner in a session of its own
+# (flow/common/capture_flops.tcl). VARS is the variables file that ORFS's vars target writes for the variant.
+capture_flops = $(1) vars && \
+  for corner in slow fast; do \
+    CAPTURE_CORNER=$$corner CAPTURE_ODB=$(3) CAPTURE_SPEF=$(4) CAPTURE_LIST=$(5)/capture_candidates.txt \
+    CAPTURE_KEPT=$(5)/capture_flops.txt ROUND_SETUP_MARGIN=$(6) ROUND_FLOP_HOLD=$(7) \
+    CAPTURE_FUNC_SDC=$(CURDIR)/$(8) CAPTURE_FLOW_SDC=$(CURDIR)/$(9) bash -c 'source $(2) && \
+      openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/common/capture_flops.tcl' || exit 1; \
+  done
+
 bank-eco: bank-final
 	$(call keyed,$(BANK_WORK),eco,$(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.spef flow/ptr_bank/eco.tcl \
 	  flow/ptr_bank/eco_vt_swap.tcl flow/ptr_bank/eco_vt_apply.tcl flow/ptr_bank/eco_capture_apply.tcl \
-	  flow/ptr_bank_900/capture_flops.tcl flow/common/eco.tcl flow/common/eco_route.tcl \
+	  flow/common/capture_flops.tcl flow/common/eco.tcl flow/common/eco_route.tcl \
 	  flow/common/eco_detail.tcl flow/common/eco_round.tcl flow/ptr_bank/flow.sdc \
 	  constraints/ptr_bank_func.sdc,\
 	  mkdir -p $(BANK_ECO_RESULTS) && \
@@ -131,16 +143,7 @@ bank-eco: bank-final
 	  $(call eco_route_sessions,$(BANK_ECO_ORFS),$(BANK_ECO_RESULTS),eco_start.sdc,eco_routed.odb) && \
 	  $(BANK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ptr_bank/eco_vt_swap.tcl RUN_LOG_NAME_STEM=vt_swap && \
 	  $(BANK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ptr_bank/eco_vt_apply.tcl RUN_LOG_NAME_STEM=vt_apply && \
-	  $(BANK_ECO_ORFS) vars && \
-	  for corner in slow fast; do \
-	    CAPTURE_CORNER=$$corner CAPTURE_ODB=$(BANK_ECO_RESULTS)/6_1_fill.odb CAPTURE_SPEF=$(BANK_ECO_RESULTS)/eco_routed.spef \
-	    CAPTURE_LIST=$(BANK_ECO_RESULTS)/capture_candidates.txt CAPTURE_KEPT=$(BANK_ECO_RESULTS)/capture_flops.txt \
-	    ROUND_SETUP_MARGIN=$(BANK_ECO_VT_SWAP_MARGIN) ROUND_FLOP_HOLD=$(BANK_ECO_FLOP_HOLD) \
-	    CAPTURE_FUNC_SDC=$(CURDIR)/constraints/ptr_bank_func.sdc CAPTURE_FLOW_SDC=$(CURDIR)/flow/ptr_bank/flow.sdc \
-	    bash -c 'source $(BANK_WORK)/objects/asap7/ptr_bank/eco/vars.sh && \
-	      openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/ptr_bank_900/capture_flops.tcl' \
-	      > $(BANK_WORK)/logs/asap7/ptr_bank/eco/capture_$$corner.log 2>&1 || exit 1; \
-	  done && \
+	  $(call capture_flops,$(BANK_ECO_ORFS),$(BANK_WORK)/objects/asap7/ptr_bank/eco/vars.sh,$(BANK_ECO_RESULTS)/6_1_fill.odb,$(BANK_ECO_RESULTS)/eco_routed.spef,$(BANK_ECO_RESULTS),$(BANK_ECO_VT_SWAP_MARGIN),$(BANK_ECO_FLOP_HOLD),constraints/ptr_bank_func.sdc,flow/ptr_bank/flow.sdc) && \
 	  $(BANK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ptr_bank/eco_capture_apply.tcl RUN_LOG_NAME_STEM=capture_apply && \
 	  $(BANK_ECO_ORFS) do-6_report do-gds)
 	$(foreach kind,odb gds spef v,$(call copy_changed,$(BANK_ECO_RESULTS)/6_final.$(kind),$(BANK_WORK)/final.$(kind)) &&) true

@@ -8,7 +8,7 @@ load_design 6_1_fill.odb 6_1_fill.sdc
 eco_global_route
 
 # CAPTURE FLOPS TO SLVT
-# Chosen by flow/ptr_bank_900/capture_flops.tcl at SS and FF in sessions of their own, on the database with its
+# Chosen by flow/common/capture_flops.tcl at SS and FF in sessions of their own, on the database with its
 # threshold swaps and the round's extraction. A swap keeps the footprint, the pins and every wire.
 set block [ord::get_db_block]
 eco_swap_capture_flops $block $::env(RESULTS_DIR)/capture_flops.txt

@@ -19,17 +19,8 @@ bank900 bank900-round1 bank900-round2 bank900-round4 bank900-views: NUM_CORES = 
 $(BANK_WORK)/final.odb $(BANK_WORK)/final.spef:
 	$(MAKE) bank-eco
 
-# $(call bank900_capture_flops,N) lists round N's capture flops short of setup at SS, then keeps those whose hold
-# allows SLVT at FF, each corner in a session of its own.
-bank900_capture_flops = $(BANK900_ROUND$(1)_ORFS) vars && \
-  for corner in slow fast; do \
-    CAPTURE_CORNER=$$corner CAPTURE_ODB=$(BANK900_ROUND$(1))/eco_start.odb \
-    CAPTURE_SPEF=$(BANK900_ROUND$(1))/eco_start.spef CAPTURE_LIST=$(BANK900_ROUND$(1))/capture_candidates.txt \
-    CAPTURE_KEPT=$(BANK900_ROUND$(1))/capture_flops.txt ROUND_SETUP_MARGIN=$(BANK900_SETUP_MARGIN) \
-    CAPTURE_FUNC_SDC=$(CURDIR)/constraints/ptr_bank_func_900.sdc CAPTURE_FLOW_SDC=$(CURDIR)/flow/ptr_bank_900/flow.sdc \
-    ROUND_FLOP_HOLD=$(BANK900_FLOP_HOLD) bash -c 'source $(BANK900_WORK)/objects/asap7/ptr_bank/round_$(1)/vars.sh && \
-      openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/ptr_bank_900/capture_flops.tcl' || exit 1; \
-  done
+# $(call bank900_capture_flops,N) chooses round N's capture flops on its start database.
+bank900_capture_flops = $(call capture_flops,$(BANK900_ROUND$(1)_ORFS),$(BANK900_WORK)/objects/asap7/ptr_bank/round_$(1)/vars.sh,$(BANK900_ROUND$(1))/eco_start.odb,$(BANK900_ROUND$(1))/eco_start.spef,$(BANK900_ROUND$(1)),$(BANK900_SETUP_MARGIN),$(BANK900_FLOP_HOLD),constraints/ptr_bank_func_900.sdc,flow/ptr_bank_900/flow.sdc)
 
 # $(call bank900_route,N,EDITS,LISTS) applies round N's change list and the hand edits in EDITS, which read the
 # LISTS, then routes what moved.
@@ -74,7 +65,7 @@ BANK900_REPEATER_SPAN = 80
 
 bank900-round2: bank900-round1
 	$(call keyed,$(BANK900_WORK),round2_choose,$(BANK900_WORK)/round_1.odb $(BANK900_WORK)/round_1.spef \
-	  flow/ptr_bank_900/capture_flops.tcl flow/ptr_bank_900/round_2.tcl $(BANK900_SCRIPTS),\
+	  flow/common/capture_flops.tcl flow/ptr_bank_900/round_2.tcl $(BANK900_SCRIPTS),\
 	  $(call round_start,$(BANK900_WORK)/round_1,$(BANK900_ROUND2),flow/ptr_bank_900/flow.sdc) && \
 	  $(call bank900_capture_flops,2) && \
 	  $(BANK900_ROUND2_ORFS) ROUND_SETUP_MARGIN=$(BANK900_SETUP_MARGIN) ROUND_REPEATER_SPAN=$(BANK900_REPEATER_SPAN) \
@@ -94,7 +85,7 @@ BANK900_REMOVAL_HOLD = 30
 
 bank900-round4: bank900-round2
 	$(call keyed,$(BANK900_WORK),round4_choose,$(BANK900_WORK)/round_2.odb $(BANK900_WORK)/round_2.spef \
-	  flow/ptr_bank_900/capture_flops.tcl flow/ptr_bank_900/round_4.tcl $(BANK900_SCRIPTS),\
+	  flow/common/capture_flops.tcl flow/ptr_bank_900/round_4.tcl $(BANK900_SCRIPTS),\
 	  $(call round_start,$(BANK900_WORK)/round_2,$(BANK900_ROUND4),flow/ptr_bank_900/flow.sdc) && \
 	  $(call bank900_capture_flops,4) && \
 	  $(BANK900_ROUND4_ORFS) ROUND_REMOVAL_REACH=$(BANK900_REMOVAL_REACH) ROUND_REMOVAL_LOADS=$(BANK900_REMOVAL_LOADS) \

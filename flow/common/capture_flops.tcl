@@ -1,9 +1,9 @@
 # CAPTURE FLOPS
 # A register whose D input is short of the round's setup margin at SS may go to SLVT, whose lower setup time was
-# worth 8 ps on the maintenance read registers at 900 MHz. The 870 MHz bank's ECO round and the 900 MHz rounds both
-# use it. At FF, with scan enable free so that the shift paths count, a swap
-# is kept only where every hold path into and out of the register keeps ROUND_FLOP_HOLD ps. Each corner has a
-# session of its own, as sign-off times them.
+# worth 8 ps on the maintenance read registers at 900 MHz. At FF, with scan enable free so that the shift paths
+# count, a swap is kept only where every hold path into and out of the register keeps ROUND_FLOP_HOLD ps. Each corner
+# has a session of its own, as sign-off times them. The 870 MHz bank's ECO round and the 900 MHz rounds call it
+# through the capture_flops macro of the Makefile.
 set corner $::env(CAPTURE_CORNER)
 foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $library
