@@ -49,8 +49,9 @@ Sessions of their own, outside the flow, on copies of the final database:
   which its swap list, carrying masters only, never gave to the routed database, and it estimates the nets of each
   swapped cell from placement. Reading the extraction again after each pass gave -7.07 ps after the first pass
   where the repair's own figure was -0.42 ps.
-- ``capture_flops.tcl`` of the 900 MHz rounds (in ``flow/ptr_bank_900`` at fb08829, in ``flow/common`` since) at SS and FF on the same database found 170 capture flops short of a 10 ps
-  margin and kept 148 for SLVT with at least 10 ps of hold at FF.
+- ``capture_flops.tcl`` of the 900 MHz rounds (in ``flow/ptr_bank_900`` at fb08829, in ``flow/common`` since) at
+  SS and FF on the same database found 170 capture flops short of a 10 ps margin and kept 148 for SLVT with at least
+  10 ps of hold at FF.
 
 Changes to the ECO round
 ------------------------

@@ -77,12 +77,11 @@ proc eco_restore_footprints {block before} {
   }
 }
 
-# CHANGE LIST
-# One line for each instance whose master differs from before. An instance missing from before fails the session,
-# under added_id where one is given. Returns the count.
-proc eco_write_changes {file block before {added_id ""}} {
-  set changes [open $file w]
-  set count 0
+# CHANGES
+# {name master} for each instance whose master differs from before. An instance missing from before fails the
+# session, under added_id where one is given.
+proc eco_changes {block before {added_id ""}} {
+  set changes {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
@@ -90,24 +89,22 @@ proc eco_write_changes {file block before {added_id ""}} {
       utl::error FLW $added_id "The repair added $name, which the change list cannot carry."
     }
     if {[lindex [dict get $before $name] 0] ne $master} {
-      puts $changes [list $name $master]
-      incr count
+      lappend changes [list $name $master]
     }
   }
-  close $changes
-  return $count
+  return $changes
 }
 
-# The number of instances whose master differs from before.
-proc eco_count_changes {block before} {
-  set count 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-      incr count
-    }
+# CHANGE LIST
+# One line for each of the changes above. Returns the count.
+proc eco_write_changes {file block before {added_id ""}} {
+  set changes [eco_changes $block $before $added_id]
+  set list [open $file w]
+  foreach change $changes {
+    puts $list $change
   }
-  return $count
+  close $list
+  return [llength $changes]
 }
 
 # Returns {name inst master} for each line of a change list.

@@ -38,7 +38,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   # the ECO round), which the routed database cannot take, so such a cell keeps its master from before.
   eco_restore_footprints $block $before
   eco_read_extraction $::env(RESULTS_DIR)/eco_routed.spef
-  set count [eco_count_changes $block $before]
+  set count [llength [eco_changes $block $before 917]]
   set slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
   utl::info FLW 948 "Threshold swap pass $pass: $count cells swapped, worst setup slack [format %.2f $slack] ps on the extraction."
   if {$slack >= 0 || $count == $swapped} {
