@@ -106,13 +106,13 @@ Outline at the freeze:
   result misses setup by 0.36 ps on one endpoint and slew on 10 pins at FF, all loads of one net of 54 loads whose
   SLVT driver cannot help, since the wire itself takes 145 ps (run record "Layout repairs 5"); that net needs
   splitting before the round's route. A touch-up that upsized on its extraction and rerouted only the changed nets
-  made setup worse (-21.66 ps) and was taken out (run record "Layout repairs 4"). Once the bank signs off it is to be released (`make bank-release`), then the top built from synthesis
-  through its touch-up on the new views (its route on the released views converged, T29), then the 900 MHz rounds of
-  both levels, their sign-offs and checks, and `make handoff`. The fixes of T26 and T27 are confirmed only by
-  check-targets and flat timing on that top. The integration notes give no top insertion figures until the hand-off
-  run writes them. On the machine of run record "Layout repairs 4" the bank took about 65 minutes from synthesis to
-  its final report, its ECO round 35 minutes and its sign-off 17 minutes; the top took about 2 h 15 min to its final
-  report.
+  made setup worse (-21.66 ps) and was taken out (run record "Layout repairs 4"). Once the bank signs off it is to be
+  released (`make bank-release`), then the top built from synthesis through its touch-up on the new views (its route
+  on the released views converged, T29), then the 900 MHz rounds of both levels, their sign-offs and checks, and `make
+  handoff`. The fixes of T26 and T27 are confirmed only by check-targets and flat timing on that top. The integration
+  notes give no top insertion figures until the hand-off run writes them. On the machine of run record "Layout repairs
+  4" the bank took about 65 minutes from synthesis to its final report, its ECO round 35 minutes and its sign-off 17
+  minutes; the top took about 2 h 15 min to its final report.
 - Earlier layouts: the 870 MHz bank and top of `1399bb8` gave SIGNOFF PASS with DRC and LVS, scan shift passed, and
   the 900 MHz bank rounds passed on that bank (runs/signoff_run_2.rst). The ECO round's clock trim on the extraction
   kept 320 markers on that top, so it stays off.
@@ -174,8 +174,8 @@ record "Layout repairs 1"); the bank's flow lane then took 1,893 s and the top's
 clone of d1f8c41 with an empty HOME, it passed all 12 steps in 1,807 s, still over the 20 minutes: the flow lane took
 1,340 s and the other lane 1,801 s, of which the bank's sign-off groups took 599 s (run record "Layout repairs 3").
 On a clean clone of c94a5e6 with an empty HOME, on the faster machine of run record "Layout repairs 4", it passed all
-12 steps in 1,512 s, still over the 20 minutes. On a clean clone of e6ba553 with an empty HOME, with the bench's new reset phase, it
-passed all 12 steps in 1,582 s, still over the 20 minutes (run record "Layout repairs 5").
+12 steps in 1,512 s, still over the 20 minutes. On a clean clone of e6ba553 with an empty HOME, with the bench's new
+reset phase, it passed all 12 steps in 1,582 s, still over the 20 minutes (run record "Layout repairs 5").
 
 ## Build
 
