@@ -424,8 +424,8 @@ names the run that shows the fix so far.
        report read -7.93 ps on the same endpoint. The ``vt_swap`` sequence of the repair also swapped pins, on 9 to
        19 instances a pass, which the swap list, carrying masters only, never gave to the routed database, and it
        estimated the nets of each swapped cell from placement. The endpoint's path was SLVT already up to its
-       capture flop, an LVT SDFHx1 with 36.6 ps of setup time. After the reroute, 10 pins of one net of 54 loads
-       were over the slew limit at FF, where the wire alone takes 145 ps.
+       capture flop, an LVT SDFHx1 (36.6 ps of setup time on the database before the round). After the reroute, 10
+       pins of one net of 54 loads were over the slew limit at FF, where the wire alone takes 145 ps.
      - medium
      - The swap pass leaves out pin swaps, cloning and buffering, reads the extraction again after each pass and
        repeats while it finds a miss and still swaps; the LVT drivers of pins over the slew limit go to SLVT; capture
