@@ -120,7 +120,9 @@ Test command
 ------------
 
 ``bash .ci/run`` on a clean clone of e6ba553 with an empty HOME passed all 12 steps in 1,582 s, still over the 20
-minutes aimed at. Its top sign-off groups caught 27 of 30 mutants and 19 of 20 in control on the new bench.
+minutes aimed at. Its top sign-off groups caught 27 of 30 mutants and 19 of 20 in control on the new bench. On a
+clean clone of 340c546 (the capture-flop macro and eco_changes of dab6f3e and 4abbae2) it passed all 12 steps in
+1,606 s.
 
 Not run
 -------
