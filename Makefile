@@ -89,13 +89,16 @@ bank-final: bank-route
 	  $(BANK_ORFS) do-finish do-gds)
 	$(foreach kind,odb gds spef v,$(call copy_changed,$(BANK_RESULTS)/6_final.$(kind),$(BANK_WORK)/route.$(kind)) &&) true
 
-# Timing repair on the routed and extracted database, as an ECO round of a variant of its own. Slew, setup and hold
-# are repaired, the whole bank is routed again from the round's global route (flow/ptr_bank/eco.tcl), and a last pass
-# of threshold swaps on the new extraction takes back what the reroute lost, with the drivers of pins over the slew
+# Timing repair on the routed and extracted database, as an ECO round of a variant of its own. The SRAM clock
+# buffers are fed a level higher on the tree, slew, setup and hold are repaired, nets still near the slew limit are
+# split, the whole bank is routed again from the round's global route (flow/ptr_bank/eco.tcl), and a last pass of
+# threshold swaps on the new extraction takes back what the reroute lost, with the drivers of pins over the slew
 # limit. Capture flops still short of the swap margin then go to SLVT where their hold allows, chosen at SS and FF
 # in sessions of their own. Its result replaces the final database, GDS and extraction.
 BANK_ECO_RESULTS = $(BANK_WORK)/results/asap7/ptr_bank/eco
-BANK_ECO_SETUP_MARGIN = 20
+# The round's setup margin covers what the reroute takes: the last round read +3.83 ps on its estimate and -21.36 ps
+# on the extraction after the reroute (run record "Layout repairs 5").
+BANK_ECO_SETUP_MARGIN = 30
 BANK_ECO_HOLD_MARGIN = 10
 BANK_ECO_VT_SWAP_MARGIN = 10
 # A capture flop short of the swap margin goes to SLVT only where its hold paths at FF keep this many ps.
@@ -131,7 +134,7 @@ capture_flops = $(1) vars && \
 bank-eco: bank-final
 	$(call keyed,$(BANK_WORK),eco,$(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.spef flow/ptr_bank/eco.tcl \
 	  flow/ptr_bank/eco_vt_swap.tcl flow/ptr_bank/eco_vt_apply.tcl flow/ptr_bank/eco_capture_apply.tcl \
-	  flow/common/capture_flops.tcl flow/common/eco.tcl flow/common/eco_route.tcl \
+	  flow/common/capture_flops.tcl flow/common/eco.tcl flow/common/eco_split.tcl flow/common/eco_route.tcl \
 	  flow/common/eco_detail.tcl flow/common/eco_round.tcl flow/ptr_bank/flow.sdc \
 	  constraints/ptr_bank_func.sdc,\
 	  mkdir -p $(BANK_ECO_RESULTS) && \

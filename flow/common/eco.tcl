@@ -36,6 +36,8 @@ proc eco_repair {spef func_sdc flow_sdc} {
 
   # slew
   repair_design -slew_margin 10
+  # 320 ps is the library's maximum transition, which sign-off holds every pin to.
+  eco_split_slow_nets 320 10 BUFx12f_ASAP7_75t_L
 
   # Setup is repaired in functional mode, where scan_en is held at 0. With scan_en free, its paths to the
   # clock-gate test enables, which sign-off does not time in that mode, took the repair's effort. Only threshold
@@ -52,6 +54,40 @@ proc eco_repair {spef func_sdc flow_sdc} {
   report_worst_slack -min
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   report_worst_slack -min
+}
+
+# NETS NEAR THE SLEW LIMIT
+# repair_design judges the slew of a net on its own estimate of the wire, and left a net of 54 loads at 318.8 ps at
+# FF on the bank's extraction, which the reroute took over the 320 ps limit (run record "Layout repairs 5"). After
+# it, each net with an input pin whose slew, the worst of the loaded corners, is over limit (ps) less margin_percent
+# has the farther half of its loads split off behind a new buffer of the given master (eco_split_far_loads,
+# flow/common/eco_split.tcl). A clock net is left to the tree; a net that cannot be split fails the session. Returns
+# the count of nets split.
+proc eco_split_slow_nets {limit margin_percent master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set target [expr {$limit * (1.0 - $margin_percent / 100.0)}]
+  set nets {}
+  foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
+    set sta_net [get_nets -quiet -of_objects $pin]
+    if {$sta_net ne "" && [get_property $pin slew_max] > $target} {
+      set net [sta::sta_to_db_net $sta_net]
+      if {[$net getSigType] ne "CLOCK"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set index 0
+  dict for {name net} $nets {
+    while {[$block findInst eco_slew_split_$index] ne "NULL"} {
+      incr index
+    }
+    if {[eco_split_far_loads $block $net $master eco_slew_split_$index] eq "NULL"} {
+      utl::error FLW 915 "Net $name is near the slew limit but has no driver to split its loads from."
+    }
+  }
+  utl::info FLW 916 "Split [dict size $nets] nets near the slew limit."
+  return [dict size $nets]
 }
 
 # LEGALIZATION

@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_ROOT)/flow/common/eco.tcl
+source $::env(PROJECT_ROOT)/flow/common/eco_split.tcl
 source $::env(PROJECT_ROOT)/flow/common/eco_round.tcl
 load_design eco_start.odb eco_start.sdc
 
@@ -11,6 +12,40 @@ set before [eco_cells $block]
 remove_fillers
 eco_global_route
 global_route -start_incremental
+
+# SRAM CLOCKS
+# clock_attach_srams (flow/common/clock.tcl) feeds each SRAM's clock buffer from the input net of the buffers one
+# level above the register leaves, so that the SRAM clock would lead the leaves by a buffer stage. On the routed bank
+# the buffer, loaded with the SRAM's clock pins and their wire (50 fF), took about as long as the two stages it
+# stands beside: on the worst path at SS the position RAM's clock pin was reached at 237.6 ps and the capture flop's
+# at 221.6 ps (run record "Layout repairs 5"). Read paths from the SRAMs held 243 of the 400 worst setup endpoints
+# at SS, 147 of them under 30 ps, while the paths into the SRAMs kept 630 ps of setup and 12.5 ps of hold at FF.
+# Each SRAM buffer is therefore fed one level higher, from the input net of the clock buffer that fed it, so that the
+# SRAM clock comes about a stage earlier: the read paths gain setup and the SRAM inputs gain hold.
+set fed 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_sram_* [$inst getName]]} {
+    continue
+  }
+  set input [$inst findITerm A]
+  set driver ""
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match clkbuf_* [$driver getName]] || [$driver findITerm A] eq "NULL"} {
+    utl::error FLW 922 "The clock net of [$inst getName] is not driven by a clock tree buffer."
+  }
+  set upper [[$driver findITerm A] getNet]
+  $input disconnect
+  $input connect $upper
+  incr fed
+}
+if {$fed == 0} {
+  utl::error FLW 923 "The bank has no SRAM clock buffers to feed."
+}
+utl::info FLW 924 "Fed $fed SRAM clock buffers one level higher on the tree."
 
 # REPAIR
 eco_repair $::env(RESULTS_DIR)/eco_start.spef $::env(PROJECT_ROOT)/constraints/ptr_bank_func.sdc $::env(FLOW_SDC)

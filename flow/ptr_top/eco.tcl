@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_ROOT)/flow/common/eco.tcl
+source $::env(PROJECT_ROOT)/flow/common/eco_split.tcl
 source $::env(PROJECT_ROOT)/flow/common/eco_round.tcl
 load_design eco_start.odb eco_start.sdc
 

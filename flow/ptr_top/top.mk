@@ -103,7 +103,7 @@ TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MAR
 
 top-eco: top-final
 	$(call keyed,$(TOP_WORK),eco,$(TOP_VIEWS) $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc \
-	  flow/ptr_top/eco.tcl flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_round.tcl flow/common/eco_detail.tcl \
+	  flow/ptr_top/eco.tcl flow/common/eco.tcl flow/common/eco_split.tcl flow/common/eco_route.tcl flow/common/eco_round.tcl flow/common/eco_detail.tcl \
 	  flow/ptr_top/clock_trim.tcl flow/ptr_top/clock_arrivals.tcl flow/ptr_top/cts.mk flow/ptr_top/flow.sdc \
 	  constraints/ptr_top_func.sdc,\
 	  mkdir -p $(TOP_ECO_RESULTS) && \
