@@ -90,6 +90,51 @@ proc eco_split_slow_nets {limit margin_percent master_name} {
   return [dict size $nets]
 }
 
+# EXTRACTION WITHOUT SOME NETS
+# Writes to out a copy of the SPEF file spef without the parasitics of the named nets, whose pins the round has
+# changed: read after the estimate from placement, it leaves those nets on the estimate, where the old extraction
+# would give them wire to pins they no longer have and none to their new ones. A net not found in the file fails the
+# session.
+proc eco_spef_without {spef out names} {
+  set wanted {}
+  foreach name $names {
+    dict set wanted [string map {\\ {}} $name] 1
+  }
+  set input [open $spef]
+  set output [open $out w]
+  set indices {}
+  set in_map 0
+  set skipping 0
+  while {[gets $input line] >= 0} {
+    if {$line eq "*NAME_MAP"} {
+      set in_map 1
+    } elseif {$in_map && [regexp {^(\*\d+) (\S+)$} $line -> index name]} {
+      set name [string map {\\ {}} $name]
+      if {[dict exists $wanted $name]} {
+        dict set indices $index $name
+      }
+    } elseif {[string match "\*D_NET *" $line]} {
+      set in_map 0
+      set skipping [dict exists $indices [lindex $line 1]]
+      if {$skipping} {
+        dict unset wanted [dict get $indices [lindex $line 1]]
+      }
+    }
+    if {!$skipping} {
+      puts $output $line
+    }
+    if {$skipping && $line eq "*END"} {
+      set skipping 0
+    }
+  }
+  close $input
+  close $output
+  if {[dict size $wanted] > 0} {
+    utl::error FLW 927 "[dict size $wanted] nets are not in $spef: [dict keys $wanted]"
+  }
+  utl::info FLW 928 "Left the parasitics of [llength $names] nets out of the extraction."
+}
+
 # LEGALIZATION
 # Cells that kept their master and location are locked, so that only new and resized cells move. Returns the
 # others.

@@ -23,6 +23,7 @@ global_route -start_incremental
 # Each SRAM buffer is therefore fed one level higher, from the input net of the clock buffer that fed it, so that the
 # SRAM clock comes about a stage earlier: the read paths gain setup and the SRAM inputs gain hold.
 set fed 0
+set fed_nets {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_sram_* [$inst getName]]} {
     continue
@@ -38,6 +39,7 @@ foreach inst [$block getInsts] {
     utl::error FLW 922 "The clock net of [$inst getName] is not driven by a clock tree buffer."
   }
   set upper [[$driver findITerm A] getNet]
+  lappend fed_nets [[$input getNet] getName] [$upper getName]
   $input disconnect
   $input connect $upper
   incr fed
@@ -46,9 +48,14 @@ if {$fed == 0} {
   utl::error FLW 923 "The bank has no SRAM clock buffers to feed."
 }
 utl::info FLW 924 "Fed $fed SRAM clock buffers one level higher on the tree."
+# The clock nets that lost or gained an SRAM buffer are timed on their estimate from placement, not on the
+# extraction, which knows them without the new loads: on the extraction, the round repaired hold to +10.03 ps and
+# the reroute's extraction read -5.02 ps at FF, on shift paths into registers below the clock net that had gained
+# six SRAM buffers (run record "Layout repairs 6").
+eco_spef_without $::env(RESULTS_DIR)/eco_start.spef $::env(RESULTS_DIR)/eco_start_fed.spef [lsort -unique $fed_nets]
 
 # REPAIR
-eco_repair $::env(RESULTS_DIR)/eco_start.spef $::env(PROJECT_ROOT)/constraints/ptr_bank_func.sdc $::env(FLOW_SDC)
+eco_repair $::env(RESULTS_DIR)/eco_start_fed.spef $::env(PROJECT_ROOT)/constraints/ptr_bank_func.sdc $::env(FLOW_SDC)
 
 # LEGALIZATION
 set changed [eco_legalize $block $before]
