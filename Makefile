@@ -3,7 +3,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 export TMPDIR = /tmp
 
-.PHONY: all model bank bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-eco bank-views bank-picture
+.PHONY: all model bank bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-eco bank-hold bank-views bank-picture
 all: bank
 
 # ORFS
@@ -39,7 +39,7 @@ BANK_MODES = func shift
 
 bank: bank-views
 
-bank bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-eco bank-views bank-picture: NUM_CORES = 8
+bank bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-eco bank-hold bank-views bank-picture: NUM_CORES = 8
 
 bank-synth:
 	$(call keyed,$(BANK_WORK),synth,flow/common/asap7.mk flow/ptr_bank/config.mk flow/ptr_bank/flow.sdc \
@@ -149,7 +149,32 @@ bank-eco: bank-final
 	  $(call capture_flops,$(BANK_ECO_ORFS),$(BANK_WORK)/objects/asap7/ptr_bank/eco/vars.sh,$(BANK_ECO_RESULTS)/6_1_fill.odb,$(BANK_ECO_RESULTS)/eco_routed.spef,$(BANK_ECO_RESULTS),$(BANK_ECO_VT_SWAP_MARGIN),$(BANK_ECO_FLOP_HOLD),constraints/ptr_bank_func.sdc,flow/ptr_bank/flow.sdc) && \
 	  $(BANK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ptr_bank/eco_capture_apply.tcl RUN_LOG_NAME_STEM=capture_apply && \
 	  $(BANK_ECO_ORFS) do-6_report do-gds)
-	$(foreach kind,odb gds spef v,$(call copy_changed,$(BANK_ECO_RESULTS)/6_final.$(kind),$(BANK_WORK)/final.$(kind)) &&) true
+
+# Hold touch-up on the ECO round's routed database and extraction (flow/ptr_bank/eco_hold.tcl): register data pins
+# short of BANK_HOLD_MARGIN ps of hold at either corner, with scan enable free, get a delay buffer each where their
+# setup keeps BANK_HOLD_DELAY_SETUP ps, and only the touched nets are routed again. Its result replaces the final
+# database, GDS and extraction.
+BANK_HOLD_RESULTS = $(BANK_WORK)/results/asap7/ptr_bank/hold
+BANK_HOLD_MARGIN = 5
+BANK_HOLD_DELAY_CELL = BUFx2_ASAP7_75t_L
+BANK_HOLD_DELAY_SETUP = 30
+BANK_HOLD_ORFS = $(BANK_ORFS) FLOW_VARIANT=hold ECO_HOLD_MARGIN=$(BANK_HOLD_MARGIN) \
+  HOLD_DELAY_CELL=$(BANK_HOLD_DELAY_CELL) HOLD_DELAY_SETUP=$(BANK_HOLD_DELAY_SETUP)
+
+bank-hold: bank-eco
+	$(call keyed,$(BANK_WORK),hold,$(BANK_ECO_RESULTS)/6_final.odb $(BANK_ECO_RESULTS)/6_final.spef \
+	  $(BANK_ECO_RESULTS)/eco_start.sdc flow/ptr_bank/eco_hold.tcl flow/common/eco.tcl flow/common/eco_split.tcl flow/common/eco_delay.tcl \
+	  flow/common/eco_round.tcl flow/common/eco_route.tcl flow/common/eco_detail.tcl flow/ptr_bank/flow.sdc \
+	  constraints/ptr_bank_func.sdc,\
+	  mkdir -p $(BANK_HOLD_RESULTS) && \
+	  cp $(BANK_ECO_RESULTS)/6_final.odb $(BANK_HOLD_RESULTS)/hold_start.odb && \
+	  cp $(BANK_ECO_RESULTS)/6_final.spef $(BANK_HOLD_RESULTS)/hold_start.spef && \
+	  cp $(BANK_ECO_RESULTS)/eco_start.sdc $(BANK_HOLD_RESULTS)/hold_start.sdc && \
+	  cp $(BANK_ECO_RESULTS)/eco_start.sdc $(BANK_HOLD_RESULTS)/6_1_fill.sdc && \
+	  $(BANK_HOLD_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ptr_bank/eco_hold.tcl RUN_LOG_NAME_STEM=hold && \
+	  $(call eco_route_sessions,$(BANK_HOLD_ORFS),$(BANK_HOLD_RESULTS),hold_start.sdc,6_1_fill.odb) && \
+	  $(BANK_HOLD_ORFS) do-6_report do-gds)
+	$(foreach kind,odb gds spef v,$(call copy_changed,$(BANK_HOLD_RESULTS)/6_final.$(kind),$(BANK_WORK)/final.$(kind)) &&) true
 
 ASAP7_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef fakeram_256x64.lef)
@@ -160,7 +185,7 @@ PICTURE_SKIP = FILLER* DECAP* TAPCELL*
 PICTURE_LAYERS = OUTLINE LVTN.OBS SLVTN.OBS M4.PIN M5.PIN M6.PIN M7.PIN
 PICTURE = klayout -zz -r scripts/layout_png.py -rd skip='$(PICTURE_SKIP)' -rd layers='$(PICTURE_LAYERS)'
 
-bank-picture: bank-eco
+bank-picture: bank-hold
 	echo 'read_db $(BANK_WORK)/final.odb; write_def $(BANK_WORK)/final.def' | openroad -no_init -no_splash
 	$(PICTURE) -rd layout=$(BANK_WORK)/final.def -rd image=$(BANK_WORK)/final.png -rd lefs='$(ASAP7_LEFS)'
 
@@ -193,7 +218,7 @@ port-limits-case:
 	  [ $$status -eq 0 ] && grep -q '^port limits case: pass$$' build/checks/port_limits/case.log
 
 # Views of the routed bank for the top, on its extraction.
-bank-views: bank-eco
+bank-views: bank-hold
 	$(call keyed,$(BANK_WORK),views,$(BANK_WORK)/final.odb $(BANK_WORK)/final.spef $(VIEW_INPUTS) \
 	  flow/handoff/ptr_bank_views.sdc constraints/ptr_bank_func.sdc,\
 	  $(call level_views,ptr_bank,$(BANK_WORK)/final.odb,$(BANK_WORK)/final.spef,constraints/ptr_bank_func.sdc,$(BANK_WORK),$(BANK_WORK)/views))

@@ -17,7 +17,7 @@ bank900 bank900-round1 bank900-round2 bank900-round4 bank900-views: NUM_CORES = 
 
 # The 870 MHz databases are only made when missing, so that a round never rebuilds the signed-off bank.
 $(BANK_WORK)/final.odb $(BANK_WORK)/final.spef:
-	$(MAKE) bank-eco
+	$(MAKE) bank-hold
 
 # $(call bank900_capture_flops,N) chooses round N's capture flops on its start database.
 bank900_capture_flops = $(call capture_flops,$(BANK900_ROUND$(1)_ORFS),$(BANK900_WORK)/objects/asap7/ptr_bank/round_$(1)/vars.sh,$(BANK900_ROUND$(1))/eco_start.odb,$(BANK900_ROUND$(1))/eco_start.spef,$(BANK900_ROUND$(1)),$(BANK900_SETUP_MARGIN),$(BANK900_FLOP_HOLD),constraints/ptr_bank_func_900.sdc,flow/ptr_bank_900/flow.sdc)

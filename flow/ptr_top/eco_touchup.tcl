@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_ROOT)/flow/common/eco.tcl
 source $::env(PROJECT_ROOT)/flow/common/eco_split.tcl
+source $::env(PROJECT_ROOT)/flow/common/eco_delay.tcl
 source $::env(PROJECT_ROOT)/flow/common/eco_round.tcl
 load_design touchup_start.odb touchup_start.sdc
 
@@ -85,22 +86,8 @@ report_worst_slack -min
 
 # HOLD AT THE PIN
 # The repair can leave an endpoint (RSZ-0064), as it left an ingress register that an order port reaches through
-# the valid fanout with 47 ps of setup to spare. Such a pin gets a delay buffer of its own, ahead of it only, where
-# its setup slack allows.
-set delay_master [[ord::get_db] findMaster $::env(TOUCHUP_DELAY_CELL)]
-set delayed 0
-foreach pin [all_registers -data_pins] {
-  set hold [get_property $pin slack_min]
-  if {$hold eq "INF" || $hold >= 0 || [get_property $pin slack_max] < $::env(TOUCHUP_DELAY_SETUP)} {
-    continue
-  }
-  set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
-  lassign [$iterm getAvgXY] found x y
-  eco_buffer_loads $block [$iterm getNet] [list $iterm] $delay_master touchup_delay_$delayed \
-    touchup_delay_net_$delayed $x $y
-  utl::info FLW 958 [format "Delay buffer ahead of %s, hold %.2f ps." [get_full_name $pin] $hold]
-  incr delayed
-}
+# the valid fanout with 47 ps of setup to spare.
+eco_delay_pins $block $::env(TOUCHUP_DELAY_CELL) $::env(TOUCHUP_DELAY_SETUP) 0 touchup_delay 958
 estimate_parasitics -placement
 eco_read_extraction $::env(RESULTS_DIR)/touchup_start.spef
 report_worst_slack -min

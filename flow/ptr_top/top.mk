@@ -145,7 +145,7 @@ top-touchup: top-eco bank-release-check
 	$(call keyed,$(TOP_WORK),touchup,$(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.spef $(BANK_GDS) \
 	  $(TOP_ECO_RESULTS)/eco_start.sdc flow/ptr_top/eco_touchup.tcl flow/common/eco.tcl flow/common/eco_route.tcl \
 	  flow/common/eco_detail.tcl \
-	  flow/common/eco_split.tcl flow/common/eco_round.tcl flow/ptr_top/clock_vt_trim.tcl flow/ptr_top/clock_arrivals.tcl \
+	  flow/common/eco_split.tcl flow/common/eco_delay.tcl flow/common/eco_round.tcl flow/ptr_top/clock_vt_trim.tcl flow/ptr_top/clock_arrivals.tcl \
 	  flow/common/bank_instances.tcl $(TOP_VIEWS) flow/ptr_top/flow.sdc constraints/ptr_top_func.sdc,\
 	  mkdir -p $(TOP_TOUCHUP_RESULTS) && \
 	  cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_TOUCHUP_RESULTS)/touchup_start.odb && \
