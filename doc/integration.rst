@@ -419,21 +419,22 @@ that no timed path crosses in this mode.
      - typical
      - fast
    * - 870 MHz
-     - 154.6 to 212.2
-     - 121.5 to 164.3
-     - 102.8 to 138.4
-   * - 900 MHz
+     - 163.2 to 226.4
+     - 126.9 to 177.6
+     - 107.1 to 151.2
+   * - 900 MHz (bank of the earlier RTL, 0584512)
      - 154.6 to 213.0
      - 121.5 to 165.0
      - 102.8 to 139.1
 
 The minimum and maximum clock tree path of the Liberty view span every register of the bank. The top balances to the
 port registers alone, which lie in a narrower range. Its clock tree and touch-up take their insertion at the slow
-corner as 174.1 to 189.7 ps and aim at 182 ps, the middle of that range (``BANK_PORT_INSERTION`` in
+corner as 209.0 to 226.1 ps and aim at 218 ps, the mean over those registers (``BANK_PORT_INSERTION`` in
 ``flow/ptr_top/cts.mk``, ``TOP_TOUCHUP_BANK_PORT_INSERTION`` in ``flow/ptr_top/top.mk``). The bank's check-targets
-measures this range and fails when it differs from those settings. On the released 870 MHz bank it read 174.1 to
-189.7 ps at the 388 port registers, mean 182.3 ps (run record "Bank rebuild 3 (make from an empty build folder,
-released views)"). No run record gives it for the 900 MHz bank.
+measures this range and fails when it differs from those settings. On the released 870 MHz bank, ``make
+top-bank-insertion`` read 210.7 to 226.1 ps at the 282 input port registers and 209.0 to 223.2 ps at the 106 output
+port registers, mean 217.9 ps (run record "Layout repairs 6"); check-targets has not run on it. No run record gives it
+for the 900 MHz bank.
 
 Reset and bring-up
 ------------------

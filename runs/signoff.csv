@@ -2,18 +2,18 @@ name,figure,value
 ptr_bank,bench_orders_per_cycle,2
 ptr_bank,bench_same_slot_legs_per_cycle,1
 ptr_bank,bench_uncontended_latency_cycles,10
-ptr_bank,cell_area_um2,5344.17
+ptr_bank,cell_area_um2,5513.72
 ptr_bank,core_area_um2,16829.8
 ptr_bank,die_area_um2,16930.5
 ptr_bank,excepted_endpoints,0
 ptr_bank,exceptions,2
-ptr_bank,hold_slack_ns,0.009614
+ptr_bank,hold_slack_ns,0.00448
 ptr_bank,period_ns,1.1494
-ptr_bank,power_mw,69.0806
-ptr_bank,setup_slack_ns,0.010081
-ptr_bank,synth_cells,36198
+ptr_bank,power_mw,69.2608
+ptr_bank,setup_slack_ns,0.0092
+ptr_bank,synth_cells,36465
 ptr_bank,timed_endpoints,20040
-ptr_bank,wire_length_um,340653
+ptr_bank,wire_length_um,355839
 ptr_bank_eco,bench_orders_per_cycle,2
 ptr_bank_eco,bench_same_slot_legs_per_cycle,1
 ptr_bank_eco,bench_uncontended_latency_cycles,10

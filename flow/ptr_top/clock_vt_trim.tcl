@@ -12,8 +12,8 @@ proc clock_vt_setting {name default} {
 set ::clock_vt_skew [clock_vt_setting CLOCK_VT_SKEW 25]
 # Insertion of the bank's port registers behind its clock pin at the slow corner, in ps, as the bank's
 # check-targets record gives it.
-set ::clock_vt_bank_low [clock_vt_setting CLOCK_VT_BANK_LOW 174.1]
-set ::clock_vt_bank_high [clock_vt_setting CLOCK_VT_BANK_HIGH 189.7]
+set ::clock_vt_bank_low [clock_vt_setting CLOCK_VT_BANK_LOW 209.0]
+set ::clock_vt_bank_high [clock_vt_setting CLOCK_VT_BANK_HIGH 226.1]
 # How far a bank clock pin may stay behind the earliest one, in ps.
 set ::clock_vt_bank_tolerance [clock_vt_setting CLOCK_VT_BANK_TOLERANCE 2]
 # Setup slack, in ps, that every register or bank input behind a swapped cell keeps. It can be set below zero

@@ -15,10 +15,10 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # BALANCE AGAINST THE BANKS
-# Clock insertion of the bank at its port registers, slow corner, in ps: the middle of the 174.1 to 189.7 ps that
+# Clock insertion of the bank at its port registers, slow corner, in ps: the mean of the 209.0 to 226.1 ps that
 # the bank's own database gives (make top-bank-insertion, or the bank's check-targets record). The bank view gives
 # only the range over all its registers. Measure it again whenever the bank is routed anew.
-export BANK_PORT_INSERTION = 182
+export BANK_PORT_INSERTION = 218
 export CLOCK_TRUNK_CELL = BUFx24_ASAP7_75t_L
 export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
 # What one delay buffer ahead of a BUFx24 input adds at the slow corner, in ps, as the first guess of the balance.

@@ -132,7 +132,7 @@ TOP_TOUCHUP_SETUP_MARGIN = 5
 TOP_TOUCHUP_TRIM_SETUP = -12
 # Insertion of the bank's port registers behind its clock pin at the slow corner, in ps (the bank's check-targets
 # record). Measure it again whenever the bank is routed anew.
-TOP_TOUCHUP_BANK_PORT_INSERTION = 174.1 189.7
+TOP_TOUCHUP_BANK_PORT_INSERTION = 209.0 226.1
 TOP_TOUCHUP_ORFS = $(TOP_ORFS) FLOW_VARIANT=touchup \
   ECO_HOLD_MARGIN=$(TOP_TOUCHUP_HOLD_MARGIN) \
   TOUCHUP_DELAY_CELL=$(TOP_TOUCHUP_DELAY_CELL) TOUCHUP_DELAY_SETUP=$(TOP_TOUCHUP_DELAY_SETUP) \
