@@ -430,6 +430,24 @@ names the run that shows the fix so far.
      - The swap pass leaves out pin swaps, cloning and buffering, reads the extraction again after each pass and
        repeats while it finds a miss and still swaps; the LVT drivers of pins over the slew limit go to SLVT; capture
        flops short of the swap margin go to SLVT where their hold at FF keeps 10 ps, by the 900 MHz rounds' own
-       choice of capture flops. Setup went from -7.93 ps to -0.36 ps in sign-off. The slew misses stay: the net has
-       to be split before the round's route.
+       choice of capture flops. Setup went from -7.93 ps to -0.36 ps in sign-off. The slew misses were mended by
+       splitting the net before the round's route (T31).
      - runs/layout_repairs_4.rst, runs/layout_repairs_5.rst
+   * - T31
+     - The bank's ECO round of fb08829 ended at -0.36 ps of setup on a read path from sub-bank 1's position RAM, with
+       10 pins over the slew limit at FF on one net of 54 loads. The SRAM clock buffer, fed beside the buffers one
+       level above the register leaves so that the SRAM would be clocked a stage early, took as long as the two
+       stages beside it with the SRAM's clock pins on it: the RAM's clock pin was reached at 237.6 ps at SS and the
+       capture flop's at 221.6 ps, and the read paths held 243 of the 400 worst setup endpoints. The round's slew
+       repair, on its own estimate of the wire, had left the net at 318.8 ps at FF before the reroute.
+     - medium
+     - The round feeds each SRAM clock buffer one level higher before its repair, splits nets within 10% of the slew
+       limit, and repairs setup to 30 ps. So built, the bank passed setup (+10.05 ps) and slew in sign-off, but its
+       hold repair, working on estimates, twice left 12 to 13 shift paths below the re-fed clock net at -5.0 to -5.5
+       ps at FF after the reroute. A hold touch-up on the routed bank's own extraction (``make bank-hold``) puts a
+       delay buffer ahead of each register data pin with less than 5 ps of hold (218 pins), and routes only the
+       touched nets. The bank so built gives SIGNOFF PASS: setup +9.20 ps at SS, hold +4.48 ps at FF, no pin over
+       the slew limit (estimates, the SRAM views being typical only). The SRAM feed made the register tree's upper
+       nets slower, and the bank's insertion at its port registers rose from 174.1 to 189.7 ps to 209.0 to 226.1
+       ps, which the top's tree and touch-up now take.
+     - runs/layout_repairs_6.rst

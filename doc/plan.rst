@@ -293,8 +293,12 @@ trees and flops are built as follows.
 
 * Bank, 870 MHz. The tree builder uses SLVT buffers only (BUFx12, BUFx8 and BUFx4, ``CTS_BUF_LIST`` in
   ``flow/ptr_bank/cts.mk``), because an LVT tree gave 260 ps of insertion against the budget of about 200 ps. Each
-  SRAM clock buffer takes the master of its leaf. The ECO round changes no register or clock buffer (run record "Bank
-  ECO round, third version"), so the flops stay LVT.
+  SRAM clock buffer takes the master of its leaf. The tree step feeds it beside the buffers one level above the
+  leaves; the ECO round, before its repair, feeds it one level higher again, so that the SRAMs, whose read data
+  cross the execute logic in the same cycle, are clocked about a stage before the register leaves (design review
+  T31). The ECO round changes no clock buffer's master. Flops stay LVT, except capture flops still short of the
+  round's 10 ps swap margin after its reroute, which go to SLVT where their hold at FF keeps 10 ps (design review
+  T30).
 * Top, 870 MHz. The trunks, H-trees, tap trees and tap delay buffers are LVT, and so are the leaf buffers of the tree
   builder (BUFx24 in the path reports of run record "Make signoff 1 (both levels from an empty build folder)"). The
   touch-up after the ECO round swaps late clock cells to their SLVT twins to balance the tree, six of them on the
@@ -803,12 +807,13 @@ the instances of each master per round, and each round is proved equivalent to t
 master and so all eight copies.
 
 To leave room, the 870 MHz closure keeps SLVT under 15% and leaves whitespace near the critical paths (broadcast,
-return and forwarding loop). Its ECO rounds repair setup with a 20 ps margin (``BANK_ECO_SETUP_MARGIN`` in the
-Makefile, ``TOP_ECO_SETUP_MARGIN`` in ``flow/ptr_top/top.mk``). The 870 MHz sign-off runs read +10.1 ps in the bank
-and +13.0 ps at the top (``runs/signoff.csv``, run records "Bank ECO round, third version" and "Top ECO 2"). The
-900 MHz rounds must therefore gain about 27 ps in the bank and 24 ps at the top. SLVT stood at 9.72% of the bank's
-cells and 5.19% of the top's before their first 900 MHz rounds (run records "Bank 900 MHz, ECO round 1" and
-"Top 900 MHz, ECO round 1").
+return and forwarding loop). Its ECO rounds repair setup with a margin of 30 ps in the bank and 20 ps at the top
+(``BANK_ECO_SETUP_MARGIN`` in the Makefile, ``TOP_ECO_SETUP_MARGIN`` in ``flow/ptr_top/top.mk``). The 870 MHz sign-off
+runs read +9.2 ps in the bank of the current RTL and +13.0 ps at the top of the earlier RTL (``runs/signoff.csv``, run
+records "Layout repairs 6" and "Top ECO 2"). The 900 MHz rounds must therefore gain about 28 ps in the bank and 24 ps
+at the top. SLVT stood at 9.72% of the bank's cells and 5.19% of the top's before their first 900 MHz rounds (run
+records "Bank 900 MHz, ECO round 1" and "Top 900 MHz, ECO round 1").
+
 
 Verification
 ------------

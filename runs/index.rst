@@ -489,3 +489,43 @@ flat timing after routing are estimates as well.
      - 0
      - 0 after iteration 11 of the ECO route (15,638 after iteration 0)
      - 5,483.4 um2 of cells, 238 threshold swaps and 6 capture flops after the reroute
+   * - layout_repairs_6, bank ECO round with the SRAM clocks fed a level higher
+     - ff6fe67
+     - bank
+     - ECO round (whole bank routed again); make signoff-bank at 50281c1 (SIGNOFF FAIL on hold)
+     - +10.05 (sign-off, SS)
+     - 0
+     - -5.02 (sign-off, FF, 13 endpoints); -1.66 at TT
+     - 0
+     - 0 after iteration 12 of the ECO route (15,858 after iteration 0)
+     - 5,484.6 um2 of cells, 416 cells changed, 4 nets split, 75 threshold swaps after the reroute
+   * - layout_repairs_6, bank ECO round with the re-fed clock nets on their estimate
+     - 50281c1
+     - bank
+     - ECO round (whole bank routed again), final report
+     - +10.16 (extraction, after the threshold swaps)
+     - 0
+     - -5.51 (extraction, FF)
+     - 0
+     - 0 after iteration 9 of the ECO route (15,636 after iteration 0)
+     - 514 cells changed, 143 threshold swaps after the reroute
+   * - layout_repairs_6, bank hold touch-up
+     - 5168854
+     - bank
+     - hold touch-up (touched nets routed again), final report
+     - +10.16 (extraction, before the touch-up)
+     - 0
+     - +4.48 (extraction, FF, flow constraints)
+     - 0
+     - 0 after iteration 5 of the route (494 after iteration 0)
+     - 218 delay buffers, 432 nets routed again
+   * - layout_repairs_6, bank sign-off and release
+     - d800916
+     - bank
+     - make signoff-bank SIGNOFF_ARGS=--record (SIGNOFF PASS); make bank-release
+     - +9.20 (sign-off, SS)
+     - 0
+     - +4.48 (sign-off, FF)
+     - 0
+     - 0 (sign-off DRC)
+     - 5,513.7 um2 of cells, 42,712 placed cells

@@ -19,24 +19,19 @@ The RTL changed twice after the layouts below (`509b848`, a waiting spread leg e
 pending-entry grant, and `75d4f26`, the AXI valids low during an AXI reset), and so did the top's constraints
 (`096481c` and the shift mode after it, 20 ps of skew between the clock pins), the bank's placement (`dc74d4c`, output
 buffers at their pins, T27), the top's global route (`095bd4f`, the taps aligned on a global route, T26) and the
-views writer (`70edf26`). Of the current RTL and constraints only the bank has been laid out, and it is not signed
-off, so neither revision is signed off at the current commit. The bank rows for core clock, hold and slew give that
-bank beside the earlier one; every other layout figure in the table below belongs to the earlier RTL, at the commit it
-names, and says what those builds gave. On the current RTL the top's bench (16 items), coverage and
-mutants (27 of 30, 19 of 20 in control) pass, and so do the bank's, in `.ci/run`'s steps on a clean clone of
-`75d4f26` (run record "Layout repairs 1"). Three bank builds on the current RTL were stopped
-in their detailed route: two without padding did not converge in one area of the pending table's read multiplexers
-(design review T28), and one with one free site beside its cells of six inputs or more was stopped in its fourth
-iteration (run record "Layout repairs 2"). With two free sites and without the tree's double-spacing rule behind the
-clock gates, the bank's detailed route converges in 14 iterations, and its ECO round, which routes the whole bank
-again, converged without a stop. With the round's last steps of `fb08829` (threshold swaps read on the extraction,
-SLVT drivers for slew misses and SLVT capture flops), that bank (`make signoff-bank` at `fb08829`, run record "Layout
-repairs 5") gives SIGNOFF OPEN, every failed item being listed in `signoff/pending`: setup -0.36 ps at SS on one
-endpoint of the maintenance read path (an estimate, the SRAM views being typical only), 10 pins up to 0.3247 ns
-against the 0.32 ns slew limit at FF on one net, and views and recorded figures that differ from the release, which
-holds the earlier bank's views. The top's detailed route, with the same padding at five
-inputs and the rule off its gated trees, converged in 14 iterations on the released bank views (design review T29);
-the top has not been built on the new bank's views.
+views writer (`70edf26`). Of the current RTL and constraints only the bank has been laid out and signed off, so
+neither revision is signed off at the current commit. The bank rows for core clock, hold and slew give that bank
+beside the earlier one; every other layout figure in the table below belongs to the earlier RTL, at the commit it
+names, and says what those builds gave. On the current RTL the top's bench (16 items), coverage and mutants (27 of
+30, 19 of 20 in control) pass, and so do the bank's, in `.ci/run`'s steps on a clean clone of `75d4f26` (run record
+"Layout repairs 1"). The bank of the current RTL routes with two free sites beside its cells of six inputs or more and
+without the tree's double-spacing rule behind the clock gates (design review T28). Its ECO round feeds the SRAM clock
+buffers a level higher on the tree, splits nets near the slew limit, repairs setup to 30 ps and routes the whole bank
+again, and a hold touch-up on its extraction then puts delay buffers ahead of the shift inputs short of hold (design
+review T31). So built, `make signoff-bank SIGNOFF_ARGS=--record` at `d800916` gives SIGNOFF PASS (run record
+"Layout repairs 6"), and its views are released in `views/ptr_bank`. The top's detailed route, with the same padding
+at five inputs and the rule off its gated trees, converged in 14 iterations on the earlier bank's views (design
+review T29); the top has not been built on the new bank's views.
 
 On the earlier RTL, both levels of the 870 MHz revision gave SIGNOFF PASS (runs/signoff_run_2.rst) and the bank also
 at 900 MHz, while the project's own check-targets (49.5 ps of skew to the bank port registers, T26) and flat timing
@@ -50,9 +45,9 @@ estimates. Open items stand in `signoff/pending`.
 | Orders per cycle, legs in different sub-banks | 2.0 | 2.000 | top testbench in the bank's sign-off, runs/bank_rebuild_3.rst, 09c92ae | met in RTL simulation |
 | Same-slot legs per cycle | 1.0 | 1.000 | top testbench in the bank's sign-off, runs/bank_rebuild_3.rst, 09c92ae | met in RTL simulation |
 | Latency, order in to decision out, uncontended | at most 13 cycles | 10 | top testbench in the bank's sign-off, runs/bank_rebuild_3.rst, 09c92ae | met in RTL simulation |
-| Core clock, bank, 870 MHz | 1.1494 ns | current RTL: setup -0.36 ps in sign-off (SS, functional mode, 1 of 9,910 endpoints), +3.37 ns in shift mode. Earlier RTL: +10.1 ps (runs/bank_rebuild_3.rst, 09c92ae) | make signoff-bank in runs/layout_repairs_5.rst, fb08829 | open (estimate: SRAM views are typical only) |
-| Hold, bank | 0 ps | current RTL: +5.0 ps in sign-off (FF, both modes). Earlier RTL: +9.6 ps (runs/bank_rebuild_3.rst, 09c92ae) | make signoff-bank in runs/layout_repairs_5.rst, fb08829 | met (estimate: SRAM views are typical only) |
-| Slew, bank | 0.32 ns (library) | current RTL: 10 pins over at FF in both modes, up to 0.3247 ns, all on one net of 54 loads | make signoff-bank in runs/layout_repairs_5.rst, fb08829 | open |
+| Core clock, bank, 870 MHz | 1.1494 ns | current RTL: setup +9.2 ps in sign-off (SS, functional mode), +3.35 ns in shift mode, SIGNOFF PASS with `--record`. Earlier RTL: +10.1 ps (runs/bank_rebuild_3.rst, 09c92ae) | make signoff-bank in runs/layout_repairs_6.rst, d800916 | met (estimate: SRAM views are typical only) |
+| Hold, bank | 0 ps | current RTL: +4.5 ps in sign-off (FF, both modes), after the hold touch-up. Earlier RTL: +9.6 ps (runs/bank_rebuild_3.rst, 09c92ae) | make signoff-bank in runs/layout_repairs_6.rst, d800916 | met (estimate: SRAM views are typical only) |
+| Slew, bank | 0.32 ns (library) | current RTL: 0 pins over in sign-off, after four nets near the limit were split in the ECO round | make signoff-bank in runs/layout_repairs_6.rst, d800916 | met |
 | Core clock, top, 870 MHz | 1.1494 ns | setup +13.5 ps in sign-off (SS), SIGNOFF PASS with `--record` | runs/signoff_run_2.rst, 1399bb8 | met (estimate: SRAM views are typical only) |
 | Hold, top | 0 ps | +5.2 ps in sign-off. Flat timing +6.2 ps at FF, +28.0 ps at SS | runs/signoff_run_2.rst, 1399bb8 | met |
 | Slew, top | 0.32 ns (library) | 0 misses in sign-off. Flat timing 24 pins at SS, up to 393.5 ps, and 8 at FF, on the banks' maintenance response outputs | runs/signoff_run_2.rst, 1399bb8 | open in flat timing |
@@ -60,19 +55,19 @@ estimates. Open items stand in `signoff/pending`.
 | 900 MHz ECO rounds, bank | at most 3% of instances a round, SLVT at most 28% | round 1 2.72%, round 2 0.48%, round 4 0.01%; SLVT 12.21% after round 4 | round checks in runs/signoff_run_2.rst, 0584512 | met |
 | Core clock, top, 900 MHz | 1.1111 ns | setup +13.4 ps, hold +0.33 ps in sign-off after round 1 (SIGNOFF PASS) | runs/top_900_round_1.rst, 91da29e | met in sign-off on the earlier top. Flat timing, check-targets and scan shift not run |
 | 900 MHz ECO rounds, top | at most 3% of instances a round, SLVT at most 28% | round 1 0.17% of 35,860 synthesized cells, SLVT 5.32% | runs/top_900_round_1.rst, 91da29e | met |
-| Cells per partition | 26,000 planned | 36,198 synthesized, 41,103 routed | runs/bank_rebuild_3.rst, 09c92ae | corrected plan: about 36,000 |
+| Cells per partition | 26,000 planned | current RTL: 36,465 synthesized, 42,712 placed in sign-off. Earlier RTL: 36,198 and 41,103 | make signoff-bank in runs/layout_repairs_6.rst, d800916 | corrected plan: about 36,000 |
 | Cells at the top | 18,000 planned | 35,860 synthesized, 43,067 after the touch-up | sign-off and check-targets in runs/signoff_run_2.rst, 1399bb8 | corrected plan: about 36,000 |
 | Partition utilization | 52% | 53.5% (cells and macros in the core, without taps and fill) | check-targets in runs/bank_rebuild_3.rst, 09c92ae | met (52% +/- 3 points) |
 | Spine utilization at the top | no target | 25.1% (cells over the spine's rows, without taps and fill) | check-targets in runs/signoff_run_2.rst, 1399bb8 | room for the 900 MHz ECO |
 | SLVT share per level | at most 28% | bank 9.7% of cells, top 5.3% | check-targets in runs/bank_rebuild_3.rst, 09c92ae, and runs/signoff_run_2.rst, 1399bb8 | met |
 | Channels between partitions | at most 12 um | 9.984 um | check-targets in runs/top_route_2.rst, 2b53037 | met |
-| Bank insertion at port registers | about 200 ps, slow | 174.1 to 189.7 ps, mean 182.3 ps | check-targets in runs/bank_rebuild_3.rst, 09c92ae | met |
+| Bank insertion at port registers | about 200 ps, slow | current RTL: 209.0 to 226.1 ps, mean 217.9 ps (make top-bank-insertion). Earlier RTL: 174.1 to 189.7 ps (check-targets, runs/bank_rebuild_3.rst, 09c92ae) | runs/layout_repairs_6.rst, d800916 | met; check-targets not run on the current bank |
 | Top registers against bank port registers | within 30 ps | 49.5 ps on the extracted top | check-targets in runs/signoff_run_2.rst, 1399bb8 | open |
 | `axi_clk` against `clk` at the crossing registers | balanced (30 ps) | 23.0 ps on the extracted top | check-targets in runs/signoff_run_2.rst, 1399bb8 | met |
-| Static IR drop | 2.2% top, 0.3% bank (2.5% per rail, at SS, 0.63 V) | bank 0.24% (VDD) and 0.26% (VSS) at SS in sign-off. Top 2.09% (VDD) and 1.80% (VSS) at SS in sign-off on the final top | make signoff-bank and the top's sign-off in runs/signoff_run_2.rst, 1399bb8 | met at SS on both levels |
+| Static IR drop | 2.2% top, 0.3% bank (2.5% per rail, at SS, 0.63 V) | current bank 0.26% at SS in sign-off (runs/layout_repairs_6.rst, d800916). Earlier RTL: bank 0.24% (VDD) and 0.26% (VSS), top 2.09% (VDD) and 1.80% (VSS) at SS in sign-off on the final top (runs/signoff_run_2.rst, 1399bb8) | make signoff-bank in runs/layout_repairs_6.rst, d800916 | met at SS on the current bank; the top not run on the current RTL |
 | Flat timing across the hierarchy | no miss | setup +10.1 ps (SS), hold +6.2 ps (FF), both modes. 24 slew misses at SS, 8 at FF | flat-timing in runs/signoff_run_2.rst, 1399bb8 | open (estimate: SRAM views are typical only) |
 | Coverage | 90% lines and branches (sign-off) | passes in sign-off | sign-off coverage in runs/bank_rebuild_3.rst, 09c92ae, and runs/top_eco_2.rst, 119bcbc | met |
-| Mutants | 26 of 30, 14 of 20 in control (sign-off) | top 27 of 30 and 19 of 20 in control on the current RTL (default draw, runs/layout_repairs_1.rst, 75d4f26). Bank 28 of 30 and 19 of 20 in control on the current RTL with the bench of 8bb62df (default draw, make signoff-bank in runs/layout_repairs_5.rst, fb08829). Earlier: bank 29, 30 and 28 of 30, top 28, 30 and 29 of 30, control 18 to 20 of 20 (three draws, bench of 7177a7f) | design review T18. Default draw in sign-off in runs/bank_rebuild_3.rst, 09c92ae, and runs/top_eco_2.rst, 119bcbc | met |
+| Mutants | 26 of 30, 14 of 20 in control (sign-off) | top 27 of 30 and 19 of 20 in control on the current RTL (default draw, runs/layout_repairs_1.rst, 75d4f26). Bank 28 of 30 and 19 of 20 in control on the current RTL with the bench of 8bb62df (default draw, make signoff-bank in runs/layout_repairs_6.rst, d800916). Earlier: bank 29, 30 and 28 of 30, top 28, 30 and 29 of 30, control 18 to 20 of 20 (three draws, bench of 7177a7f) | design review T18. Default draw in sign-off in runs/bank_rebuild_3.rst, 09c92ae, and runs/top_eco_2.rst, 119bcbc | met |
 
 The three testbench figures come from the top's testbench (`ptr_tb`), which the bank's sign-off runs with `u_bank0` as
 the bank under test. `PENDING_SPREADS` is 12 (runs/bank_synthesis_sizing.rst).
@@ -102,17 +97,16 @@ Outline at the freeze:
 
 - Closed: specification, review table, reference and Murphi models (`make model`), RTL at full size with the two
   repairs above and their directed tests, and the constraints of both levels and modes.
-- Open at both revisions and levels: a signed-off layout of the current RTL and constraints. The bank's ECO round
-  result misses setup by 0.36 ps on one endpoint and slew on 10 pins at FF, all loads of one net of 54 loads whose
-  SLVT driver cannot help, since the wire itself takes 145 ps (run record "Layout repairs 5"); that net needs
-  splitting before the round's route. A touch-up that upsized on its extraction and rerouted only the changed nets
-  made setup worse (-21.66 ps) and was taken out (run record "Layout repairs 4"). Once the bank signs off it is to be
-  released (`make bank-release`), then the top built from synthesis through its touch-up on the new views (its route
-  on the released views converged, T29), then the 900 MHz rounds of both levels, their sign-offs and checks, and `make
-  handoff`. The fixes of T26 and T27 are confirmed only by check-targets and flat timing on that top. The integration
-  notes give no top insertion figures until the hand-off run writes them. On the machine of run record "Layout repairs
-  4" the bank took about 65 minutes from synthesis to its final report, its ECO round 35 minutes and its sign-off 17
-  minutes; the top took about 2 h 15 min to its final report.
+- Closed on the current RTL and constraints: the 870 MHz bank, SIGNOFF PASS with `--record` at `d800916` (setup
+  +9.2 ps at SS, hold +4.5 ps at FF, estimates since the SRAM views are typical only), its views released in
+  `views/ptr_bank` (run record "Layout repairs 6", design review T31).
+- Open: the top built on those views through its touch-up (its route on the earlier views converged, T29), its
+  sign-off, check-targets, flat timing and scan shift, then the 900 MHz rounds of both levels, their sign-offs and
+  checks, and `make handoff`. The fixes of T26 and T27 are confirmed only by check-targets and flat timing on that
+  top. The integration notes give no top insertion figures until the hand-off run writes them. The bank's hold is
+  closed by a touch-up after the ECO round, since the round's own hold repair, on estimates, left 12 to 13 shift
+  paths at -5.0 to -5.5 ps after its reroute of the whole bank, twice. On this machine the bank's ECO round took about
+  90 minutes (its route of the whole bank about an hour), the hold touch-up about 35 and the sign-off about 30.
 - Earlier layouts: the 870 MHz bank and top of `1399bb8` gave SIGNOFF PASS with DRC and LVS, scan shift passed, and
   the 900 MHz bank rounds passed on that bank (runs/signoff_run_2.rst). The ECO round's clock trim on the extraction
   kept 320 markers on that top, so it stays off.
