@@ -14,8 +14,8 @@ in the build, which are not committed. ``make handoff-bank-870``, ``handoff-top-
 The files of one set are in ``build/handoff/REVISION/LEVEL``.
 
 The 900 MHz top's set has not been built yet (run record "Top 900 MHz, ECO round 1"). The bank's LEF and Liberty
-views at 870 MHz are committed in ``views/ptr_bank``, released from the bank of run record "Bank rebuild 3 (make from
-an empty build folder, released views)" at commit ``09c92ae``. No run record names the commits of the other sets.
+views at 870 MHz are committed in ``views/ptr_bank``, released from the bank of the current RTL that signed off at
+``d800916`` (run record "Layout repairs 6"). No run record names the commits of the other sets.
 
 .. list-table::
    :header-rows: 1
