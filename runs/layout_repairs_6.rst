@@ -169,4 +169,10 @@ Not run
 -------
 
 The top on the new views through its touch-up and its sign-off, check-targets, flat timing and scan shift, the 900
-MHz rounds of both levels and every check after them, the hand-off, and ``.ci/run`` on this commit.
+MHz rounds of both levels and every check after them, and the hand-off.
+
+Test command
+------------
+
+``bash .ci/run`` on a clean clone of d8026ea with an empty HOME passed all 12 steps in 1,895 s. It ran at nice 5
+beside the top's flow at 7 threads, so the time does not stand for CI's own.

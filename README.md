@@ -170,7 +170,8 @@ clone of d1f8c41 with an empty HOME, it passed all 12 steps in 1,807 s, still ov
 On a clean clone of c94a5e6 with an empty HOME, on the faster machine of run record "Layout repairs 4", it passed all
 12 steps in 1,512 s, still over the 20 minutes. On a clean clone of e6ba553 with an empty HOME, with the bench's new
 reset phase, it passed all 12 steps in 1,582 s, and on a clean clone of 340c546 in 1,606 s, still over the 20
-minutes (run record "Layout repairs 5").
+minutes (run record "Layout repairs 5"). On a clean clone of d8026ea with an empty HOME it passed all 12 steps in
+1,895 s, run at nice 5 beside the top's flow at 7 threads, so that figure does not stand for CI's own time.
 
 ## Build
 
