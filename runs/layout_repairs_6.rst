@@ -165,11 +165,20 @@ The routed bank after the hold touch-up, drawn by ``make bank-picture``: north u
 
 .. image:: ptr_bank_repairs_6.png
 
+Top on the released views
+-------------------------
+
+``make top-place`` and then ``make top-final`` (7 threads) started on the released views beside the bank's sign-off,
+from the top's synthesis of this session. After the tree the crossing registers read 534.2 to 568.9 ps on ``clk`` and
+525.4 to 542.4 ps on ``axi_clk`` (skew 43.5 ps), and 21.0 ps after the global route's balance; the global route had no
+overflow (10.07% of the resources used), and its repair added 75 hold buffers. The detailed route was still running
+when this record was written.
+
 Not run
 -------
 
-The top on the new views through its touch-up and its sign-off, check-targets, flat timing and scan shift, the 900
-MHz rounds of both levels and every check after them, and the hand-off.
+The top's detailed route, ECO round and touch-up on the new views and its sign-off, check-targets, flat timing and
+scan shift, the 900 MHz rounds of both levels and every check after them, and the hand-off.
 
 Test command
 ------------
