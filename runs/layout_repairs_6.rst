@@ -171,8 +171,9 @@ Top on the released views
 ``make top-place`` and then ``make top-final`` (7 threads) started on the released views beside the bank's sign-off,
 from the top's synthesis of this session. After the tree the crossing registers read 534.2 to 568.9 ps on ``clk`` and
 525.4 to 542.4 ps on ``axi_clk`` (skew 43.5 ps), and 21.0 ps after the global route's balance; the global route had no
-overflow (10.07% of the resources used), and its repair added 75 hold buffers. The detailed route was still running
-when this record was written.
+overflow (10.07% of the resources used), and its repair added 75 hold buffers. The detailed route read 25,331 and
+6,731 violations after iterations 0 and 1 (the top on the earlier views read 28,619 and 10,283, "Layout repairs 4"),
+each iteration taking 25 to 35 minutes on this machine, and was still running when this record was written.
 
 Not run
 -------
