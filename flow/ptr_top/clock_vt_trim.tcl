@@ -11,9 +11,14 @@ proc clock_vt_setting {name default} {
 # The skew aimed at stays under the 30 ps target, because the touch-up's final extraction moves the tree a little.
 set ::clock_vt_skew [clock_vt_setting CLOCK_VT_SKEW 25]
 # Insertion of the bank's port registers behind its clock pin at the slow corner, in ps, as the bank's
-# check-targets record gives it.
-set ::clock_vt_bank_low [clock_vt_setting CLOCK_VT_BANK_LOW 209.0]
-set ::clock_vt_bank_high [clock_vt_setting CLOCK_VT_BANK_HIGH 226.1]
+# check-targets record gives it. TOP_TOUCHUP_BANK_PORT_INSERTION in flow/ptr_top/top.mk keeps the measured figure,
+# and the trim takes it from there with no default of its own, so that a new bank is entered in one place.
+foreach {variable name} {::clock_vt_bank_low CLOCK_VT_BANK_LOW ::clock_vt_bank_high CLOCK_VT_BANK_HIGH} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    utl::error FLW 919 "$name is not set: the trim needs the bank's port-register insertion."
+  }
+  set $variable $::env($name)
+}
 # How far a bank clock pin may stay behind the earliest one, in ps.
 set ::clock_vt_bank_tolerance [clock_vt_setting CLOCK_VT_BANK_TOLERANCE 2]
 # Setup slack, in ps, that every register or bank input behind a swapped cell keeps. It can be set below zero
